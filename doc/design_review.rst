@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, and again after the specification was drafted.
+Each entry below is a fault that was shown with a concrete failing case.
+The table gives the fix that the specification or the flow carries, and the test or run that covers it.
+Where a covering test or run is not yet in place, the entry says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - Three lanes in lockstep take pairs whose T_hi rows differ (15, 16, 17 in round one), and the single-port bank holds the fold pass to one word a cycle, which gives 11.06 lane-cycles per pair before any fill.
+     - serious
+     - LANES is 1 or 2, and any other value stops elaboration. A tile under 25,000 cells at two lanes corrects the planned size rather than being padded.
+     - The first synthesis's cell table in runs/, and the virus run's lane_cycles_per_pair.
+   * - D2
+     - The measured first round waited for about 65 cycles of table building against an allowance of 64, which put the figure at 10.6 to 10.7.
+     - serious
+     - The first tables are built at the LOAD command, from the point sent with it, and later tables during the previous fold pass. An evaluation pass starts only with its tables ready.
+     - The virus run's figure, and the errors run's EVAL issued right after a one-word LOAD.
+   * - D3
+     - A toggle handshake reset on one side only replays or loses commands, STATUS read right after a command showed the previous completion, and a command written during core reset completed OKAY and was lost.
+     - serious
+     - Four-phase handshake with idle zero on both sides, both resets reaching both sides, busy set at the write and cleared by the completion, round sums held and crossed with the acknowledge, ERROR while busy or in core reset, and a core side that starts only after it has seen the request low.
+     - The resets and reset_sweep runs, and the errors run's STATUS read in the first transfer after a command write.
+   * - D4
+     - With one pair per tile the fold emits one value, the packer waits for a second, and the unload returns a stale word.
+     - serious
+     - The last word of a pass with an odd value count is written half filled, with zero in bits 127:64.
+     - The sizes run (n = 1 to 9) and the masks run's three-variable reload.
+   * - D5
+     - With hresetn through a two-flop synchronizer, a write in the first cycle after reset is sampled while the registers are still in reset and completes OKAY.
+     - serious
+     - hresetn is the hclk domain's synchronous reset, used directly with an input delay. Only its copy into clk is synchronized.
+     - The resets run's write and read in the first cycle after hresetn.
+   * - D6
+     - The reload of eight final values into one tile, with beats of two words for two tiles, sends word 1 to tile 1.
+     - serious
+     - Load and unload run address by address over the active tiles, two consecutive words a beat, and s_axis_tready drops every other cycle with one active tile.
+     - The masks run (1, 2, 3 and 8 tiles with an odd word count).
+   * - D7
+     - The top's density (2.2 W/mm2 in the SRAM band, about 2 W/mm2 in the tiles) with 50 um checkerboard bumps gives 1.8% or more at the top, above the share that the plan first gave it.
+     - serious
+     - The 2.4% at virus power is split 0.4% tile and 2.0% top, M8 and M9 are dense power-only meshes, and the top grid is run alone with estimated currents at the first floorplan.
+     - The early grid run in runs/, then each level's ir check and the per-instance figures.
+   * - D8
+     - signoff adds the 5 mW per SRAM to the fakeram Liberty's own power, so each SRAM counted about 9 mW.
+     - serious
+     - signoff reads a run-time copy of the fakeram Liberty with its power groups removed, made by a script.
+     - The power report's macro figure of 5.0 mW per SRAM (not yet run).
+   * - D9
+     - About 5,900 flops a tile need about 3,900 um2 of cells, and 20 chains of 250 hold only 5,000 flops.
+     - minor
+     - Outline and chain count follow the first synthesis.
+     - The first synthesis's flop count and the floorplan check script.
+   * - D10
+     - An SRAM clock 50 ps early at SS is only about 28 ps early at FF, so launching flops miss the fakeram's 50 ps hold by 5 to 9 ps.
+     - minor
+     - The offset is sized at FF, about 55 ps there.
+     - Hold at FF at the SRAM inputs in the top's timing (not yet run).
+   * - D11
+     - Broadcasting T_hi in the cycle after the read breaks the one-cycle read and broadcast that the requirements fix.
+     - minor
+     - No register between the table read and the lanes' operand registers.
+     - The tile's placed timing on that path.
+   * - D12
+     - e(x) A(2,x) B(2,x) can come from the adders and c_tile can be folded into T_hi, saving up to three products a pair.
+     - minor
+     - No change, because the requirements fix the lane at ten products a pair.
+     - None needed.
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - hresetn alone in the middle of a long pass clears the crossing while the core runs on, so STATUS reads idle, a new LOAD is accepted, and either it collides with the old pass or the old completion acknowledges it.
+     - serious
+     - The core copies the command into its own domain when it starts. STATUS.busy also reflects a synchronized core-busy level whose synchronizer hresetn does not clear, so writes get ERROR until the core is idle, and a completion that belongs to no pending request is discarded. hresetn does not reset the stream ports.
+     - The resets run's hresetn during a long pass.
+   * - R2
+     - The virus vector's first round spends 56% of its cycles with busy lanes at most, so power taken over the whole run understates lane power by about 1.8 times.
+     - serious
+     - The virus run prints steady windows inside the evaluation and the fold pass, and power is taken over the fold window, which has busy lanes and full-rate bank traffic together. The throughput figure is kept separate.
+     - The power check's window (not yet run, since it needs the routed netlist).
+   * - R3
+     - After rst_n alone, or a restart of a layer from its load with the same point, the tables are missing or belong to a later round, so the pass hangs or returns wrong sums.
+     - serious
+     - Every LOAD sends the held point and size to the active tiles, which build the first round's tables from them.
+     - The resets run's reload after rst_n without rewriting z, and its restart from the load after two rounds.
+   * - R4
+     - Adding the top's drop at each tile to the tile's own drop assumes the tile's current is spread evenly, but the lanes and tables draw most of it in about half the tile, so the top's drop there can be 1.4 times higher.
+     - serious
+     - The top's IR run must apply each tile's current by location, taken from the tile's own run, at its M7 pins, or the 3% limit must be checked on a flat grid.
+     - Not built yet. The per-instance IR script is part of the first full pass.

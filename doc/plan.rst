@@ -1,0 +1,134 @@
+Shandur-SC sumcheck prover array
+================================
+
+The array is the prover core of a verifiable-computation accelerator.
+It proves one layer of a regular, data-parallel arithmetic circuit by GKR sumcheck over the field of the Mersenne prime p = 2^31 - 1.
+The host reaches its soundness target by independent repetitions, so the hardware handles base-field values only.
+Eight identical tiles (level sumcheck_tile) do the arithmetic, and the top (level sumcheck_array) holds sixteen 256 x 128 SRAMs, their bank controllers, the AXI4-Stream load and unload port, the adder tree over the tiles' round sums, the command crossing and the AHB-Lite register port.
+Everything that can be seen at the ports is specified in the interface description, which this plan does not repeat.
+
+Arithmetic
+----------
+
+A value is 31 bits in a 32-bit slot.
+Doubling is a 31-bit rotate and negation is the bitwise complement, so the extrapolation adders need no multiplier.
+A modular sum is a 32-bit add whose carry is added back in, followed by a compare with p.
+A modular product is a 62-bit product whose upper 31 bits are added to its lower 31 bits, followed by the same reduction.
+
+For every pair of round i a lane computes ten products with its one multiplier:
+
+=========  ===================================================================
+Products   Purpose
+=========  ===================================================================
+2          e(x) = T_lo[x low bits] x T_hi[x high bits] x c_tile
+3          A(s, x) B(s, x) for s = 0, 1, 2, with A(2, x) = 2 A(1, x) - A(0, x)
+3          e(x) A(s, x) B(s, x), accumulated into q(s)
+2          A'(x) = A(0, x) + r (A(1, x) - A(0, x)), and B' alike
+=========  ===================================================================
+
+The first eight belong to the evaluation pass and the last two to the fold pass, which needs the challenge r that the host derives from q.
+The equality factor of the variable being bound and of the variables already bound is applied by the host, so q has degree 2 and three points suffice.
+The requirements fix the lane at ten products a pair, so two identities that would save products (e(x) A(2, x) from the adders, and c_tile folded into T_hi) are not used.
+
+Tile
+----
+
+============================  =========================================================================
+Unit                          Contents
+============================  =========================================================================
+operand_stage                 Skid buffers on the 128-bit operand input and the 64-bit result output,
+                              beat-kind decode, configuration capture
+eq_factor_pipeline            The point z (12 x 31 bits), the table builder with its own multiplier,
+                              T_lo and T_hi (16 entries each), c_tile, read ports and the broadcast
+product_lane (x 2)            Pair registers, extrapolation adders, operand select, one multiplier,
+                              three accumulators, fold adders, one clock gate
+round_sequencer               Pass control, lane schedule, pair dispatch, in-order merge of folded
+                              values, round-sum beats
+digest_feedthrough            One register on the 257-bit digest bus
+mersenne_multiplier           31 x 31 modular product, four pipeline stages
+============================  =========================================================================
+
+The two lanes run in lockstep on pairs 2k and 2k + 1, so the row of T_hi that they need is the same, and one read serves both.
+That read and its broadcast to both lanes' multiplier operand registers take one cycle, with no register between them.
+T_lo is read once per lane.
+
+Three lanes were ruled out.
+The fold pass reads one word a cycle from a single-port bank, so a third lane would idle there, and 16 is not a multiple of 3, so T_hi would no longer be common to the lanes.
+The RTL accepts LANES of 1 or 2 and stops elaboration otherwise.
+
+The tables for round 1 are built when the LOAD command sends the point to the tile.
+The tables for round i + 1 are built during the fold pass of round i, when the lanes do not use them.
+An evaluation pass starts only when its tables are ready.
+Building both tables and c_tile takes 58 products on the builder's own pipelined multiplier.
+
+Top
+---
+
+===============================  ======================================================================
+Unit                             Contents
+===============================  ======================================================================
+bank_controller (x 8)            Two bank_ram wrappers used as ping-pong banks, read and write address
+                                 counters, packing of two folded values into one word, configuration
+                                 and point beats, round-sum capture
+stream_load                      s_axis port register and a registered distribution pipeline
+stream_unload                    Registered collection from the bank controllers and the m_axis port
+                                 register
+round_sum_tree                   Pipelined modular adder tree over the active tiles' q(0), q(1), q(2)
+ahb_registers                    AHB-Lite register port in the hclk domain
+command_crossing                 Four-phase request and acknowledge between hclk and clk, with held data
+array_control                    Core-domain sequencing of load, evaluation, fold and unload
+digest_port_register (x 2)       One register at digest_in and one at digest_out
+===============================  ======================================================================
+
+The digest bus passes through ten registers (one at each top port and one in each tile), within the limit of eleven core cycles across the row.
+
+Throughput
+----------
+
+A lane retires a pair every ten cycles, so a two-lane tile retires one every five.
+In the evaluation pass a tile takes a pair every four cycles (two lanes at eight products a pair), which reads its bank at a quarter of its rate.
+In the fold pass it takes a pair every cycle (two lanes at two products a pair), which is the bank's full read rate, and it writes a packed word every other cycle into the other bank.
+
+The figure lane_cycles_per_pair is the array's lanes times the core cycles in which the first round's two passes run, over the pairs processed, for a full-size layer (n = 9, all eight tiles).
+It reads PASS_CYCLES of both commands, so the crossing between the clocks is not counted.
+With 256 pairs a tile the ideal is 16 x (1,024 + 256) / 2,048 = 10.0.
+The goal of 10.5 leaves 64 cycles for filling and draining both passes, which bounds the sum of the configuration beats, the SRAM read latency, the link registers, the lane pipeline, the merge, the adder tree and the completion.
+
+Clocks, resets and modes
+------------------------
+
+==========  ===================  ===================  ===================================
+Clock       func                 shift                Notes
+==========  ===================  ===================  ===================================
+clk         0.893 ns             10 ns                Core, tiles and SRAMs
+hclk        2.0 ns               10 ns                AHB-Lite only, asynchronous to clk
+==========  ===================  ===================  ===================================
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+Uncertainty is 27 ps for setup and 8 ps for hold.
+
+rst_n is asynchronous and is synchronized into clk by two stages with synchronous flops, because the kit's scan flops have no asynchronous reset.
+In scan mode the synchronizer is bypassed, so that a tester controls the core reset from the pin.
+hresetn is synchronous to hclk, as AMBA requires, and is that domain's reset directly, so a transfer in the first cycle after it rises is taken.
+Its copy into clk, and the core's reset state into hclk, pass through two-stage synchronizers.
+Every register uses a synchronous reset or none.
+
+The minimum reset lengths follow from the crossing.
+rst_n must stay low long enough for the hclk side to see the core's reset through its synchronizer (up to three hclk cycles) and drop its request, and for the core side to see that request low (two clk cycles) before the reset ends.
+That is under 8 hclk cycles plus 4 clk cycles, so the specification asks for 16 clk cycles and 8 hclk cycles.
+hresetn must stay low until its synchronized copy has cleared the core side, which takes three clk cycles, well inside the 4 hclk cycles asked for.
+
+Scan is full, with chains of at most 250 flops and one clock domain per chain.
+Each lane's clock gate is an integrated clock-gating cell whose test enable is scan_en.
+
+Tile port budgets
+-----------------
+
+Every tile port is driven from a register or captured into one inside the tile, and every top-level driver of a tile input is a register.
+The tile's inputs are given 450 ps of external delay and its outputs 500 ps, against the 893 ps period.
+
+The tightest path across the boundary is the digest hop from one tile's register to the next tile's.
+The first tile's output must reach its pin by 893 - 500 - 27 = 366 ps after the mean clock arrival.
+The second tile's input is assumed to arrive at 450 ps and leaves 893 - 450 - 27 = 416 ps to its register.
+The 84 ps between 366 ps and 450 ps covers the 8 um channel wire and the skew between the tiles' clock pins, which the clock spine holds within 10 ps.
+A bank controller's register drives an operand input across the channel under the tile, and the tile's result outputs reach the bank controller's registers, within the same margins.
