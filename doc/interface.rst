@@ -145,7 +145,7 @@ Bit 2 is set when a command ends by a core reset and cleared by the next accepte
 AHB-Lite transfers
 ------------------
 
-The register port has no wait states for OKAY.
+The register port has no wait states for OKAY, except that a COMMAND write takes one, because its code is only known in the data phase.
 A transfer is taken when hsel, hready and htrans(1) are high; IDLE and BUSY transfers get OKAY and do nothing.
 A write takes hwdata in its data phase.
 A read returns hrdata in its data phase.
@@ -153,11 +153,11 @@ A read returns hrdata in its data phase.
 An ERROR response takes two cycles (hreadyout low with hresp high, then both high), and the write has no effect.
 A transfer gets ERROR when:
 
-- hsize is not a word (2);
+- it writes with hsize other than a word (2);
 - it writes COMMAND, SIZE, RANGE, CHALLENGE or a POINT register while STATUS.busy or STATUS.core_reset is set;
 - it writes COMMAND with a code other than 1 to 4.
 
-Reads never get ERROR, and STATUS may be polled at any time.
+Reads never get ERROR, whatever their size, and return the whole word. STATUS may be polled at any time.
 A read of a register in the same transfer that completes a command returns the value before the command's results.
 A STATUS read in the transfer that follows a command write shows busy.
 
@@ -188,7 +188,7 @@ UNLOAD    Reads unload words per tile from each active tile's current bank, in t
 
 EVAL and FOLD complete at once with sequence_error set, and change nothing, when loaded is clear or the round is above n.
 UNLOAD does the same when loaded is clear.
-A command with a zero tile mask, n outside 1 ... 9, n + t above 12, or a zero load or unload count completes at once with sequence_error set.
+Every command checks SIZE and RANGE first: a zero tile mask, n outside 1 ... 9, or a load or unload count of zero or above 256 makes it complete at once with sequence_error set.
 
 A load beat carries two consecutive words of the load sequence, the earlier one in tdata 127:0.
 When the total word count is odd, the last beat carries one word, and tdata 255:128 is ignored.
@@ -197,7 +197,9 @@ With one active tile both go to the same bank, and s_axis_tready is low in every
 s_axis_tlast is expected on the last beat only, and tlast_error is set if it is seen on another beat or missing on the last; the word count decides the end either way.
 s_axis_tready is low whenever no load is running.
 
-The unload uses the same order and packing.
+Load data are reduced on their way into the banks, so the banks hold values in 0 ... p - 1.
+
+The unload uses the same order and packing, and gives a beat at most every other cycle.
 The last beat has m_axis_tlast, and with an odd total its tdata 255:128 is zero.
 m_axis_tvalid is low whenever no unload is running, and a beat is held until m_axis_tready takes it.
 

@@ -1,0 +1,250 @@
+// Bank controller
+
+module bank_controller
+  import sumcheck_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 op_start,
+  input  logic                 op_load,
+  input  logic                 op_eval,
+  input  logic                 op_fold,
+  input  logic                 op_unload,
+  input  logic                 op_end,
+  input  logic                 active,
+  input  logic [2:0]           rank,
+  input  logic [8:0]           word_count,
+  input  logic [127:0]         bus_data,
+  input  logic [1:0]           bus_kind,
+  input  logic [1:0]           bus_index,
+  output logic                 bus_wait,
+  output logic                 done,
+
+  input  logic [1:0]           word_valid,
+  input  logic [1:0][2:0]      word_rank,
+  input  logic [1:0][7:0]      word_address,
+  input  logic [255:0]         word_data,
+
+  input  logic                 pop_advance,
+  input  logic [2:0]           pop_rank,
+  output logic                 head_valid,
+  output logic [127:0]         head_data,
+
+  input  logic [1:0]           sum_select,
+  output logic [30:0]          sum_value,
+
+  output logic                 opnd_in_valid,
+  input  logic                 opnd_in_ready,
+  output logic [127:0]         opnd_in_data,
+  output logic [1:0]           opnd_in_kind,
+  input  logic                 opnd_out_valid,
+  output logic                 opnd_out_ready,
+  input  logic [63:0]          opnd_out_data
+);
+
+  logic         setup_mode;
+  logic         eval_mode;
+  logic         fold_mode;
+  logic         unload_mode;
+  logic         reading;
+  logic         current_bank;
+  logic [2:0]   beats_taken;
+  logic [2:0]   beats_taken_next;
+  logic [2:0]   beats_needed;
+  logic         need_bus;
+  logic         need_bus_next;
+  logic         tile_pop;
+  logic         unload_pop;
+  logic         take_word;
+  logic [8:0]   fetch;
+  logic [8:0]   fetch_next;
+  logic         fetch_in_range;
+  logic         read_enable;
+  logic [127:0] bank0_read_data;
+  logic [127:0] bank1_read_data;
+  logic         capture_valid;
+  logic [63:0]  capture_data;
+  logic [8:0]   received;
+  logic         last_entry;
+  logic [63:0]  hold;
+  logic [30:0]  sum_q2;
+  logic         load_match0;
+  logic         load_match1;
+  logic         fold_write;
+  logic         write_enable;
+  logic [7:0]   write_address;
+  logic [127:0] write_data;
+  logic [127:0] fold_word;
+
+  // Latch the operation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_mode <= 1'b0;
+      eval_mode <= 1'b0;
+      fold_mode <= 1'b0;
+      unload_mode <= 1'b0;
+    end else if (op_start) begin
+      setup_mode <= active & op_load;
+      eval_mode <= active & op_eval;
+      fold_mode <= active & op_fold;
+      unload_mode <= active & op_unload;
+    end
+  end
+
+  assign reading = eval_mode | fold_mode | unload_mode;
+
+  // A load and a fold write the bank that is not current and swap at the end.
+  // A load first points at bank 1 so that it fills bank 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_bank <= 1'b0;
+    end else if (op_start && active && op_load) begin
+      current_bank <= 1'b1;
+    end else if (op_end && (setup_mode || fold_mode)) begin
+      current_bank <= !current_bank;
+    end
+  end
+
+  // Count the configuration and point beats taken by the tile
+  assign beats_needed = setup_mode ? 3'd4 : {2'd0, eval_mode | fold_mode};
+  assign need_bus = beats_taken < beats_needed;
+  assign bus_wait = need_bus & (beats_taken[1:0] == bus_index);
+
+  assign tile_pop = opnd_in_valid & opnd_in_ready;
+  assign unload_pop = pop_advance & head_valid & (rank == pop_rank);
+  assign take_word = (tile_pop & !need_bus) | unload_pop;
+
+  assign beats_taken_next = beats_taken + {2'd0, tile_pop & need_bus};
+  assign need_bus_next = beats_taken_next < beats_needed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_start) begin
+      beats_taken <= 3'd0;
+    end else begin
+      beats_taken <= beats_taken_next;
+    end
+  end
+
+  // Read the head word again in every cycle until it is taken, because the bank
+  // output is valid only in the cycle after a read. The bank output register
+  // then holds the head for the tile and the unload.
+  assign fetch_next = op_start ? 9'd0 : fetch + {8'd0, take_word};
+  assign fetch_in_range = take_word ? (fetch + 9'd1 < word_count) : (fetch < word_count);
+  assign read_enable = op_start ? (active & !op_load) : reading & fetch_in_range;
+
+  always_ff @(posedge clk) begin
+    fetch <= fetch_next;
+  end
+
+  assign head_data = current_bank ? bank1_read_data : bank0_read_data;
+
+  // Offer the bus beat, then the words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opnd_in_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else if (op_start) begin
+      opnd_in_valid <= active & !op_unload;
+      head_valid <= 1'b0;
+    end else begin
+      opnd_in_valid <= need_bus_next ? (beats_taken_next[1:0] == bus_index) : (eval_mode | fold_mode) & read_enable;
+      head_valid <= unload_mode & read_enable;
+    end
+  end
+
+  assign opnd_in_data = need_bus ? {bus_data[127:15], bus_data[14:12] | ((bus_kind == KIND_CONFIG) ? rank : 3'd0), bus_data[11:0]} : head_data;
+  assign opnd_in_kind = need_bus ? bus_kind : KIND_PAIR;
+
+  // Capture the tile results
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opnd_out_ready <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      opnd_out_ready <= 1'b1;
+      capture_valid <= opnd_out_valid & opnd_out_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_data <= opnd_out_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_start) begin
+      received <= 9'd0;
+    end else if (capture_valid) begin
+      received <= received + 9'd1;
+    end
+  end
+
+  assign last_entry = received + 9'd1 == word_count;
+
+  // Keep an even folded value, or q(0) and q(1)
+  always_ff @(posedge clk) begin
+    if (capture_valid && !received[0]) begin
+      hold <= capture_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid && received[0]) begin
+      sum_q2 <= capture_data[30:0];
+    end
+  end
+
+  // Flag completion
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_start) begin
+      done <= 1'b0;
+    end else if (setup_mode && !need_bus) begin
+      done <= 1'b1;
+    end else if (capture_valid && ((eval_mode && received[0]) || (fold_mode && last_entry))) begin
+      done <= 1'b1;
+    end
+  end
+
+  // Pack folded values in pairs, half filling the last word of an odd count
+  assign fold_word = received[0] ? {capture_data, hold} : {64'd0, capture_data};
+  assign fold_write = capture_valid & fold_mode & (received[0] | last_entry);
+
+  assign load_match0 = word_valid[0] & setup_mode & (rank == word_rank[0]);
+  assign load_match1 = word_valid[1] & setup_mode & (rank == word_rank[1]);
+
+  assign write_enable = load_match0 | load_match1 | fold_write;
+  assign write_address = load_match1 ? word_address[1] : load_match0 ? word_address[0] : received[8:1];
+  assign write_data = load_match1 ? word_data[255:128] : load_match0 ? word_data[127:0] : fold_word;
+
+  // Ping-pong banks
+  bank_ram u_bank_0 (
+    .clk        (clk),
+    .enable     (current_bank ? write_enable : read_enable),
+    .write      (current_bank),
+    .address    (current_bank ? write_address : fetch_next[7:0]),
+    .write_data (write_data),
+    .read_data  (bank0_read_data)
+  );
+
+  bank_ram u_bank_1 (
+    .clk        (clk),
+    .enable     (current_bank ? read_enable : write_enable),
+    .write      (!current_bank),
+    .address    (current_bank ? fetch_next[7:0] : write_address),
+    .write_data (write_data),
+    .read_data  (bank1_read_data)
+  );
+
+  // Present this tile's round sum to the tree
+  always_comb begin
+    case (sum_select)
+      2'd0: sum_value = hold[30:0];
+      2'd1: sum_value = hold[62:32];
+      default: sum_value = sum_q2;
+    endcase
+    if (!active) begin
+      sum_value = 31'd0;
+    end
+  end
+
+endmodule
