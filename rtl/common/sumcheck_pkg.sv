@@ -5,6 +5,9 @@ package sumcheck_pkg;
   // Field
   localparam logic [30:0] P = 31'h7fff_ffff;
 
+  // Multiplier pipeline depth
+  localparam int MULTIPLY_LATENCY = 4;
+
   // Scan chains per level
   localparam int TILE_SCAN_CHAINS = 24;
   localparam int TOP_SCAN_CHAINS = 28;
