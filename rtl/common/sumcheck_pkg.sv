@@ -9,7 +9,7 @@ package sumcheck_pkg;
   localparam int MULTIPLY_LATENCY = 4;
 
   // Scan chains per level
-  localparam int TILE_SCAN_CHAINS = 24;
+  localparam int TILE_SCAN_CHAINS = 21;
   localparam int TOP_SCAN_CHAINS = 28;
   localparam int ARRAY_SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

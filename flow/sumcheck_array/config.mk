@@ -1,0 +1,58 @@
+# Sumcheck array
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+
+export DESIGN_NAME = sumcheck_array
+export DESIGN_NICKNAME = sumcheck_array
+export LEVEL_DIR = $(PROJECT_ROOT)/flow/sumcheck_array
+
+# Sources and constraints
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/sumcheck_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sumcheck_array_func.sdc
+export LEVEL_SDC_FILE = $(SDC_FILE)
+
+# Tile and SRAM views
+ARRAY_TILE_RESULTS ?= $(PROJECT_ROOT)/build/sumcheck_tile/results/asap7/sumcheck_tile/base
+export ARRAY_TILE_LEF ?= $(ARRAY_TILE_RESULTS)/sumcheck_tile.lef
+export ARRAY_TILE_SLOW_LIB ?= $(ARRAY_TILE_RESULTS)/sumcheck_tile_slow.lib
+export ARRAY_TILE_FAST_LIB ?= $(ARRAY_TILE_RESULTS)/sumcheck_tile_fast.lib
+ARRAY_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export ADDITIONAL_LEFS = $(ARRAY_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(ARRAY_TILE_SLOW_LIB) $(ARRAY_SRAM_LIB)
+export LEVEL_SLOW_LIB_FILES = $(ARRAY_TILE_SLOW_LIB) $(ARRAY_SRAM_LIB)
+export LEVEL_FAST_LIB_FILES = $(ARRAY_TILE_FAST_LIB) $(ARRAY_SRAM_LIB)
+
+# Floorplan
+export ARRAY_TILE_MASTER = sumcheck_tile
+export ARRAY_SRAM_MASTER = fakeram_256x128
+export ARRAY_TILE_CHANNEL = 8
+export ARRAY_BANK_CHANNEL = 25
+export ARRAY_FLANK = 16.5
+export ARRAY_STRIP = 20
+export ARRAY_TILE_GAP = 10
+export ARRAY_CORE_MARGIN = 1.08
+export ARRAY_MIN_ROW = 14
+export ARRAY_PIN_LAYER = M5
+export ARRAY_PIN_PITCH = 0.288
+
+# Take DIE_AREA and CORE_AREA from die_area.tcl, run on the synthesized netlist
+ARRAY_DIE_AREA_MK ?= $(WORK_HOME)/die_area.mk
+export ARRAY_DIE_AREA_MK
+-include $(ARRAY_DIE_AREA_MK)
+
+export IO_CONSTRAINTS = $(LEVEL_DIR)/io_place.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -1,0 +1,38 @@
+# Sumcheck array rules
+
+ARRAY_LEVEL := $(ROOT)/flow/sumcheck_array
+ARRAY_BUILD := $(BUILD)/sumcheck_array
+ARRAY_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/base
+ARRAY_BUMPS := $(ARRAY_BUILD)/power_sources.toml
+array_flow = $(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,floorplan)
+
+# Run the stages after the tile's views
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,sumcheck_array,array,$(stage))))
+$(ARRAY_BUILD)/stamps/synth.done: $(BUILD)/sumcheck_tile/stamps/abstract.done
+
+# Size the die from the synthesized netlist before the floorplan's digest is taken,
+# so that a new tile size reaches the floorplan through DIE_AREA
+$(ARRAY_BUILD)/stamps/die_area.done: $(ARRAY_BUILD)/stamps/synth.done \
+  $(ARRAY_LEVEL)/die_area.tcl $(ARRAY_LEVEL)/array_layout.tcl
+	$(array_flow) run RUN_SCRIPT=$(ARRAY_LEVEL)/die_area.tcl RUN_LOG_NAME_STEM=2_0_die_area
+	@touch $@
+
+$(ARRAY_BUILD)/stamps/floorplan.digest: $(ARRAY_BUILD)/stamps/die_area.done
+
+.PHONY: array array-die array-bumps array-grid-check clean-array
+array: array-final
+
+array-die: $(ARRAY_BUILD)/stamps/die_area.done
+
+# Write the bump feed points for sign-off
+array-bumps: $(ARRAY_BUILD)/stamps/floorplan.done
+	$(array_flow) run RUN_SCRIPT=$(ROOT)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=2_5_bump_sources \
+	  BUMP_ODB=$(ARRAY_RESULTS)/2_floorplan.odb BUMP_TOML=$(ARRAY_BUMPS)
+
+# Run the grid alone with estimated loads, fed at the bumps
+array-grid-check: array-bumps
+	$(array_flow) run RUN_SCRIPT=$(ARRAY_LEVEL)/grid_check.tcl RUN_LOG_NAME_STEM=2_6_grid_check \
+	  ARRAY_GRID_ODB=$(ARRAY_RESULTS)/2_floorplan.odb ARRAY_BUMP_TOML=$(ARRAY_BUMPS)
+
+clean-array:
+	rm -rf $(ARRAY_BUILD)
