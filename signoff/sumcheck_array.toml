@@ -1,0 +1,41 @@
+# Sumcheck array
+
+include = "signoff/sumcheck_array.limits.toml"
+design = "designs/sumcheck_array.json"
+
+[files]
+synth = "build/sumcheck_array/results/asap7/sumcheck_array/base/1_2_yosys.v"
+odb = "build/sumcheck_array/results/asap7/sumcheck_array/base/6_final.odb"
+gds = "build/sumcheck_array/results/asap7/sumcheck_array/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sumcheck_array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sumcheck_array_shift.sdc"]
+
+# Hardened tile
+[[macro]]
+name = "sumcheck_tile"
+lef = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/sumcheck_tile.lef"
+gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.gds"
+lib = { slow = "build/sumcheck_tile/views/sumcheck_tile_slow.lib", fast = "build/sumcheck_tile/views/sumcheck_tile_fast.lib", typical = "build/sumcheck_tile/views/sumcheck_tile_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Power on the fold window of the virus vector, where lanes and banks are busiest
+[power]
+workload = "test=virus"
+from_ns = "fold_window_start_ns"
+to_ns = "fold_window_end_ns"

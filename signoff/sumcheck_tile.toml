@@ -1,0 +1,31 @@
+# Sumcheck tile
+
+include = "signoff/sumcheck_tile.limits.toml"
+design = "designs/sumcheck_tile.json"
+
+[files]
+synth = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/1_2_yosys.v"
+odb = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.odb"
+gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sumcheck_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sumcheck_tile_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Power on the fold window of the virus vector, where lanes and banks are busiest
+[power]
+workload = "test=virus"
+from_ns = "fold_window_start_ns"
+to_ns = "fold_window_end_ns"
