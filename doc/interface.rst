@@ -139,7 +139,9 @@ Bit    Name            Meaning
 15:12  round           The round that the next EVAL or FOLD runs (1 ... n + 1), zero before a load
 =====  ==============  ==========================================================================
 
-Bits 3, 4, 8 and 15:12, PASS_CYCLES and Q0 to Q2 are updated together when a command completes, and keep their values otherwise.
+Bits 3, 4, 8 and 15:12 and PASS_CYCLES take their new values together when a command completes, no later than busy clears, and keep them otherwise.
+Q0 to Q2 change only when an EVAL completes without sequence_error.
+tlast_error describes the last LOAD, and other commands leave it as it is.
 Bit 2 is set when a command ends by a core reset and cleared by the next accepted command write.
 
 AHB-Lite transfers
@@ -188,7 +190,7 @@ UNLOAD    Reads unload words per tile from each active tile's current bank, in t
 
 EVAL and FOLD complete at once with sequence_error set, and change nothing, when loaded is clear or the round is above n.
 UNLOAD does the same when loaded is clear.
-Every command checks SIZE and RANGE first: a zero tile mask, n outside 1 ... 9, or a load or unload count of zero or above 256 makes it complete at once with sequence_error set.
+Every command checks SIZE and RANGE first: a zero tile mask, n outside 1 ... 9, or a load or unload count of zero or above 256 makes it complete at once with sequence_error set, and it then changes nothing else.
 
 A load beat carries two consecutive words of the load sequence, the earlier one in tdata 127:0.
 When the total word count is odd, the last beat carries one word, and tdata 255:128 is ignored.

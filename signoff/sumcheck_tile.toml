@@ -8,6 +8,10 @@ synth = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/1_2_yosys.v"
 odb = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.odb"
 gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.gds"
 
+# SRAM of the top, for the bench that tests the tile where it stands
+[[macro]]
+name = "fakeram_256x128"
+
 # Modes
 [[mode]]
 name = "func"

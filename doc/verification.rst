@@ -1,0 +1,143 @@
+Verification
+============
+
+The array is verified at its ports by one self-checking testbench, ``sumcheck_array_tb``, written from the Interface document.
+It drives the AHB-Lite register port, the two AXI4-Stream ports and the digest feedthrough, and it checks every result against its own model of the field arithmetic, the banks and the round protocol.
+A Python reference model in ``model/`` is kept beside it and supplies the golden cases in ``tests/cases/``.
+
+Reference model
+---------------
+
+``model/sumcheck_model.py`` holds the field arithmetic over p = 2^31 - 1, the equality factors, the evaluation and fold passes, the load and unload order, and the core state over a whole job.
+Its self-test proves random layers end to end as a host would, with the tile variables bound by the reload into one tile, and compares the final claim with the multilinear extensions of A and B:
+
+.. code-block:: sh
+
+   python3 model/sumcheck_model.py --selftest
+
+``model/gen_cases.py`` writes the golden cases.
+Each file lists, one 32-bit hex word a line, the layer (n, t, mask, load and unload words), the point, the load words in stream order, then the challenge and q(0), q(1), q(2) of every round, and the unloaded words as the port must show them.
+Run it again after you change the model, and commit the files it writes.
+
+Testbench
+---------
+
+The bench is built with Verilator, with the RTL files followed by ``tb/sumcheck_tb_pkg.sv`` and the other bench files, and it runs from the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module sumcheck_array_tb <RTL files> <bench files>
+   obj_dir/Vsumcheck_array_tb +test=random +seed=1 +period_ns=0.893
+
+The SRAM and clock-gate cells come from the ASAP7 kit.
+Note that the kit's fakeram model ORs each write into the old word, so you must simulate with a copy that writes plainly.
+
+``+period_ns`` sets the clk period.
+hclk runs at 2.0 ns from a phase offset of 0.314 ns, so the two clocks drift through every relative phase.
+A run prints a line for each job or phase, and its last line is ``BENCH PASS``, or ``BENCH FAIL`` with the first error.
+It stops after ten errors, and a watchdog ends it after 120,000 clk cycles (20,000 for the virus run).
+
+=======================  ============================================================================
+File                     Contents
+=======================  ============================================================================
+sumcheck_tb_pkg.sv       Field arithmetic, the array model (banks, round, loaded flag), the host model
+ahb_manager.sv           AHB-Lite manager with pipelined transfers and wait states of another subordinate
+ahb_checker.sv           hreadyout and hresp rules
+axis_source.sv           Load source with random gaps on s_axis_tvalid
+axis_sink.sv             Unload sink with random stalls on m_axis_tready
+digest_checker.sv        Digest driver and ten-cycle latency check
+reset_port_checker.sv    Stream ports during core reset
+sumcheck_array_tb.sv     Clocks, resets, register image, command checks and the runs
+=======================  ============================================================================
+
+Every run applies these checks:
+
+- Q0 to Q2 after each EVAL, and every unloaded word, against the model.
+- The host check that q(0) and q(1), weighted by the host's own factor of z(i - 1), reproduce the previous claim.
+- STATUS after each command, and busy in the STATUS read that follows each command write.
+- PASS_CYCLES not above the cycles that the command took.
+- Bit 31 zero and values reduced in every unload slot, and zero in the unused half of an odd last beat.
+- m_axis_tlast on the last unload beat only, and beats held until taken.
+- No wait state on an OKAY response, and the two-cycle ERROR response.
+- s_axis_tready and m_axis_tvalid low during core reset, s_axis_tready low with no load running, and m_axis_tvalid low with no unload running.
+- digest_out_data equal to digest_in_data of ten clk cycles before in every cycle, and digest_out_valid likewise, except that it must stay low during a core reset and for ten cycles after it.
+
+Runs
+----
+
+The runs are selected by plusargs.
+The cycle counts are clk cycles at 0.893 ns.
+
+==============================  ========  ==================================================================
+Plusargs                        Cycles    Coverage
+==============================  ========  ==================================================================
++test=random +seed=1            5,900     Full-size layer (n = 9, eight tiles, random t), every round, an
+                                          unload after a random round, then a random smaller layer
++test=random +seed=2            6,000     The same with another seed
++test=sizes                     13,900    Every local variable count from 1 to 9 with random masks
++test=masks                     4,800     One, two, three and eight tiles, odd word totals, and the reload of
+                                          the eight final values into one tile as n = 3, t = 0, with the final
+                                          claim checked against the multilinear extensions
++test=golden                    3,400     The golden cases, compared exactly
++test=backpressure              4,200     Gaps on s_axis_tvalid, stalls on m_axis_tready, and the input
+                                          values 0, p - 1, 2^31 - 1 and bit 31 set, with every fold unloaded
++test=digest                    1,300     Random digest data and valid through jobs and both resets
++test=errors                    3,300     Register fields, unlisted addresses, hsize, BUSY and IDLE,
+                                          command codes, sequence errors, writes while busy and in core
+                                          reset, misplaced s_axis_tlast, EVAL at once after a short LOAD
++test=resets                    14,500    Each reset alone during LOAD, EVAL, FOLD and UNLOAD, while idle
+                                          after one and two commands, accesses in the first cycle after
+                                          each reset, hresetn during a long pass, reload without rewriting
+                                          z, and a restart from the load
++test=reset_sweep               53,400    rst_n, hresetn and both at their minimum lengths, at every clk
+                                          cycle of a FOLD handshake, each followed by a checked command
++test=virus                     9,900     Sustained workload for power and throughput
+==============================  ========  ==================================================================
+
+All runs together take under 3 seconds on RTL.
+
+Sustained workload
+------------------
+
+The virus run loads a full-size layer (n = 9, every tile active, random operands) at one beat a cycle, runs all nine rounds and then round 1 twice more from a reload.
+The digest input toggles every bit and its valid in every cycle, and m_axis_tready stays high.
+It fails if the full-rate load is held back in any cycle.
+It prints these figures:
+
+============================  =====================================================================
+Figure                        Meaning
+============================  =====================================================================
+lane_cycles_per_pair          16 lanes times the PASS_CYCLES of round 1's EVAL and FOLD, over 2048
+                              pairs
+eval_window_start_ns          40 clk cycles after round 1's EVAL starts
+eval_window_end_ns            40 clk cycles before it ends
+fold_window_start_ns          The same for round 1's FOLD
+fold_window_end_ns
+cycles                        clk cycles of the run
+============================  =====================================================================
+
+A pass is taken to start three clk cycles after its command write, and to last PASS_CYCLES.
+You can use either window for power, since both are steady.
+
+Readings of the specification
+-----------------------------
+
+Where the Interface document leaves a result open, the bench does not check it:
+
+- Q0 to Q2 are compared only after EVAL.
+- STATUS.tlast_error is compared only after LOAD.
+- loaded and round are not assumed after a LOAD refused for its size, because a good LOAD always follows.
+- A read with a non-word hsize is not tried, because the document says both that such a transfer gets ERROR and that reads never do.
+- A zero load or unload count is tried only on the command that uses it.
+- After rst_n alone in the middle of a FOLD handshake, the bench accepts either the completed fold or an abandoned command, and after hresetn alone either the fold or none, but never two folds.
+
+Not covered
+-----------
+
+- The saturation of PASS_CYCLES at 65,535 cycles.
+- Scan shift and scan mode.
+- The sumcheck_tile ports on their own, which are reached only through the array.
+- Load and unload counts that leave words of the bank unwritten by the job, apart from reading back a load.
+- Writes and reads at addresses that are not word aligned.
+- A change of SIZE or POINT between the LOAD of a layer and its rounds.
+- Clock frequencies other than the given clk period, and clock stops.

@@ -1,0 +1,60 @@
+// AXI4-Stream unload sink
+
+`timescale 1ns / 1ps
+
+module axis_sink (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [255:0] tdata,
+  input  logic         tvalid,
+  input  logic         tlast,
+  output logic         tready
+);
+
+  import sumcheck_tb_pkg::*;
+
+  localparam realtime DRIVE = 0.1;
+
+  beat_t data_queue[$];
+  bit last_queue[$];
+  int stall_percent = 0;
+  int expected = 0;
+  bit held = 0;
+  beat_t held_data;
+  bit held_last;
+
+  initial
+    tready = 0;
+
+  function automatic void flush();
+    data_queue = {};
+    last_queue = {};
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held = 0;
+      expected = 0;
+    end else begin
+      // check the valid side
+      if (held && !(tvalid && tdata == held_data && tlast == held_last))
+        report_error("m_axis beat changed or dropped before it was taken");
+      if (tvalid && expected == 0)
+        report_error("m_axis_tvalid high with no unload running");
+
+      if (tvalid && tready) begin
+        data_queue.push_back(tdata);
+        last_queue.push_back(tlast);
+        if (expected > 0)
+          expected--;
+      end
+      held = tvalid && !tready;
+      held_data = tdata;
+      held_last = tlast;
+    end
+
+    #(DRIVE);
+    tready = $urandom_range(99) >= stall_percent;
+  end
+
+endmodule
