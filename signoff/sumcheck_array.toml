@@ -27,6 +27,31 @@ lib = { slow = "build/sumcheck_tile/views/sumcheck_tile_slow.lib", fast = "build
 [[macro]]
 name = "fakeram_256x128"
 
+# Ports that the specification gives no budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.447]
+output_ns = [0.0, 0.447]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

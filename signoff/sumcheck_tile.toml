@@ -21,6 +21,23 @@ sdc = ["constraints/sumcheck_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/sumcheck_tile_shift.sdc"]
 
+# Port budgets of the tile, derived in the plan
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

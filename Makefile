@@ -1,0 +1,106 @@
+# Sumcheck array build
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+
+# The platform sets DONT_USE_CELLS itself, so the lists go on the flow's command line. Synthesis
+# must not map to DFFHQx4, which has no scan twin, and maps without SLVT, which timing repair then
+# uses only where a path needs it. After the scan swap the scan flops may be resized.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_SL
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
+
+# Flow steps of each stage
+STEPS_synth := do-yosys-canonicalize do-yosys do-1_synth
+STEPS_floorplan := do-floorplan
+STEPS_global_place := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+STEPS_place := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+STEPS_cts := do-cts
+STEPS_route := do-route
+STEPS_final := do-finish do-gds
+STEPS_abstract := do-generate_abstract
+
+PREVIOUS_floorplan := synth
+PREVIOUS_global_place := floorplan
+PREVIOUS_place := global_place
+PREVIOUS_cts := place
+PREVIOUS_route := cts
+PREVIOUS_final := route
+PREVIOUS_abstract := final
+
+STAGES := synth floorplan global_place place cts route final abstract
+
+# Arguments of every flow run of a level
+flow_arguments = WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(if $(filter synth,$(2)),$(SYNTH_DONT_USE),$(FLOW_DONT_USE))"
+flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk
+
+# Stage rules: $(1) design, $(2) short name, $(3) stage
+# A stage reruns when the digest of its inputs changes or an earlier stage has rerun. The digest
+# file is rewritten only when its content changes, so dates set by a checkout do not count.
+define stage_rules
+$(BUILD)/$(1)/stamps/$(3).digest: FORCE
+	@mkdir -p $$(dir $$@)
+	@python3 $(ROOT)/flow/common/stage_digest.py --stage $(3) --root $(ROOT) \
+	  --config $(ROOT)/flow/$(1)/config.mk $$(call flow_arguments,$(1),$(3)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(3): inputs changed"; fi
+
+$(BUILD)/$(1)/stamps/$(3).done: $(BUILD)/$(1)/stamps/$(3).digest \
+  $(if $(PREVIOUS_$(3)),$(BUILD)/$(1)/stamps/$(PREVIOUS_$(3)).done)
+	@echo "$(1) $(3): running $(STEPS_$(3))"
+	$$(call flow,$(1)) $$(call flow_arguments,$(1),$(3)) $(STEPS_$(3))
+	@touch $$@
+
+.PHONY: $(2)-$(3)
+$(2)-$(3): $(BUILD)/$(1)/stamps/$(3).done
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Tile
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,sumcheck_tile,tile,$(stage))))
+
+.PHONY: tile
+tile: tile-final
+
+# Array, whose own rules take precedence when they exist
+ifneq ($(wildcard $(ROOT)/flow/sumcheck_array/level.mk),)
+include $(ROOT)/flow/sumcheck_array/level.mk
+else
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,sumcheck_array,array,$(stage))))
+$(BUILD)/sumcheck_array/stamps/synth.done: $(BUILD)/sumcheck_tile/stamps/abstract.done
+endif
+
+# Flow check of the tile through global placement
+# Each mode fails on a warning while its constraints are read, such as a name that matches nothing.
+TILE_RESULTS := $(BUILD)/sumcheck_tile/results/asap7/sumcheck_tile/base
+TILE_LOGS := $(BUILD)/sumcheck_tile/logs/asap7/sumcheck_tile/base
+
+.PHONY: flow-check-tile
+flow-check-tile: $(BUILD)/sumcheck_tile/stamps/global_place.done
+	@for mode in func shift; do \
+	  echo "flow check: $$mode mode on 3_3_place_gp.odb"; \
+	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,global_place) run \
+	    RUN_SCRIPT=$(ROOT)/flow/common/flow_check.tcl RUN_LOG_NAME_STEM=flow_check_$$mode \
+	    CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(ROOT)/constraints/sumcheck_tile_$$mode.sdc > /dev/null 2>&1; \
+	  if ! grep -q "^flow check: .* clean$$" $(TILE_LOGS)/flow_check_$$mode.log || \
+	    sed -n '/flow check: .* reading .*\.sdc/,$$p' $(TILE_LOGS)/flow_check_$$mode.log | \
+	    grep -E "FLOW CHECK FAIL|\[(WARNING|ERROR) (STA|ORD)-[0-9]+\]|^Error"; then \
+	    echo "flow check: $$mode mode failed, see $(TILE_LOGS)/flow_check_$$mode.log"; exit 1; \
+	  fi; \
+	done
+	@echo "flow check: pass"
+
+# Floorplan and scan targets
+.PHONY: check-floorplan-tile
+check-floorplan-tile: $(BUILD)/sumcheck_tile/stamps/place.done
+	CHECK_ODB=$(TILE_RESULTS)/3_place.odb CHECK_CONFIG=$(ROOT)/flow/sumcheck_tile/config.mk \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/tests/check_floorplan.tcl
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(BUILD)/sumcheck_tile

@@ -1,0 +1,63 @@
+# Sumcheck array, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Shift clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Shift mode
+# Hold scan_en and scan_mode high, which selects every scan input, opens the lane clock gates and
+# takes the core reset straight from rst_n.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# Each port keeps 3 ns of the 10 ns shift period outside the die. The tiles budget 4 ns at their
+# own pins, which leaves 1 ns for the top's wiring.
+set core_outside [at_mean_arrival clk]
+set bus_outside [at_mean_arrival hclk]
+
+# Scan chains
+set_input_delay {*}$core_outside -max 3000 [get_ports scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
+set_output_delay {*}$core_outside -max 3000 [get_ports scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+
+# Core reset, driven by the tester
+set_input_delay {*}$core_outside -max 3000 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+
+# Stream and digest ports
+set_input_delay {*}$core_outside -max 3000 [get_ports {s_axis_tdata s_axis_tvalid s_axis_tlast m_axis_tready digest_in_data digest_in_valid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_tdata s_axis_tvalid s_axis_tlast m_axis_tready digest_in_data digest_in_valid}]
+set_output_delay {*}$core_outside -max 3000 [get_ports {s_axis_tready m_axis_tdata m_axis_tvalid m_axis_tlast digest_out_data digest_out_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {s_axis_tready m_axis_tdata m_axis_tvalid m_axis_tlast digest_out_data digest_out_valid}]
+
+# AHB-Lite ports
+set_input_delay {*}$bus_outside -max 3000 [get_ports {hsel haddr htrans hwrite hsize hwdata hready hresetn}]
+set_input_delay {*}$bus_outside -min 0 [get_ports {hsel haddr htrans hwrite hsize hwdata hready hresetn}]
+set_output_delay {*}$bus_outside -max 3000 [get_ports {hreadyout hresp hrdata}]
+set_output_delay {*}$bus_outside -min 0 [get_ports {hreadyout hresp hrdata}]
+
+# Clock crossings
+# Chains never cross between clk and hclk. Keep the functional bound on the crossings.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 893
+# Skip the hold check between the two tester clocks, which are not aligned.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Bound the return path in the same way.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 893
+# Skip the hold check between the two tester clocks, which are not aligned.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Stage input digest"""
+
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+import yaml
+
+# Stages of the root Makefile against the stage names of the flow's variables
+FLOW_STAGES = {
+    "synth": ["synth"],
+    "floorplan": ["floorplan"],
+    "global_place": ["place"],
+    "place": ["place"],
+    "cts": ["cts"],
+    "route": ["grt", "route"],
+    "final": ["final"],
+    "abstract": ["final"],
+}
+
+
+def stage_variables(flow_home, stage):
+    with open(os.path.join(flow_home, "scripts", "variables.yaml")) as file:
+        known = yaml.safe_load(file)
+    chosen = []
+    for name, entry in known.items():
+        stages = entry.get("stages", ["All stages"])
+        if "All stages" in stages or set(stages) & set(FLOW_STAGES[stage]):
+            chosen.append(name)
+    return chosen, set(known)
+
+
+def project_variables(config):
+    names = []
+    pending = [config]
+    while pending:
+        path = pending.pop()
+        with open(path) as file:
+            text = file.read()
+        names += re.findall(r"^export\s+(\w+)", text, re.M)
+        for include in re.findall(r"^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", text, re.M):
+            pending.append(os.path.normpath(os.path.join(os.path.dirname(path), include)))
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", required=True, choices=sorted(FLOW_STAGES))
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--root", required=True)
+    parser.add_argument("make_arguments", nargs="*")
+    args = parser.parse_args()
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+
+    # Collect the flow's variables of this stage and the project's own
+    names, known = stage_variables(flow_home, args.stage)
+    if args.stage != "synth":
+        names += [name for name in project_variables(args.config) if name not in known]
+    names = sorted(set(names))
+
+    # Ask the flow for their values
+    command = ["make", "-s", "--no-print-directory", "-C", flow_home,
+               "DESIGN_CONFIG=" + args.config] + args.make_arguments
+    command += ["print-" + name for name in names]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode:
+        sys.stderr.write(result.stderr)
+        sys.exit(result.returncode)
+
+    # Hash the values and the content of every project file that they name
+    digest = hashlib.sha256()
+    root = os.path.realpath(args.root)
+    for line in sorted(result.stdout.splitlines()):
+        digest.update(line.encode() + b"\n")
+        for word in line.split()[1:]:
+            path = os.path.realpath(word)
+            if path.startswith(root + os.sep) and os.path.isfile(path):
+                with open(path, "rb") as file:
+                    digest.update(hashlib.sha256(file.read()).digest())
+    print(digest.hexdigest())
+
+
+if __name__ == "__main__":
+    main()
