@@ -236,6 +236,8 @@ After hresetn, STATUS.busy stays set until the core has finished that command, w
 An AHB transfer in the first cycle after hresetn rises is taken as usual.
 
 With both resets asserted together, both sides are cleared and no command is pending.
+
+With scan_mode high, each reset takes effect straight from its pin, without its synchronizer or the tile's reset register, so that a tester controls it. The function is otherwise unchanged, and scan_en must stay low outside scan shift.
 The first load beat or register write after a reset is accepted as usual once the port shows ready.
 
 Tile ports

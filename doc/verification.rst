@@ -58,7 +58,7 @@ Every run applies these checks:
 - PASS_CYCLES not above the cycles that the command took.
 - Bit 31 zero and values reduced in every unload slot, and zero in the unused half of an odd last beat.
 - m_axis_tlast on the last unload beat only, and beats held until taken.
-- No wait state on an OKAY response, and the two-cycle ERROR response.
+- No wait state on an OKAY response except the one of a COMMAND write, and the two-cycle ERROR response.
 - s_axis_tready and m_axis_tvalid low during core reset, s_axis_tready low with no load running, and m_axis_tvalid low with no unload running.
 - digest_out_data equal to digest_in_data of ten clk cycles before in every cycle, and digest_out_valid likewise, except that it must stay low during a core reset and for ten cycles after it.
 
