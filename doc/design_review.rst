@@ -21,7 +21,7 @@ First review
    * - D1
      - Three lanes in lockstep take pairs whose T_hi rows differ (15, 16, 17 in round one), and the single-port bank holds the fold pass to one word a cycle, which gives 11.06 lane-cycles per pair before any fill.
      - serious
-     - LANES is 1 or 2, and any other value stops elaboration. A tile under 25,000 cells at two lanes corrects the planned size rather than being padded.
+     - LANES is 1 or 2, and any other value stops elaboration. The first synthesis gave 26,861 cells with one lane and 34,707 with two, so the tile is built with one lane, the count nearest the planned 25,000.
      - The first synthesis's cell table in runs/, and the virus run's lane_cycles_per_pair.
    * - D2
      - The measured first round waited for about 65 cycles of table building against an allowance of 64, which put the figure at 10.6 to 10.7.

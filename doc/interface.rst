@@ -296,4 +296,4 @@ Unused bits of result beats are zero.
 
 A tile's tables are for the round of its last setup beat, advanced by one at the end of each fold pass.
 A pass waits for its tables. The tile takes at most two pair beats into its input buffer before they are ready, and opnd_in_ready then stays low until they are.
-At full rate the tile takes a pair every four cycles in the evaluation pass and a pair every cycle in the fold pass, and then needs opnd_out_ready held high.
+The tile has one product lane. At full rate it takes a pair every eight cycles in the evaluation pass and a pair every two cycles in the fold pass, and then needs opnd_out_ready held high.

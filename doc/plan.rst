@@ -40,7 +40,7 @@ operand_stage                 Skid buffers on the 128-bit operand input and the 
                               beat-kind decode, configuration capture
 eq_factor_pipeline            The point z (12 x 31 bits), the table builder with its own multiplier,
                               T_lo and T_hi (16 entries each), c_tile, read ports and the broadcast
-product_lane (x 2)            Pair registers, extrapolation adders, operand select, one multiplier,
+product_lane (x LANES)        Pair registers, extrapolation adders, operand select, one multiplier,
                               three accumulators, fold adders, one clock gate
 round_sequencer               Pass control, lane schedule, pair dispatch, in-order merge of folded
                               values, round-sum beats
@@ -48,8 +48,9 @@ digest_feedthrough            One register on the 257-bit digest bus
 mersenne_multiplier           31 x 31 modular product, four pipeline stages
 ============================  =========================================================================
 
-The two lanes run in lockstep on pairs 2k and 2k + 1, so the row of T_hi that they need is the same, and one read serves both.
-That read and its broadcast to both lanes' multiplier operand registers take one cycle, with no register between them.
+The tile is built with one lane (LANES = 1), chosen at the first synthesis, which put a tile at 26,861 cells with one lane and 34,707 with two against the planned 25,000 (see the cell table in runs/).
+With two lanes, they run in lockstep on pairs 2k and 2k + 1, so the row of T_hi that they need is the same, and one read serves both.
+That read and its broadcast to every lane's multiplier operand register take one cycle, with no register between them.
 T_lo is read once per lane.
 
 Three lanes were ruled out.
@@ -85,14 +86,16 @@ The digest bus passes through ten registers (one at each top port and one in eac
 Throughput
 ----------
 
-A lane retires a pair every ten cycles, so a two-lane tile retires one every five.
-In the evaluation pass a tile takes a pair every four cycles (two lanes at eight products a pair), which reads its bank at a quarter of its rate.
-In the fold pass it takes a pair every cycle (two lanes at two products a pair), which is the bank's full read rate, and it writes a packed word every other cycle into the other bank.
+A lane retires a pair every ten cycles, and with one lane so does the tile.
+In the evaluation pass a tile takes a pair every eight cycles, which reads its bank at an eighth of its rate.
+In the fold pass it takes a pair every two cycles, and it writes a packed word every fourth cycle into the other bank.
+The bank's full rate of one access a cycle is reached by the load with one active tile, which writes a word every cycle.
+A two-lane build doubles both rates.
 
 The figure lane_cycles_per_pair is the array's lanes times the core cycles in which the first round's two passes run, over the pairs processed, for a full-size layer (n = 9, all eight tiles).
 It reads PASS_CYCLES of both commands, so the crossing between the clocks is not counted.
-With 256 pairs a tile the ideal is 16 x (1,024 + 256) / 2,048 = 10.0.
-The goal of 10.5 leaves 64 cycles for filling and draining both passes, which bounds the sum of the configuration beats, the SRAM read latency, the link registers, the lane pipeline, the merge, the adder tree and the completion.
+With one lane, eight tiles and 256 pairs a tile the ideal is 8 x (2,048 + 512) / 2,048 = 10.0.
+The goal of 10.5 leaves 128 cycles for filling and draining both passes, which bounds the sum of the configuration beats, the SRAM read latency, the link registers, the lane pipeline, the merge, the adder tree and the completion.
 
 Clocks, resets and modes
 ------------------------

@@ -107,7 +107,7 @@ It prints these figures:
 ============================  =====================================================================
 Figure                        Meaning
 ============================  =====================================================================
-lane_cycles_per_pair          16 lanes times the PASS_CYCLES of round 1's EVAL and FOLD, over 2048
+lane_cycles_per_pair          8 lanes times the PASS_CYCLES of round 1's EVAL and FOLD, over 2048
                               pairs
 eval_window_start_ns          40 clk cycles after round 1's EVAL starts
 eval_window_end_ns            40 clk cycles before it ends

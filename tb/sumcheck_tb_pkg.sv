@@ -8,7 +8,7 @@ package sumcheck_tb_pkg;
   localparam int TILES = 8;
   localparam int BANK_WORDS = 256;
   localparam int POINTS = 12;
-  localparam int ARRAY_LANES = 16;
+  localparam int ARRAY_LANES = 8;
 
   // register offsets
   localparam logic [7:0] ADDR_COMMAND = 8'h00;

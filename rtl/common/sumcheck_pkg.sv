@@ -8,9 +8,12 @@ package sumcheck_pkg;
   // Multiplier pipeline depth
   localparam int MULTIPLY_LATENCY = 4;
 
+  // Product lanes per tile
+  localparam int TILE_LANES = 1;
+
   // Scan chains per level
-  localparam int TILE_SCAN_CHAINS = 21;
-  localparam int TOP_SCAN_CHAINS = 28;
+  localparam int TILE_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 27;
   localparam int ARRAY_SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Operand link kinds

@@ -1,7 +1,7 @@
 // Sumcheck prover tile
 
 module sumcheck_tile #(
-  parameter int LANES = 2,
+  parameter int LANES = sumcheck_pkg::TILE_LANES,
   parameter int SCAN_CHAINS = sumcheck_pkg::TILE_SCAN_CHAINS
 ) (
   input  logic                   clk,
