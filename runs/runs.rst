@@ -1,0 +1,15 @@
+Runs
+====
+
+One line for each run that decided something.
+WNS and TNS are setup at SS in func mode with 5% OCV and uncertainty, hold is at FF, and area is standard-cell area.
+
+==========================  ==========  ================  =========  ========  ========  ========  ======  =============  =================================
+Run                         Commit      Stage reached     WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area (um2)     Record
+==========================  ==========  ================  =========  ========  ========  ========  ======  =============  =================================
+tile, 2 lanes, hierarchical 03449bf     detailed place    +104       0         n/a       n/a       n/a     4,698          tile_place_flat.rst
+tile, 2 lanes, flat         03449bf     detailed place    +69.7      0         +0.1      n/a       n/a     4,773          tile_place_flat.rst
+array grid alone            32b83aa     floorplan         n/a        n/a       n/a       n/a       n/a     n/a            array_grid_early.rst
+==========================  ==========  ================  =========  ========  ========  ========  ======  =============  =================================
+
+The first synthesis of both levels is in cell_table.rst.
