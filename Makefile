@@ -104,3 +104,26 @@ check-floorplan-tile: $(BUILD)/sumcheck_tile/stamps/place.done
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(BUILD)/sumcheck_tile
+
+# Continuous integration
+# The function checks of both levels run beside the tile's flow, which CI takes through placement.
+SIGNOFF_CORES ?= 4
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function-tile ci-function-array ci-flow ci-early-tile
+ci:
+	@echo "ci: function checks and the tile's flow, side by side"
+	$(MAKE) --no-print-directory -j 3 ci-function-tile ci-function-array ci-flow
+	$(MAKE) --no-print-directory ci-early-tile
+	@echo "ci: pass"
+
+ci-function-tile:
+	signoff run signoff/sumcheck_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_function
+
+ci-function-array:
+	signoff run signoff/sumcheck_array.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/array_function
+
+ci-flow: flow-check-tile check-floorplan-tile
+
+ci-early-tile: $(BUILD)/sumcheck_tile/stamps/place.done
+	signoff run signoff/sumcheck_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_early
