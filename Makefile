@@ -36,7 +36,9 @@ STAGES := synth floorplan global_place place cts route final abstract
 # Arguments of every flow run of a level
 flow_arguments = WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(if $(filter synth,$(2)),$(SYNTH_DONT_USE),$(FLOW_DONT_USE))"
-flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk
+# Run a stage's steps one after another even when make runs jobs side by side, since the flow's
+# step targets do not depend on each other.
+flow = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk
 
 # Stage rules: $(1) design, $(2) short name, $(3) stage
 # A stage reruns when the digest of its inputs changes or an earlier stage has rerun. The digest
@@ -104,6 +106,36 @@ check-floorplan-tile: $(BUILD)/sumcheck_tile/stamps/place.done
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(BUILD)/sumcheck_tile
+
+# Tile hand-off views
+# Each Liberty view is written in a session of its own with one corner loaded, from the functional
+# constraints without their driving cell, which write_timing_model would add to every arc.
+TILE_VIEWS := $(BUILD)/sumcheck_tile/views
+TILE_CORNERS := slow typical fast
+
+.PHONY: tile-views
+tile-views: $(BUILD)/sumcheck_tile/stamps/views.done
+
+$(BUILD)/sumcheck_tile/stamps/views.done: $(BUILD)/sumcheck_tile/stamps/abstract.done \
+  $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/sumcheck_tile_func.sdc
+	@mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $(ROOT)/constraints/sumcheck_tile_func.sdc > $(TILE_VIEWS)/sumcheck_tile_views.sdc
+	@for corner in $(TILE_CORNERS); do \
+	  echo "tile views: $$corner corner"; \
+	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,final) run \
+	    RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) VIEW_ODB=$(TILE_RESULTS)/6_final.odb \
+	    VIEW_SDC=$(TILE_VIEWS)/sumcheck_tile_views.sdc VIEW_SPEF=$(TILE_RESULTS)/6_final.spef > /dev/null; \
+	  grep -q "^views: .* removed" $(TILE_LOGS)/views_$$corner.log || \
+	    { echo "tile views: $$corner failed, see $(TILE_LOGS)/views_$$corner.log"; exit 1; }; \
+	done
+	cp $(TILE_RESULTS)/sumcheck_tile.lef $(TILE_VIEWS)/sumcheck_tile.lef
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/sumcheck_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/sumcheck_tile.spef
+	cp $(ROOT)/constraints/sumcheck_tile_func.sdc $(TILE_VIEWS)/sumcheck_tile.sdc
+	cp $(TILE_RESULTS)/scan_chains.tsv $(TILE_VIEWS)/sumcheck_tile_scan_chains.tsv
+	@touch $@
+	@echo "tile views: written to $(TILE_VIEWS)"
 
 # Continuous integration
 # The function checks of both levels run beside the tile's flow, which CI takes through placement.
