@@ -4,7 +4,7 @@
 
 module xcheck_tb;
 
-  localparam integer CHAINS = 8 * 21 + 28;
+  localparam integer CHAINS = sumcheck_pkg::ARRAY_SCAN_CHAINS;
 
   reg          clk = 0;
   reg          hclk = 0;
@@ -236,9 +236,9 @@ module xcheck_tb;
     repeat (20) @(posedge clk);
     $display("xcheck: %0d samples, %0d with an unknown control output", samples, unknown);
     if (unknown == 0 && failures == 0)
-      $display("XCHECK PASS");
+      $display("BENCH PASS");
     else
-      $display("XCHECK FAIL");
+      $display("BENCH FAIL");
     $finish;
   end
 
@@ -246,7 +246,7 @@ module xcheck_tb;
   initial begin
     #20000;
     $display("xcheck: time-out");
-    $display("XCHECK FAIL");
+    $display("BENCH FAIL");
     $finish;
   end
 

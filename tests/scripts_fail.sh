@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export FLOW_HOME
+BAD=build/own_checks/bad
+mkdir -p "$BAD"
+failures=0
+
+# Run a check that must fail and print the expected words
+expect_failure() {
+  local name=$1 words=$2
+  shift 2
+  echo "scripts_fail: $name"
+  "$@" > "$BAD/$name.log" 2>&1
+  local status=$?
+  grep -E "$words|FAIL" "$BAD/$name.log" | sed 's/^/  /' | head -8
+  if [ $status -eq 0 ]; then
+    echo "scripts_fail: $name passed on a bad input"
+    failures=$((failures + 1))
+  elif ! grep -qE "$words" "$BAD/$name.log"; then
+    echo "scripts_fail: $name failed without '$words', see $BAD/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# SRAM Liberty that has no power left to strip
+python3 scripts/strip_liberty_power.py --output "$BAD/fakeram_no_power.lib" > /dev/null 2>&1 ||
+  echo "scripts_fail: the clean Liberty could not be written"
+expect_failure strip_liberty_power "no power group was found" \
+  python3 scripts/strip_liberty_power.py --input "$BAD/fakeram_no_power.lib" --output "$BAD/fakeram_again.lib"
+
+# Bench whose core reset is never asserted
+sed 's/^\(\s*reg\s*rst_n\) = 0;/\1 = 1;/' tests/xcheck_tb.sv > "$BAD/xcheck_no_reset_tb.sv"
+expect_failure xcheck "unknown control at" \
+  env XCHECK_BENCH="$BAD/xcheck_no_reset_tb.sv" XCHECK_WORK="$BAD/xcheck" scripts/xcheck/xcheck.sh
+
+# Array netlist linked against a tile of another scan width
+expect_failure flat_timing "port connections differ in width" \
+  env FLAT_TILE_NETLIST=tests/cases/flat_tile_stub.v FLAT_TOP_NETLIST=tests/cases/flat_top_stub.v \
+  FLAT_TILE_SPEF=tests/cases/flat_timing_empty.spef FLAT_TOP_SPEF=tests/cases/flat_timing_empty.spef \
+  FLAT_WORK="$BAD/flat_timing" sta -no_init -exit scripts/flat_timing.tcl
+
+# Top drop of 2.3% at one tile
+expect_failure ir_per_instance "u_tile_4 +VDD .* FAIL" \
+  python3 scripts/ir_per_instance.py --tile tests/cases/ir_over_limit/tile --top tests/cases/ir_over_limit/top --out "$BAD/ir"
+
+# Tile database with every cell swapped to SLVT
+placed=build/sumcheck_tile/results/asap7/sumcheck_tile/base/3_place.odb
+if [ -f "$placed" ]; then
+  cat > "$BAD/all_slvt.tcl" <<EOF
+read_db $placed
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[\$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(L|R)\$} \$name _ASAP7_75t_SL name]} {
+    set master [[ord::get_db] findMaster \$name]
+    if {\$master ne "NULL"} { \$inst swapMaster \$master }
+  }
+}
+write_db $BAD/tile_all_slvt.odb
+EOF
+  openroad -no_init -no_splash -exit -threads 4 "$BAD/all_slvt.tcl" > "$BAD/all_slvt.log" 2>&1
+  expect_failure check_targets "FAIL: tile SLVT share" \
+    python3 scripts/check_targets.py --tile-odb "$BAD/tile_all_slvt.odb" --top-odb "$BAD/missing.odb" --work "$BAD/targets"
+else
+  echo "scripts_fail: missing $placed for the SLVT case"
+  failures=$((failures + 1))
+fi
+
+# Chain with a flop whose clock is tied off
+expect_failure scan_shift_sim "chain +1: .* never seen" \
+  python3 scripts/scan_shift_sim.py --levels sumcheck_tile --tile-netlist tests/cases/scan_stuck_clock.v --work "$BAD/scan"
+
+if [ $failures -ne 0 ]; then
+  echo "BAD INPUT TEST FAIL: $failures checks did not fail as expected"
+  exit 1
+fi
+echo "BAD INPUT TEST PASS: every check failed on its bad input"
