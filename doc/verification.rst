@@ -45,22 +45,33 @@ ahb_manager.sv           AHB-Lite manager with pipelined transfers and wait stat
 ahb_checker.sv           hreadyout and hresp rules
 axis_source.sv           Load source with random gaps on s_axis_tvalid
 axis_sink.sv             Unload sink with random stalls on m_axis_tready
-digest_checker.sv        Digest driver and ten-cycle latency check
+digest_checker.sv        Digest driver and cycle-exact check of data and valid
 reset_port_checker.sv    Stream ports during core reset
-sumcheck_array_tb.sv     Clocks, resets, register image, command checks and the runs
+sumcheck_array_tb.sv     Clocks, resets, scan mode, register image, command checks and the runs
 =======================  ============================================================================
 
 Every run applies these checks:
 
 - Q0 to Q2 after each EVAL, and every unloaded word, against the model.
+- Q0 to Q2 unchanged after every other command, after a command refused with ERROR or sequence_error, and after a command abandoned by rst_n.
 - The host check that q(0) and q(1), weighted by the host's own factor of z(i - 1), reproduce the previous claim.
-- STATUS after each command, and busy in the STATUS read that follows each command write.
+- Every defined STATUS bit after each command: tlast_error as the last LOAD left it, aborted clear, and loaded and round unchanged by a refused command.
+- Busy in the STATUS read that follows each command write. While busy, bits 3, 4, 8 and 15:12 show either all their old values or all their new ones, and never the old ones again once the new ones have appeared.
+- sequence_error predicted for every command from SIZE and from both counts of RANGE (zero or above 256).
 - PASS_CYCLES not above the cycles that the command took.
 - Bit 31 zero and values reduced in every unload slot, and zero in the unused half of an odd last beat.
-- m_axis_tlast on the last unload beat only, and beats held until taken.
+- m_axis_tlast on the last unload beat only, beats held until taken, and no new beat in the cycle after a beat that was taken in its first cycle.
 - No wait state on an OKAY response except the one of a COMMAND write, and the two-cycle ERROR response.
 - s_axis_tready and m_axis_tvalid low during core reset, s_axis_tready low with no load running, and m_axis_tvalid low with no unload running.
-- digest_out_data equal to digest_in_data of ten clk cycles before in every cycle, and digest_out_valid likewise, except that it must stay low during a core reset and for ten cycles after it.
+- digest_out_data and digest_out_valid in every cycle, as described below.
+
+The digest check follows the ten registers of the path.
+digest_out_valid must equal digest_in_valid of ten cycles before when each register was out of reset as it took the value, and must be low otherwise.
+A port register sees rst_n two clk edges late through the synchronizer, and a tile register three, because of the tile's own reset register.
+In scan mode both see the pin at once.
+The check is therefore exact in every cycle, including the cycles around a reset.
+
+The bench moves rst_n 0.05 ns after a clk edge and never on one, because in scan mode the pin reaches the flops without a synchronizer.
 
 Runs
 ----
@@ -71,30 +82,40 @@ The cycle counts are clk cycles at 0.893 ns.
 ==============================  ========  ==================================================================
 Plusargs                        Cycles    Coverage
 ==============================  ========  ==================================================================
-+test=random +seed=1            5,900     Full-size layer (n = 9, eight tiles, random t), every round, an
++test=random +seed=1            11,900    Full-size layer (n = 9, eight tiles, random t), every round, an
                                           unload after a random round, then a random smaller layer
-+test=random +seed=2            6,000     The same with another seed
-+test=sizes                     13,900    Every local variable count from 1 to 9 with random masks
-+test=masks                     4,800     One, two, three and eight tiles, odd word totals, and the reload of
++test=random +seed=2            8,200     The same with another seed
++test=sizes                     23,100    Every local variable count from 1 to 9 with random masks, then a
+                                          layer with n = 8 and t = 3 loaded twice, with bit 10 of z(10)
+                                          cleared and then set
++test=masks                     5,500     One, two, three and eight tiles, odd word totals, and the reload of
                                           the eight final values into one tile as n = 3, t = 0, with the final
                                           claim checked against the multilinear extensions
-+test=golden                    3,400     The golden cases, compared exactly
-+test=backpressure              4,200     Gaps on s_axis_tvalid, stalls on m_axis_tready, and the input
-                                          values 0, p - 1, 2^31 - 1 and bit 31 set, with every fold unloaded
-+test=digest                    1,300     Random digest data and valid through jobs and both resets
-+test=errors                    3,300     Register fields, unlisted addresses, hsize, BUSY and IDLE,
-                                          command codes, sequence errors, writes while busy and in core
-                                          reset, misplaced s_axis_tlast, EVAL at once after a short LOAD
-+test=resets                    14,500    Each reset alone during LOAD, EVAL, FOLD and UNLOAD, while idle
++test=golden                    3,900     The golden cases, compared exactly
++test=backpressure              5,000     Gaps on s_axis_tvalid, stalls on m_axis_tready, and the edge input
+                                          values, with every fold unloaded
++test=digest                    1,500     Random digest data and valid through jobs and both resets
++test=errors                    5,900     Register fields, unlisted addresses, writes and reads of every
+                                          hsize, BUSY and IDLE, command codes, sequence errors before and
+                                          after a load, every command refused for its counts or size in the
+                                          middle of a layer, writes while busy and in core reset, misplaced
+                                          s_axis_tlast, EVAL at once after a short LOAD
++test=resets                    23,700    Each reset alone during LOAD, EVAL, FOLD and UNLOAD, while idle
                                           after one and two commands, accesses in the first cycle after
                                           each reset, hresetn during a long pass, reload without rewriting
-                                          z, and a restart from the load
-+test=reset_sweep               53,400    rst_n, hresetn and both at their minimum lengths, at every clk
+                                          z, a restart from the load, and three jobs in scan mode with
+                                          rst_n during a FOLD and hresetn while idle
++test=reset_sweep               62,400    rst_n, hresetn and both at their minimum lengths, at every clk
                                           cycle of a FOLD handshake, each followed by a checked command
-+test=virus                     9,900     Sustained workload for power and throughput
++test=virus                     15,200    Sustained workload for power and throughput
 ==============================  ========  ==================================================================
 
-All runs together take under 3 seconds on RTL.
+The edge input values, used wherever a job asks for them, are 0, p - 1, 2^31 - 1 and slots with bit 31 set.
+One pair in five also gets A or B entries for which 2 A(1) - A(0), or 2 (A(1) - A(0)) in the fold, is -2^30, so that the subtraction borrows through bits 0 to 29.
+
+Scan mode is entered and left with both resets asserted, so that no reset path glitches, and scan_en stays low.
+
+All runs together take about 3 seconds on RTL.
 
 Sustained workload
 ------------------
@@ -124,19 +145,16 @@ Readings of the specification
 
 Where the Interface document leaves a result open, the bench does not check it:
 
-- Q0 to Q2 are compared only after EVAL.
-- STATUS.tlast_error is compared only after LOAD.
-- loaded and round are not assumed after a LOAD refused for its size, because a good LOAD always follows.
-- A read with a non-word hsize is not tried, because the document says both that such a transfer gets ERROR and that reads never do.
-- A zero load or unload count is tried only on the command that uses it.
 - After rst_n alone in the middle of a FOLD handshake, the bench accepts either the completed fold or an abandoned command, and after hresetn alone either the fold or none, but never two folds.
+- The unload is held only to its ceiling of one beat every other cycle, not to a rate.
+- PASS_CYCLES is compared only with the time that the command took, and not between masks that differ only in which tiles are active.
 
 Not covered
 -----------
 
 - The saturation of PASS_CYCLES at 65,535 cycles.
-- Scan shift and scan mode.
-- The sumcheck_tile ports on their own, which are reached only through the array.
+- Scan shift.
+- The sumcheck_tile ports on their own, which are reached only through the array. The array holds opnd_out_ready high outside reset, sends the three point beats of a setup together, and clears the digest valid at its input port register one cycle before the tiles. The tile's output buffer under back-pressure, a setup cut short and the reset of the tile's own digest valid therefore have no effect at the array ports.
 - Load and unload counts that leave words of the bank unwritten by the job, apart from reading back a load.
 - Writes and reads at addresses that are not word aligned.
 - A change of SIZE or POINT between the LOAD of a layer and its rounds.

@@ -20,6 +20,7 @@ module axis_sink (
   int stall_percent = 0;
   int expected = 0;
   bit held = 0;
+  bit quick = 0;
   beat_t held_data;
   bit held_last;
 
@@ -34,6 +35,7 @@ module axis_sink (
   always @(posedge clk) begin
     if (!rst_n) begin
       held = 0;
+      quick = 0;
       expected = 0;
     end else begin
       // check the valid side
@@ -41,6 +43,8 @@ module axis_sink (
         report_error("m_axis beat changed or dropped before it was taken");
       if (tvalid && expected == 0)
         report_error("m_axis_tvalid high with no unload running");
+      if (quick && tvalid)
+        report_error("m_axis gave beats in consecutive cycles");
 
       if (tvalid && tready) begin
         data_queue.push_back(tdata);
@@ -48,6 +52,7 @@ module axis_sink (
         if (expected > 0)
           expected--;
       end
+      quick = tvalid && tready && !held;
       held = tvalid && !tready;
       held_data = tdata;
       held_last = tlast;

@@ -19,6 +19,7 @@ module sumcheck_array_tb;
   logic hclk = 0;
   logic rst_n = 0;
   logic hresetn = 0;
+  logic scan_mode = 0;
   real clk_period = 0.893;
   longint clk_cycles = 0;
 
@@ -94,7 +95,7 @@ module sumcheck_array_tb;
     .hresp            (hresp),
     .hrdata           (hrdata),
     .scan_en          (1'b0),
-    .scan_mode        (1'b0),
+    .scan_mode        (scan_mode),
     .scan_in          ('0),
     .scan_out         ()
   );
@@ -147,6 +148,7 @@ module sumcheck_array_tb;
   digest_checker u_digest (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .in_data   (digest_in_data),
     .in_valid  (digest_in_valid),
     .out_data  (digest_out_data),
@@ -173,6 +175,8 @@ module sumcheck_array_tb;
   int host_offset = 0;
   field_t last_q[3];
   bit last_q_known = 0;
+  logic [31:0] q_image[3] = '{default: '0};
+  bit tlast_image = 0;
 
   // Last command
   realtime command_time;
@@ -192,11 +196,31 @@ module sumcheck_array_tb;
   string test_name = "random";
   int seed = 1;
 
+  // Record every STATUS read on the bus
+  logic [31:0] status_seen = '0;
+  bit monitor_phase = 0;
+  logic [7:0] monitor_address = '0;
+  bit monitor_write = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      monitor_phase = 0;
+    else begin
+      if (monitor_phase && hreadyout && !hresp && !monitor_write && monitor_address == ADDR_STATUS)
+        status_seen = hrdata;
+      if (hready) begin
+        monitor_phase = hsel && htrans[1];
+        monitor_address = haddr;
+        monitor_write = hwrite;
+      end
+    end
+  end
+
   // Run control
 
   task automatic finish_run();
-    $display("checks: %0d AHB responses (%0d ERROR), %0d digest cycles, %0d core reset cycles",
-             u_ahb_checker.responses, u_ahb_checker.errors_seen, u_digest.compared, u_reset_ports.checked);
+    $display("checks: %0d AHB responses (%0d ERROR), %0d digest cycles, %0d core reset cycles in %0d clk cycles",
+             u_ahb_checker.responses, u_ahb_checker.errors_seen, u_digest.compared, u_reset_ports.checked, clk_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -250,6 +274,9 @@ module sumcheck_array_tb;
     foreach (mirror_point[k])
       mirror_point[k] = '0;
     status_image = '0;
+    status_seen = '0;
+    q_image = '{default: '0};
+    tlast_image = 0;
   endfunction
 
   task automatic write_register_body(logic [7:0] address, logic [31:0] data);
@@ -438,42 +465,70 @@ module sumcheck_array_tb;
 
   // Commands
 
+  // Every command checks SIZE and both counts of RANGE before anything else
   function automatic bit predict_sequence_error(int code);
     bit size_ok;
+    bit range_ok;
     size_ok = array_model::size_valid(size_n(), size_t(), size_mask());
+    range_ok = load_count() inside {[1:BANK_WORDS]} && unload_count() inside {[1:BANK_WORDS]};
+    if (!size_ok || !range_ok)
+      return 1;
     case (code)
-      CMD_LOAD: return !size_ok || load_count() == 0;
-      CMD_EVAL, CMD_FOLD: return !size_ok || !model.loaded || model.round_index > size_n();
-      default: return !size_ok || unload_count() == 0 || !model.loaded;
+      CMD_LOAD: return 0;
+      CMD_EVAL, CMD_FOLD: return !model.loaded || model.round_index > size_n();
+      default: return !model.loaded;
     endcase
   endfunction
+
+  // STATUS fields that a command completion updates together
+  localparam logic [31:0] STATUS_RESULTS = 32'h0000_F118;
+
+  logic [31:0] status_before;
+  logic [31:0] status_polls[$];
 
   // Write COMMAND with a STATUS read in the next transfer, which must show busy
   task automatic issue_body(int code);
     bit error;
     logic [31:0] status;
     command_cycle = clk_cycles;
+    status_before = status_seen;
 
     u_ahb.write_read(ADDR_COMMAND, 32'(code), ADDR_STATUS, error, status, command_time);
     if (error)
       report_error($sformatf("%s command write got ERROR", command_name(code)));
     if (!status[STATUS_BUSY])
       report_error($sformatf("STATUS read right after the %s write is 0x%08h, not busy", command_name(code), status));
+    status_polls = {status};
   endtask
 
+  // Poll until idle. While busy, the result fields must show either all old or all new values.
   task automatic wait_idle_body(output logic [31:0] status, input string what);
     realtime start;
+    bit updated;
     start = $realtime;
     forever begin
       u_ahb.read(ADDR_STATUS, status);
       if (!status[STATUS_BUSY] && !status[STATUS_CORE_RESET])
         break;
+      status_polls.push_back(status);
       if ($realtime - start > 20000.0) begin
         report_error($sformatf("%s: STATUS stays 0x%08h", what, status));
         finish_run();
       end
     end
     last_elapsed = int'(clk_cycles - command_cycle) + 2;
+
+    // check the polls while busy
+    updated = 0;
+    foreach (status_polls[k]) begin
+      logic [31:0] fields;
+      fields = status_polls[k] & STATUS_RESULTS;
+      if (fields == (status & STATUS_RESULTS))
+        updated = 1;
+      else if (updated || fields != (status_before & STATUS_RESULTS))
+        report_error($sformatf("%s: STATUS 0x%08h while busy, between 0x%08h before and 0x%08h after",
+                               what, status_polls[k], status_before, status));
+    end
   endtask
 
   function automatic logic [31:0] expected_status(bit sequence_error, bit tlast_error);
@@ -497,6 +552,7 @@ module sumcheck_array_tb;
     read_register(ADDR_Q0, q_read[0]);
     read_register(ADDR_Q1, q_read[1]);
     read_register(ADDR_Q2, q_read[2]);
+    q_image = q_read;
     last_q_known = model.evaluate(q);
     for (int s = 0; s < 3; s++) begin
       if (q_read[s][31])
@@ -504,6 +560,18 @@ module sumcheck_array_tb;
       if (last_q_known && q_read[s] !== {1'b0, q[s]})
         report_error($sformatf("%s round %0d: Q%0d is 0x%08h, expected 0x%08h", what, model.round_index, s, q_read[s], q[s]));
       last_q[s] = q_read[s][30:0];
+    end
+  endtask
+
+  // Q0 to Q2 keep the sums of the last EVAL that completed without sequence_error.
+  // After a mismatch the bench takes the value read, so that one event is reported once.
+  task automatic check_q_image(string what);
+    logic [31:0] data;
+    for (int s = 0; s < 3; s++) begin
+      read_register(ADDR_Q0 + 8'(4 * s), data);
+      if (data !== q_image[s])
+        report_error($sformatf("%s: Q%0d reads 0x%08h, expected 0x%08h kept", what, s, data, q_image[s]));
+      q_image[s] = data;
     end
   endtask
 
@@ -589,11 +657,11 @@ module sumcheck_array_tb;
       endcase
     end
 
-    // check the status
-    compare = 32'h0000_F10F;
+    // check the status, where only a LOAD updates tlast_error
     if (code == CMD_LOAD && !pending_sequence_error)
-      compare[STATUS_TLAST_ERROR] = 1;
-    check_status(status, expected_status(pending_sequence_error, load_tlast_error), compare, $sformatf("%s completion", what));
+      tlast_image = load_tlast_error;
+    compare = 32'h0000_F11F;
+    check_status(status, expected_status(pending_sequence_error, tlast_image), compare, $sformatf("%s completion", what));
     status_image = status;
 
     // check the pass length
@@ -605,6 +673,8 @@ module sumcheck_array_tb;
       report_error($sformatf("%s: PASS_CYCLES is zero", what));
 
     // check the results
+    if (code != CMD_EVAL || pending_sequence_error)
+      check_q_image(what);
     if (pending_sequence_error)
       return;
     case (code)
@@ -768,11 +838,16 @@ module sumcheck_array_tb;
 
   // Resets
 
+  // rst_n never moves on a clk edge, because in scan mode it reaches the flops without a synchronizer
+  localparam realtime EDGE_CLEARANCE = 0.05;
+
   task automatic core_reset_on();
+    #(EDGE_CLEARANCE);
     rst_n = 0;
   endtask
 
   task automatic core_reset_off();
+    #(EDGE_CLEARANCE);
     rst_n = 1;
     model.core_reset();
     u_sink.flush();
@@ -935,10 +1010,23 @@ module sumcheck_array_tb;
   endtask
 
   task automatic test_sizes();
+    word_t words[$];
     for (int n = 1; n <= 9; n++) begin
       int count;
       count = (n >= 8) ? $urandom_range(1, 2) : $urandom_range(1, 8);
       run_job($sformatf("size %0d", n), n, $urandom_range(3), random_mask(count), n[0], $urandom_range(1, n));
+    end
+
+    // reload one layer with bit 10 of z(10) cleared and then set
+    configure(8, 3, 8'hFF, 128, 1);
+    write_point(0);
+    make_tables(8, 8'hFF, 0, words);
+    for (int value = 0; value < 2; value++) begin
+      write_register(ADDR_POINT0 + 8'd40, {mirror_point[10][31:11], 1'(value), mirror_point[10][9:0]});
+      queue_load(words, 0);
+      command(CMD_LOAD);
+      command(CMD_EVAL);
+      $display("[%t] size 8 with t = 3: z(10) = 0x%08h, round 1 checked", $realtime, mirror_point[10]);
     end
   endtask
 
@@ -1146,6 +1234,17 @@ module sumcheck_array_tb;
       if (!results[0].error)
         report_error($sformatf("write with hsize %0d got OKAY", size));
     end
+    for (int size = 0; size < 8; size++) begin
+      ops = {};
+      ops.push_back(make_op(1, 2'b10, 0, ADDR_SIZE, 3'(size), 32'h0, 0));
+      ops.push_back(make_op(1, 2'b10, 0, ADDR_RANGE, 3'(size), 32'h0, 0));
+      u_ahb.run(ops, results);
+      if (results[0].error || results[1].error)
+        report_error($sformatf("read with hsize %0d got ERROR", size));
+      if (results[0].data !== mirror_size || results[1].data !== mirror_range)
+        report_error($sformatf("reads with hsize %0d return 0x%08h and 0x%08h, not the words 0x%08h and 0x%08h",
+                               size, results[0].data, results[1].data, mirror_size, mirror_range));
+    end
     ops = {};
     ops.push_back(make_op(1, 2'b01, 1, ADDR_SIZE, 3'd2, 32'h0000_0206, 0));
     ops.push_back(make_op(1, 2'b00, 1, ADDR_RANGE, 3'd2, 32'h0000_0007, 0));
@@ -1166,6 +1265,7 @@ module sumcheck_array_tb;
       write_refused(ADDR_COMMAND, 32'(codes[k]), $sformatf("with command code %0d", codes[k]));
     read_register(ADDR_STATUS, status);
     check_status(status, status_image, 32'h0000_F11F, "STATUS after refused command codes");
+    check_q_image("after refused command codes");
     $display("[%t] errors: hsize, BUSY, IDLE, wait states and command codes", $realtime);
 
     // provoke sequence errors before any load
@@ -1192,6 +1292,35 @@ module sumcheck_array_tb;
     command(CMD_UNLOAD);
     run_job("short load, eight tiles", 2, 3, 8'hFF, 1);
     $display("[%t] errors: sequence errors after a load", $realtime);
+
+    // refuse every command for its counts or size in the middle of a layer
+    load_layer(4, 2, random_mask(3), 0);
+    run_round(0);
+    command(CMD_EVAL);
+    begin
+      logic [31:0] size;
+      logic [31:0] range;
+      int counts[4][2];
+      size = mirror_size;
+      range = mirror_range;
+      counts = '{'{257, 1}, '{8, 300}, '{0, 1}, '{8, 0}};
+      foreach (counts[k]) begin
+        configure(4, 2, size_mask(), counts[k][0], counts[k][1]);
+        for (int code = CMD_LOAD; code <= CMD_UNLOAD; code++)
+          expect_sequence_error(code, $sformatf("%s with counts %0d and %0d", command_name(code), counts[k][0], counts[k][1]));
+      end
+      write_register(ADDR_RANGE, range);
+      write_register(ADDR_SIZE, {size[31:16], 8'h00, size[7:0]});
+      expect_sequence_error(CMD_LOAD, "LOAD with no tile, after a load");
+      expect_sequence_error(CMD_FOLD, "FOLD with no tile, after a load");
+      write_register(ADDR_SIZE, {size[31:4], 4'd0});
+      expect_sequence_error(CMD_EVAL, "EVAL with n = 0, after a load");
+      write_register(ADDR_SIZE, size);
+    end
+    write_register(ADDR_CHALLENGE, slot_random(0));
+    command(CMD_FOLD);
+    finish_layer("layer after refused commands", 3);
+    $display("[%t] errors: counts above 256 and zero, bad size, state and Q0 to Q2 kept", $realtime);
 
     // misplace s_axis_tlast
     for (int mode = 1; mode <= 2; mode++) begin
@@ -1234,6 +1363,7 @@ module sumcheck_array_tb;
     core_reset_off();
     wait_out_of_reset();
     check_mirror("after writes refused in core reset");
+    check_q_image("after writes refused in core reset");
     expect_sequence_error(CMD_EVAL, "EVAL after core reset");
     $display("[%t] errors: writes refused during core reset", $realtime);
   endtask
@@ -1286,6 +1416,7 @@ module sumcheck_array_tb;
         u_source.load_running = 1;
       end
       wait_out_of_reset();
+      check_q_image($sformatf("%s: abandoned without results", label));
       write_refused(ADDR_COMMAND, 32'd6, "with command code 6");
       read_register(ADDR_STATUS, status);
       status_image = status;
@@ -1472,6 +1603,31 @@ module sumcheck_array_tb;
     configure(9, 3, 8'hFF, 256, 1);
     finish_layer("job after hresetn during a long pass", 1);
     $display("[%t] resets: hresetn during a long pass, job completed", $realtime);
+
+    // enter scan mode with both resets asserted, so that no reset path glitches
+    core_reset_on();
+    bus_reset_on();
+    scan_mode = 1;
+    bus_reset_off();
+    #(CORE_RESET_MIN_CLK * clk_period);
+    core_reset_off();
+    wait_out_of_reset();
+    run_job("scan mode", 3, 1, random_mask(2), 0, 2);
+    reset_during(CMD_FOLD, 1, "rst_n during FOLD in scan mode");
+    run_job("scan mode after rst_n", 4, 2, random_mask(3), 1, 1);
+    pulse_bus_reset();
+    wait_out_of_reset();
+    run_job("scan mode after hresetn", 2, 3, 8'hFF, 0, 1);
+
+    // leave scan mode the same way
+    core_reset_on();
+    bus_reset_on();
+    scan_mode = 0;
+    bus_reset_off();
+    #(CORE_RESET_MIN_CLK * clk_period);
+    core_reset_off();
+    wait_out_of_reset();
+    run_job("after scan mode", 3, 0, random_mask(1), 0);
   endtask
 
   int sweep_completed;
@@ -1551,6 +1707,7 @@ module sumcheck_array_tb;
         end
         model.forget(8'hFF, 0, BANK_WORDS);
         model.forget(8'hFF, 1, BANK_WORDS);
+        check_q_image(label);
         expect_sequence_error(CMD_EVAL, $sformatf("EVAL after %s", label));
       end
       1: begin
@@ -1567,7 +1724,7 @@ module sumcheck_array_tb;
           sweep_dropped++;
         else if (status[15:12] != 4'(round_before))
           report_error($sformatf("%s: round %0d after a fold from round %0d", label, status[15:12], round_before));
-        check_status(status, expected_status(0, 0), 32'h0000_F10F, $sformatf("%s: EVAL after hresetn", label));
+        check_status(status, expected_status(0, tlast_image), 32'h0000_F11F, $sformatf("%s: EVAL after hresetn", label));
         status_image = status;
         check_round_sums(label);
       end

@@ -5,6 +5,7 @@
 package sumcheck_tb_pkg;
 
   localparam logic [30:0] FIELD_P = 31'h7FFF_FFFF;
+  localparam logic [30:0] FIELD_HALF = 31'h4000_0000;
   localparam int TILES = 8;
   localparam int BANK_WORDS = 256;
   localparam int POINTS = 12;
@@ -139,8 +140,31 @@ package sumcheck_tb_pkg;
     return {1'b0, field_random()};
   endfunction
 
+  // Entries whose 2 A(1) - A(0), or 2 (A(1) - A(0)) in a fold, is -2^30 and borrows through bits 0 to 29
+  function automatic void borrow_entries(bit fold, output field_t low, output field_t high);
+    field_t doubled;
+    doubled = field_t'($urandom_range(32'h3FFF_FFFF));
+    high = field_mul(doubled, FIELD_HALF);
+    low = field_add(doubled, 31'h4000_0000);
+    if (fold)
+      low = field_mul(low, FIELD_HALF);
+  endfunction
+
   function automatic word_t word_random(bit edges);
-    return {slot_random(edges), slot_random(edges), slot_random(edges), slot_random(edges)};
+    word_t word;
+    word = {slot_random(edges), slot_random(edges), slot_random(edges), slot_random(edges)};
+
+    // place a long borrow in the A or the B entries of some pairs
+    if (edges && $urandom_range(99) < 20) begin
+      field_t low;
+      field_t high;
+      int slot;
+      slot = $urandom_range(1);
+      borrow_entries($urandom_range(1), low, high);
+      word[32 * slot +: 32] = {1'b0, low};
+      word[32 * (slot + 2) +: 32] = {1'b0, high};
+    end
+    return word;
   endfunction
 
   function automatic field_t word_slot(word_t word, int index);
@@ -149,14 +173,12 @@ package sumcheck_tb_pkg;
 
   // Degree-2 polynomial through (0, q0), (1, q1), (2, q2), evaluated at r
   function automatic field_t interpolate(field_t q0, field_t q1, field_t q2, field_t r);
-    field_t half;
     field_t l0;
     field_t l1;
     field_t l2;
-    half = 31'h4000_0000;
-    l0 = field_mul(field_mul(field_sub(r, 1), field_sub(r, 2)), half);
+    l0 = field_mul(field_mul(field_sub(r, 1), field_sub(r, 2)), FIELD_HALF);
     l1 = field_sub(0, field_mul(r, field_sub(r, 2)));
-    l2 = field_mul(field_mul(r, field_sub(r, 1)), half);
+    l2 = field_mul(field_mul(r, field_sub(r, 1)), FIELD_HALF);
     return field_add(field_add(field_mul(q0, l0), field_mul(q1, l1)), field_mul(q2, l2));
   endfunction
 

@@ -195,15 +195,23 @@ module ahb_registers (
       loaded <= 1'b0;
       sequence_error <= 1'b0;
       tlast_error <= 1'b0;
-      round_sum <= '0;
       pass_cycles <= 16'd0;
     end else if (complete) begin
       round <= result_round;
       loaded <= result_loaded;
       sequence_error <= result_sequence_error;
       tlast_error <= result_tlast_error;
-      round_sum <= result_sum;
       pass_cycles <= result_pass_cycles;
+    end
+  end
+
+  // Take the round sums from a completed EVAL only, because the core's copy is cleared by its own
+  // reset and survives hresetn, so any other completion would carry stale or zero sums.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      round_sum <= '0;
+    end else if (complete && command_code == 3'd2 && !result_sequence_error) begin
+      round_sum <= result_sum;
     end
   end
 
