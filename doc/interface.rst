@@ -202,6 +202,7 @@ s_axis_tready is low whenever no load is running.
 Load data are reduced on their way into the banks, so the banks hold values in 0 ... p - 1.
 
 The unload uses the same order and packing, and gives a beat at most every other cycle.
+With m_axis_tready held high, once its first beat is out it gives one beat exactly every other cycle.
 The last beat has m_axis_tlast, and with an odd total its tdata 255:128 is zero.
 m_axis_tvalid is low whenever no unload is running, and a beat is held until m_axis_tready takes it.
 

@@ -21,6 +21,7 @@ module axis_sink (
   int expected = 0;
   bit held = 0;
   bit quick = 0;
+  int since_beat = 0;
   beat_t held_data;
   bit held_last;
 
@@ -36,6 +37,7 @@ module axis_sink (
     if (!rst_n) begin
       held = 0;
       quick = 0;
+      since_beat = 0;
       expected = 0;
     end else begin
       // check the valid side
@@ -45,6 +47,9 @@ module axis_sink (
         report_error("m_axis_tvalid high with no unload running");
       if (quick && tvalid)
         report_error("m_axis gave beats in consecutive cycles");
+      // with tready held high, the beat after a taken one comes exactly two cycles later
+      if (stall_percent == 0 && since_beat == 2 && expected > 0 && !tvalid)
+        report_error("m_axis slower than one beat every other cycle with tready held high");
 
       if (tvalid && tready) begin
         data_queue.push_back(tdata);
@@ -53,6 +58,7 @@ module axis_sink (
           expected--;
       end
       quick = tvalid && tready && !held;
+      since_beat = (tvalid && tready) ? 1 : (since_beat > 0 ? since_beat + 1 : 0);
       held = tvalid && !tready;
       held_data = tdata;
       held_last = tlast;
