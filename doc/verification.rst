@@ -149,6 +149,31 @@ Where the Interface document leaves a result open, the bench does not check it:
 - The unload is held only to its ceiling of one beat every other cycle, not to a rate.
 - PASS_CYCLES is compared only with the time that the command took, and not between masks that differ only in which tiles are active.
 
+Surviving mutants
+-----------------
+
+The mutant check passes its bars at both levels (at commit ac8a50a).
+The mutants below survive.
+Each was traced by reading the RTL at the mutant's place, and none changes what the array shows at its ports in any stimulus found, so the top-level bench cannot catch it.
+A bench at the tile's own ports could catch the first four of the tile level, and none has been written.
+
+=========================================  ====================================================================
+Mutant                                     Why no port of the array shows it
+=========================================  ====================================================================
+bank_controller.sv:144, reset of           The stale opnd_in_valid lasts one cycle and always falls on the
+opnd_in_valid stuck off                    cycle in which the tile is itself in reset
+product_lane.sv:186, m0_hold enable        m0_hold is always written again before it is read, and the fold
+stuck on                                   path is never active in that slot
+bank_controller.sv:115, unload pop of an   An inactive controller's extra pops only move its fetch pointer,
+inactive controller                        which the next command clears
+skid_buffer.sv:30, output buffer free      The array holds opnd_out_ready high outside reset, so the second
+flag                                       buffer entry is never needed
+digest_feedthrough.sv:20, reset of the     The top's digest input register is cleared one cycle before the
+tile's digest valid                        tiles, so the tile's own reset of valid is never seen at the port
+eq_factor_pipeline.sv:92, write enable of  The stray write comes from the first coordinate of every point beat
+one bit of z(10)                           and is always overwritten by the third beat of the setup
+=========================================  ====================================================================
+
 Not covered
 -----------
 
