@@ -135,3 +135,39 @@ The first tile's output must reach its pin by 893 - 500 - 27 = 366 ps after the 
 The second tile's input is assumed to arrive at 450 ps and leaves 893 - 450 - 27 = 416 ps to its register.
 The 84 ps between 366 ps and 450 ps covers the 8 um channel wire and the skew between the tiles' clock pins, which the clock spine holds within 10 ps.
 A bank controller's register drives an operand input across the channel under the tile, and the tile's result outputs reach the bank controller's registers, within the same margins.
+
+Floorplan
+---------
+
+The tile's outline is computed from its scan netlist's cell area at 58% utilization and 1.6 : 1.
+With one lane that is a core of 62.5 x 100.2 um inside a die of 64.7 x 102.3 um, close to the 65 x 103 um that the first estimate gave.
+From south to north it holds the operand stage on the opnd pins (south edge, centred), the lane and the equality tables beside it, the table builder and round sequencer, and a digest band along the north edge.
+The digest pins run in bit order on the west and east edges of that band, on M4 and M6, so the 257 wires cross the sequencer rather than the lane.
+Signals use M1 to M6, and M7 carries the tile's supply pins.
+
+The top places the eight tiles in one row along the north edge, with channels of 8 um and the same pin heights on both edges, so that each digest hop is a set of straight wires.
+Under each tile stands its pair of SRAMs, upright, the west one mirrored so that both pin edges face a 25 um channel that holds the bank controller.
+A strip along the south edge holds the stream and register pins with the load and unload pipelines, the adder tree and the AHB-Lite block.
+The array floorplan page gives the sizes, the pin order and the grid.
+
+Clock plan
+----------
+
+The tile's tree is built on M5 and its lanes' clock gates sit inside it.
+At the top, a balanced spine reaches the eight tiles' clock pins, and the bank controllers' registers are balanced to the tiles' internal insertion delay.
+The SRAM clock pins are driven early, so that the fakeram's 50 ps hold (the same at every corner, because its view is typical only) is met by skew rather than by buffer chains.
+The offset is sized at the fast corner, where a buffer is about half as slow as at SS: about 55 ps at FF, which is about 100 ps at SS and still leaves over 700 ps for setup at the SRAM inputs.
+
+Power grid and IR budget
+------------------------
+
+The tile has M1 and M2 rails, M5 and M6 straps, and M7 straps as its supply pins.
+The top has M7 straps outside the tiles, M5 straps over the SRAMs onto their M4 pins, and M8 and M9 as power-only meshes, with M8 landing on the tiles' M7 pins.
+Bumps sit on a 50 um grid, alternating VDD and VSS, over the whole die, and each feeds its rail's M9 straps across its pad.
+
+Static drop is linear in current, so 3% at 1.25 times the virus power equals 2.4% at the virus power, which is what sign-off measures.
+The 2.4% is shared as 0.4% inside the tile, fed at its pins, and 2.0% at the top, from the bumps to every tile's pins.
+The tile's Liberty carries no internal power, so that the top counts each tile with its own run's power.
+Each SRAM counts as exactly 5 mW, so the SRAM Liberty given to sign-off is a run-time copy of the kit's without its power groups.
+A script adds the two levels' drops for each tile instance, scales them by 1.25 and draws the maps.
+That sum assumes that the tile's current is spread evenly over its pins, which the second review (case R4) shows can understate the drop over the lane and tables.
