@@ -235,15 +235,17 @@ module bank_controller
     .read_data  (bank1_read_data)
   );
 
-  // Present this tile's round sum to the tree
-  always_comb begin
-    case (sum_select)
-      2'd0: sum_value = hold[30:0];
-      2'd1: sum_value = hold[62:32];
-      default: sum_value = sum_q2;
-    endcase
+  // Present this tile's round sum to the tree from a register, because the tree's first adders
+  // sit far from most bank controllers
+  always_ff @(posedge clk) begin
     if (!active) begin
-      sum_value = 31'd0;
+      sum_value <= 31'd0;
+    end else if (sum_select == 2'd0) begin
+      sum_value <= hold[30:0];
+    end else if (sum_select == 2'd1) begin
+      sum_value <= hold[62:32];
+    end else begin
+      sum_value <= sum_q2;
     end
   end
 

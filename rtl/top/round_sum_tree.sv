@@ -11,7 +11,7 @@ module round_sum_tree (
 
   logic [3:0][30:0] level1;
   logic [1:0][30:0] level2;
-  logic [1:0]       valid_pipe;
+  logic [2:0]       valid_pipe;
 
   // Add two reduced values modulo p in one adder delay. The sum plus one carries
   // into bit 31 exactly when the sum is p or more, and its low 31 bits are then
@@ -45,11 +45,11 @@ module round_sum_tree (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_pipe <= 2'b00;
+      valid_pipe <= 3'b000;
       valid_out <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[0], valid_in};
-      valid_out <= valid_pipe[1];
+      valid_pipe <= {valid_pipe[1:0], valid_in};
+      valid_out <= valid_pipe[2];
     end
   end
 
