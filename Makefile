@@ -107,6 +107,24 @@ check-floorplan-tile: $(BUILD)/sumcheck_tile/stamps/place.done
 clean-tile:
 	rm -rf $(BUILD)/sumcheck_tile
 
+# Tile ECO on the routed database
+# The ECO writes the fill stage of the flow variant eco, whose final report and GDS the flow then
+# makes as usual.
+TILE_ECO_RESULTS := $(BUILD)/sumcheck_tile/results/asap7/sumcheck_tile/eco
+TILE_ECO_LOGS := $(BUILD)/sumcheck_tile/logs/asap7/sumcheck_tile/eco
+
+.PHONY: tile-eco
+tile-eco: $(BUILD)/sumcheck_tile/stamps/eco.done
+
+$(BUILD)/sumcheck_tile/stamps/eco.done: $(BUILD)/sumcheck_tile/stamps/final.done $(ROOT)/flow/sumcheck_tile/eco.tcl
+	@echo "tile eco: repairing $(TILE_RESULTS)/6_final.odb"
+	@rm -f $(TILE_ECO_RESULTS)/6_1_fill.odb
+	$(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,final) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(ROOT)/flow/sumcheck_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(TILE_RESULTS) > /dev/null
+	@test -f $(TILE_ECO_RESULTS)/6_1_fill.odb || { echo "tile eco: failed, see $(TILE_ECO_LOGS)/5_4_eco.log"; exit 1; }
+	$(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,final) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@
+
 # Tile hand-off views
 # Each Liberty view is written in a session of its own with one corner loaded, from the functional
 # constraints without their driving cell, which write_timing_model would add to every arc.
@@ -116,22 +134,21 @@ TILE_CORNERS := slow typical fast
 .PHONY: tile-views
 tile-views: $(BUILD)/sumcheck_tile/stamps/views.done
 
-$(BUILD)/sumcheck_tile/stamps/views.done: $(BUILD)/sumcheck_tile/stamps/abstract.done \
+$(BUILD)/sumcheck_tile/stamps/views.done: $(BUILD)/sumcheck_tile/stamps/eco.done \
   $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/sumcheck_tile_func.sdc
 	@mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $(ROOT)/constraints/sumcheck_tile_func.sdc > $(TILE_VIEWS)/sumcheck_tile_views.sdc
 	@for corner in $(TILE_CORNERS); do \
 	  echo "tile views: $$corner corner"; \
-	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,final) run \
+	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,final) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) VIEW_ODB=$(TILE_RESULTS)/6_final.odb \
-	    VIEW_SDC=$(TILE_VIEWS)/sumcheck_tile_views.sdc VIEW_SPEF=$(TILE_RESULTS)/6_final.spef > /dev/null; \
-	  grep -q "^views: .* removed" $(TILE_LOGS)/views_$$corner.log || \
-	    { echo "tile views: $$corner failed, see $(TILE_LOGS)/views_$$corner.log"; exit 1; }; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) VIEW_ODB=$(TILE_ECO_RESULTS)/6_final.odb \
+	    VIEW_SDC=$(TILE_VIEWS)/sumcheck_tile_views.sdc VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef > /dev/null; \
+	  grep -q "^views: .* no power data" $(TILE_ECO_LOGS)/views_$$corner.log || \
+	    { echo "tile views: $$corner failed, see $(TILE_ECO_LOGS)/views_$$corner.log"; exit 1; }; \
 	done
-	cp $(TILE_RESULTS)/sumcheck_tile.lef $(TILE_VIEWS)/sumcheck_tile.lef
-	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/sumcheck_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/sumcheck_tile.spef
+	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS)/sumcheck_tile.v
+	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_VIEWS)/sumcheck_tile.spef
 	cp $(ROOT)/constraints/sumcheck_tile_func.sdc $(TILE_VIEWS)/sumcheck_tile.sdc
 	cp $(TILE_RESULTS)/scan_chains.tsv $(TILE_VIEWS)/sumcheck_tile_scan_chains.tsv
 	@touch $@
@@ -146,7 +163,7 @@ CI_OUT := $(BUILD)/ci
 ci:
 	@echo "ci: function checks and the tile's flow, side by side"
 	$(MAKE) --no-print-directory -j 3 ci-function-tile ci-function-array ci-flow
-	$(MAKE) --no-print-directory ci-early-tile
+	$(MAKE) --no-print-directory -j 2 ci-early-tile ci-early-array
 	@echo "ci: pass"
 
 ci-function-tile:
@@ -159,3 +176,29 @@ ci-flow: flow-check-tile check-floorplan-tile
 
 ci-early-tile: $(BUILD)/sumcheck_tile/stamps/place.done
 	signoff run signoff/sumcheck_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/tile_early
+
+# Early check of the array in CI, on its synthesized netlist
+# The tile's views come from its placed database here, because CI does not route the tile. They
+# give the array's synthesis its black box and are good for nothing else.
+CI_VIEWS_HOME := $(CI_OUT)/tile_views
+CI_VIEWS := $(CI_VIEWS_HOME)/results/asap7/sumcheck_tile/base
+CI_ARRAY_HOME := $(CI_OUT)/array
+CI_ARRAY_NETLIST := $(CI_ARRAY_HOME)/results/asap7/sumcheck_array/base/1_2_yosys.v
+
+.PHONY: ci-early-array
+ci-early-array: $(BUILD)/sumcheck_tile/stamps/place.done
+	@mkdir -p $(CI_VIEWS)
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(CI_VIEWS)/
+	@for corner in slow fast; do \
+	  echo "ci: placed tile views, $$corner corner"; \
+	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,place) WORK_HOME=$(CI_VIEWS_HOME) \
+	    ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract > $(CI_VIEWS_HOME)/views_$$corner.log 2>&1 || \
+	    { echo "ci: views failed, see $(CI_VIEWS_HOME)/views_$$corner.log"; exit 1; }; \
+	done
+	@echo "ci: array synthesis"
+	$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,synth) WORK_HOME=$(CI_ARRAY_HOME) \
+	  ARRAY_TILE_LEF=$(CI_VIEWS)/sumcheck_tile.lef ARRAY_TILE_SLOW_LIB=$(CI_VIEWS)/sumcheck_tile_slow.lib \
+	  ARRAY_TILE_FAST_LIB=$(CI_VIEWS)/sumcheck_tile_fast.lib $(STEPS_synth) > $(CI_ARRAY_HOME).log 2>&1 || \
+	  { tail -20 $(CI_ARRAY_HOME).log; exit 1; }
+	signoff run signoff/sumcheck_array.toml --early $(CI_ARRAY_NETLIST) -D tile_views=$(CI_VIEWS) \
+	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/array_early

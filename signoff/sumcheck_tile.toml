@@ -5,8 +5,9 @@ design = "designs/sumcheck_tile.json"
 
 [files]
 synth = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/1_2_yosys.v"
-odb = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.odb"
-gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.gds"
+# The final database and GDS are those of the slew ECO on the routed tile (make tile-eco)
+odb = "build/sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.odb"
+gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.gds"
 
 # SRAM of the top, for the bench that tests the tile where it stands
 [[macro]]
@@ -44,6 +45,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Ports that the value format leaves unused
+[[allow]]
+what = "unread_input"
+names = ["opnd_in_data[31]", "opnd_in_data[63]", "opnd_in_data[95]", "opnd_in_data[127]"]
+reason = "bit 31 of every 32-bit slot of an operand beat is ignored on input (interface, Values)"
+
+[[allow]]
+what = "constant_output"
+names = ["opnd_out_data[31]", "opnd_out_data[63]"]
+reason = "bit 31 of both values in a result beat is zero (interface, Values)"
 
 # Power on the fold window of the virus vector, where lanes and banks are busiest
 [power]
