@@ -10,7 +10,7 @@ Run                         Commit      Stage reached     WNS (ps)   TNS (ps)  H
 tile, 2 lanes, hierarchical 03449bf     detailed place    +104       0         n/a       n/a       n/a     4,698          tile_place_flat.rst
 tile, 2 lanes, flat         03449bf     detailed place    +69.7      0         +0.1      n/a       n/a     4,773          tile_place_flat.rst
 tile, 1 lane, flat          b5bf530     detailed place    +42.0      0         n/a       n/a       n/a     3,754          tile_place_one_lane.rst
-tile, 1 lane, routed + ECO   5f0d1a4     sign-off          +29.3      0         +6.4      0         0       3,733          tile_route_signoff.rst
+tile, 1 lane, routed + ECO   a95db2f     sign-off          +29.3      0         +6.4      0         0       3,733          tile_route_signoff.rst
 array grid alone            32b83aa     floorplan         n/a        n/a       n/a       n/a       n/a     n/a            array_grid_early.rst
 ==========================  ==========  ================  =========  ========  ========  ========  ======  =============  =================================
 

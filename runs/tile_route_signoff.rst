@@ -3,7 +3,7 @@ Tile to GDS and its first sign-off run
 
 The one-lane tile was taken from placement through scan stitching, clock tree, routing, a slew ECO and its hand-off views, and signed off with ``signoff run signoff/sumcheck_tile.toml``.
 The run ends SIGNOFF OPEN: 25 checks pass and the static IR drop is open.
-The flow and configuration are those of commit 5f0d1a4 (the commit that records this run); the layout picture is runs/tile.png.
+The flow and configuration are those of commit a95db2f (the commit that records this run); the layout picture is runs/tile.png.
 
 =================================  ===========  ===========  ===========  ==========================
 Stage                              Setup SS     Hold SS      Hold FF      Note
