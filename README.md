@@ -3,39 +3,43 @@
 Shandur-SC is the prover core of a verifiable-computation accelerator: a GKR sumcheck prover for one layer of a regular arithmetic circuit over the field of the Mersenne prime 2^31 - 1, in ASAP7 at 1.12 GHz.
 Eight identical hardened tiles (level `sumcheck_tile`) compute the equality factors, round sums and folds, and the top (level `sumcheck_array`) holds sixteen 256 x 128 SRAMs, their bank controllers, a 256-bit AXI4-Stream load and unload port, the adder tree over the tiles' round sums and an AHB-Lite register port.
 
-The design is **not signed off**. Both levels are synthesized and the tile is placed at full size; routing, GDS and the sign-off runs are open (see Status).
+The design is **not signed off**.
+The tile is routed and its `signoff` run ends OPEN, with the static IR drop over the tile's share as the only open check; the top is not yet routed (see Status).
+
+![Routed tile](runs/tile.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 893 ps at SS 0.63 V 100 C, 5% OCV | tile placed WNS +69.7 ps (two lanes) | runs/tile_place_flat.rst |
-| Throughput | lane_cycles_per_pair at most 10.5 | 10.176 | virus run of the testbench |
+| Core clock, tile | 893 ps at SS 0.63 V 100 C, 5% OCV | setup +29.3 ps at SS, hold +6.4 ps at FF, routed | runs/tile_route_signoff.rst |
+| Throughput | lane_cycles_per_pair at most 10.5 | 10.18 | virus run of the testbench |
 | Tile size | about 25,000 cells | 26,861 cells after synthesis, one lane | runs/cell_table.rst |
 | Top's own logic | about 15,000 cells | 34,811 cells after synthesis | runs/cell_table.rst |
-| SLVT share | at most 28% of cells | 0% in the placed tile | runs/tile_place_flat.rst |
-| Tile outline | 1.6 : 1 at 58% utilization | 1.599 : 1 at 58.0% (two lanes) | runs/tile_place_flat.rst |
+| SLVT share | at most 28% of cells | 0.2% in the tile | runs/tile_route_signoff.rst |
+| Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60.1% after routing | runs/tile_route_signoff.rst |
+| Tile power | | 15.7 mW on the virus fold window | runs/tile_route_signoff.rst |
+| Tile IR share | 0.4% at virus power | 0.64% (open) | runs/tile_route_signoff.rst |
 | Top IR share | 2.0% at virus power | 1.20% estimated, grid alone | runs/array_grid_early.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
-| Static IR drop per tile instance | 3% at 1.25 times virus power | not measured yet | |
-| Timing in every mode and corner, routed | met | not run yet | |
+| Static IR per tile instance | 3% at 1.25 times virus power | not measured, the top is not routed | |
+| Timing of the top, every mode and corner | met | not run, the top is not routed | |
 
-The figures come from commit d1f128d and the runs named in the last column.
+The figures come from commit a95db2f and the runs named in the last column.
 
 ## Status
 
 Closed:
 - Specification, reference model and RTL of both levels, with the tile built with one lane.
-- Testbench of eleven runs, passing at both levels under `signoff run --only lock,design,bench`, with coverage and mutants passing their bars.
+- Testbench of eleven runs, passing at both levels, with coverage and mutants passing their bars; the surviving mutants are listed with their reasons in doc/verification.rst.
 - Constraints for the func and shift modes of both levels.
-- The tile's flow through detailed placement, and its early sign-off check.
+- The tile through scan stitching, clock tree, routing, a slew ECO and its hand-off views. Its `signoff` run passes every check but the static IR drop.
 - The top's floorplan, grid and bump scripts, and the early grid check.
 
 Open:
-- Scan chain stitching, clock trees, routing, GDS and hand-off views of both levels.
-- A complete `signoff run` of each level, and the per-instance IR figures.
-- The project's own scripts for flat timing, the four-state simulation, the scan shift simulation and the targets that `signoff` does not measure.
-- Surviving mutants, which are being answered with better tests.
+- The tile's static IR drop, 0.64% against its 0.4% share (signoff/pending). A denser M5 and M6 grid is committed and was not yet run through to sign-off.
+- The top's clock tree, routing, GDS and `signoff` run, and so the per-instance IR figures and flat timing across the levels.
+- The scan shift simulation, flat timing and target scripts have only run on partial data.
 
 ## Using the repository
 
