@@ -17,6 +17,9 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# Derate the SRAMs by 10% each way, since their only view is typical.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -24,9 +27,20 @@ set_load 10 [all_outputs]
 
 # Test inputs
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Hold scan_en and scan_mode low at sign-off only. The flow leaves them free so that the shift
-  # paths get hold repair and the reset bypass is sized.
+  # Hold scan_en and scan_mode low at sign-off only. The flow leaves scan_en free so that the shift
+  # paths get hold repair.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} else {
+  # Hold scan_mode low in the flow as well. Its reset bypass only switches under the 10 ns shift
+  # clock, and timed at the core period it sets hresetn and rst_n paths that cannot occur in use.
+  set_case_analysis 0 [get_ports scan_mode]
+  # Give scan_en four core periods for setup in the flow, and keep its hold check on the launch
+  # edge. It reaches every scan flop across the die but only switches between shift cycles.
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  # Allow the scan_en paths into hclk registers the same four periods. The crossing bound below
+  # would otherwise hold them to one core period, which overrides the multicycle.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk] 3572
 }
 
 set core_outside [at_mean_arrival clk]
@@ -79,3 +93,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 893
 # Skip the hold check between the unrelated clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Bound hresetn into clk, where it only reaches a two-stage synchronizer, at its 800 ps port budget
+# plus one core period. The bound above counts from the port's delay, so it left no time in the die.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 1693

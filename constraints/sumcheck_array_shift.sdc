@@ -15,6 +15,9 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# Derate the SRAMs by 10% each way, since their only view is typical.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,3 +64,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 893
 # Skip the hold check between the two tester clocks, which are not aligned.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Bound each reset into the other clock at half the shift period. In this mode the reset bypass
+# carries both resets across, and their 3 ns port delay counts from the mean register arrival,
+# about 500 ps into the tree, so the crossing bound above left them no time.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 5000
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk] 5000

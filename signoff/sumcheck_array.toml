@@ -3,6 +3,10 @@
 include = "signoff/sumcheck_array.limits.toml"
 design = "designs/sumcheck_array.json"
 
+# The tile's hand-off views; CI points this at views of its placed tile
+[vars]
+tile_views = "build/sumcheck_tile/views"
+
 [files]
 synth = "build/sumcheck_array/results/asap7/sumcheck_array/base/1_2_yosys.v"
 odb = "build/sumcheck_array/results/asap7/sumcheck_array/base/6_final.odb"
@@ -20,9 +24,9 @@ sdc = ["constraints/sumcheck_array_shift.sdc"]
 # Hardened tile
 [[macro]]
 name = "sumcheck_tile"
-lef = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/sumcheck_tile.lef"
-gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.gds"
-lib = { slow = "build/sumcheck_tile/views/sumcheck_tile_slow.lib", fast = "build/sumcheck_tile/views/sumcheck_tile_fast.lib", typical = "build/sumcheck_tile/views/sumcheck_tile_typical.lib" }
+lef = "$tile_views/sumcheck_tile.lef"
+gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.gds"
+lib = { slow = "$tile_views/sumcheck_tile_slow.lib", fast = "$tile_views/sumcheck_tile_fast.lib", typical = "$tile_views/sumcheck_tile_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -14,10 +14,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/sumcheck_array_func.sdc
 export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # Tile and SRAM views
-ARRAY_TILE_RESULTS ?= $(PROJECT_ROOT)/build/sumcheck_tile/results/asap7/sumcheck_tile/base
-export ARRAY_TILE_LEF ?= $(ARRAY_TILE_RESULTS)/sumcheck_tile.lef
-export ARRAY_TILE_SLOW_LIB ?= $(ARRAY_TILE_RESULTS)/sumcheck_tile_slow.lib
-export ARRAY_TILE_FAST_LIB ?= $(ARRAY_TILE_RESULTS)/sumcheck_tile_fast.lib
+ARRAY_TILE_VIEWS ?= $(PROJECT_ROOT)/build/sumcheck_tile/views
+export ARRAY_TILE_LEF ?= $(ARRAY_TILE_VIEWS)/sumcheck_tile.lef
+export ARRAY_TILE_SLOW_LIB ?= $(ARRAY_TILE_VIEWS)/sumcheck_tile_slow.lib
+export ARRAY_TILE_FAST_LIB ?= $(ARRAY_TILE_VIEWS)/sumcheck_tile_fast.lib
 ARRAY_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 export ADDITIONAL_LEFS = $(ARRAY_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -43,12 +43,23 @@ ARRAY_DIE_AREA_MK ?= $(WORK_HOME)/die_area.mk
 export ARRAY_DIE_AREA_MK
 -include $(ARRAY_DIE_AREA_MK)
 
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/io_place.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Clock the SRAMs 55 ps ahead of their registers at the fast corner, which covers the
+# fakeram's 50 ps hold at every corner without buffer chains
+export ARRAY_SRAM_CLOCK_EARLY = 55
+export ARRAY_SPINE_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Routing
 export MIN_ROUTING_LAYER = M2

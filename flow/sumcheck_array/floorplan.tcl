@@ -1,0 +1,3 @@
+# Array scan swap
+
+source $::env(SCAN_SWAP_TCL)
