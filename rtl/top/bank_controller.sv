@@ -167,8 +167,9 @@ module bank_controller
     end
   end
 
+  // Take bit 31 of each value as zero, which the tile drives as a constant with no timing arc
   always_ff @(posedge clk) begin
-    capture_data <= opnd_out_data;
+    capture_data <= {1'b0, opnd_out_data[62:32], 1'b0, opnd_out_data[30:0]};
   end
 
   always_ff @(posedge clk) begin

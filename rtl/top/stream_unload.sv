@@ -23,6 +23,9 @@ module stream_unload (
 );
 
   logic [11:0]  words_left;
+  logic [11:0]  words_less_one;
+  logic         one_left;
+  logic         none_left;
   logic [2:0]   next_rank;
   logic         started;
   logic         upper_half;
@@ -47,19 +50,28 @@ module stream_unload (
   // Pop one word a cycle. A pop that completes a beat waits until the output
   // register is sure to be free, so the decision is registered and only the
   // output register itself depends on m_axis_tready.
-  assign lands_next = upper_half | (words_left == 12'd1);
+  // Keep the word count's compares in registers, so that m_axis_tready only selects the next
+  // count and does not pass through a decrement or a compare.
+  assign lands_next = upper_half | one_left;
   assign room = !(m_axis_tvalid & !m_axis_tready) & !land;
-  assign advance = started & (words_left != 12'd0) & (room | !lands_next);
+  assign advance = started & !none_left & (room | !lands_next);
+  assign words_less_one = words_left - 12'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_left <= 12'd0;
+      none_left <= 1'b1;
+      one_left <= 1'b0;
       upper_half <= 1'b0;
     end else if (start) begin
       words_left <= word_total;
+      none_left <= word_total == 12'd0;
+      one_left <= word_total == 12'd1;
       upper_half <= 1'b0;
     end else if (advance) begin
-      words_left <= words_left - 12'd1;
+      words_left <= words_less_one;
+      none_left <= one_left;
+      one_left <= words_left == 12'd2;
       upper_half <= !upper_half;
     end
   end
@@ -88,7 +100,7 @@ module stream_unload (
     if (advance) begin
       pop_rank <= next_rank;
       land_upper <= upper_half;
-      land_last <= words_left == 12'd1;
+      land_last <= one_left;
     end
   end
 
@@ -130,6 +142,6 @@ module stream_unload (
     end
   end
 
-  assign busy = (words_left != 12'd0) | pop_advance | m_axis_tvalid;
+  assign busy = !none_left | pop_advance | m_axis_tvalid;
 
 endmodule
