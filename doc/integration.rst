@@ -31,14 +31,14 @@ Port budgets
 
 Budgets count from the mean clock arrival at the block's registers, in the functional mode.
 
-====================================  ===========  ===========  ========
-Ports                                 Input (ps)   Output (ps)  Clock
-====================================  ===========  ===========  ========
-s_axis_*, m_axis_*                    447          447          clk
-digest_in_*, digest_out_*             402          402          clk
-AHB-Lite ports and hresetn            800          800          hclk
-scan_in, scan_out, scan_en, scan_mode 3,000        3,000        clk (shift)
-====================================  ===========  ===========  ========
+===========================================  ===========  ===========  ========
+Ports                                        Input (ps)   Output (ps)  Clock
+===========================================  ===========  ===========  ========
+s_axis_*, m_axis_*                           447          447          clk
+digest_in_*, digest_out_*                    402          402          clk
+AHB-Lite ports and hresetn                   800          800          hclk
+scan_in, scan_out, scan_en, scan_mode 3,000  3,000        clk (shift)
+===========================================  ===========  ===========  ========
 
 Minimum delays are 0 ps.
 Inputs are taken as driven by a BUFx4 and outputs as loaded with 10 fF.

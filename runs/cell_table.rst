@@ -8,13 +8,13 @@ The per-unit split comes from a hierarchical Yosys run of each level mapped to t
 Level totals
 ------------
 
-=====================  ============  ==========  =============  =====================================
-Level                  Cells         Flops       Area (um2)     Note
-=====================  ============  ==========  =============  =====================================
-sumcheck_tile, 1 lane  26,861        3,555       3,368          Chosen, nearest the planned 25,000
-sumcheck_tile, 2 lanes 34,707        4,618       4,436
-sumcheck_array (own)   34,811        6,005                      Tiles and SRAMs as macros
-=====================  ============  ==========  =============  =====================================
+=============================  ============  ==========  =========================  =====================================
+Level                          Cells         Flops       Area (um2)                 Note
+=============================  ============  ==========  =========================  =====================================
+sumcheck_tile, 1 lane          26,861        3,555       3,368                      Chosen, nearest the planned 25,000
+sumcheck_tile, 2 lanes 34,707  4,618         4,436
+sumcheck_array (own)           34,811        6,005       Tiles and SRAMs as macros
+=============================  ============  ==========  =========================  =====================================
 
 The array's own flops are 5,407 on clk and 598 on hclk.
 
