@@ -67,7 +67,7 @@ FORCE:
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,sumcheck_tile,tile,$(stage))))
 
 .PHONY: tile
-tile: tile-final
+tile: tile-views
 
 # Array, whose own rules take precedence when they exist
 ifneq ($(wildcard $(ROOT)/flow/sumcheck_array/level.mk),)
@@ -186,7 +186,7 @@ CI_ARRAY_HOME := $(CI_OUT)/array
 CI_ARRAY_NETLIST := $(CI_ARRAY_HOME)/results/asap7/sumcheck_array/base/1_2_yosys.v
 
 .PHONY: ci-early-array
-ci-early-array: $(BUILD)/sumcheck_tile/stamps/place.done
+ci-early-array: $(BUILD)/sumcheck_tile/stamps/place.done strip-liberty
 	@mkdir -p $(CI_VIEWS)
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(CI_VIEWS)/
 	@for corner in slow fast; do \
@@ -202,3 +202,30 @@ ci-early-array: $(BUILD)/sumcheck_tile/stamps/place.done
 	  { tail -20 $(CI_ARRAY_HOME).log; exit 1; }
 	signoff run signoff/sumcheck_array.toml --early $(CI_ARRAY_NETLIST) -D tile_views=$(CI_VIEWS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/array_early
+
+# Own sign-off scripts
+include $(ROOT)/scripts/scripts.mk
+
+# Sign-off of every level from the committed files
+# The tile is built through its ECO and views, then signed off, then the array is built on those
+# views and signed off, and the project's own scripts run last. The run goes on past a failing
+# level so that every report is written, and fails at the end.
+.PHONY: signoff signoff-tile signoff-array views
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-tile || failed="$$failed tile"; \
+	$(MAKE) --no-print-directory signoff-array || failed="$$failed array"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and script passed"
+
+signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
+	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-array: $(BUILD)/sumcheck_array/stamps/final.done strip-liberty
+	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES)
+
+# Hand-off views of the tile (GDS, LEF, Liberty by corner, netlist, SPEF, SDC)
+views: $(BUILD)/sumcheck_tile/stamps/views.done
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS)/sumcheck_tile.gds
+	@echo "views: $(TILE_VIEWS)"

@@ -28,8 +28,11 @@ lef = "$tile_views/sumcheck_tile.lef"
 gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.gds"
 lib = { slow = "$tile_views/sumcheck_tile_slow.lib", fast = "$tile_views/sumcheck_tile_fast.lib", typical = "$tile_views/sumcheck_tile_typical.lib" }
 
+# SRAM view without its power groups, made by scripts/strip_liberty_power.py, so that each SRAM
+# counts as exactly its 5 mW of macro power
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/views/fakeram_256x128_no_power.lib", typical = "build/views/fakeram_256x128_no_power.lib", fast = "build/views/fakeram_256x128_no_power.lib" }
 
 # Ports that the specification gives no budget
 [[timing.port]]
