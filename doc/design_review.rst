@@ -22,7 +22,7 @@ First review
      - Three lanes in lockstep take pairs whose T_hi rows differ (15, 16, 17 in round one), and the single-port bank holds the fold pass to one word a cycle, which gives 11.06 lane-cycles per pair before any fill.
      - serious
      - LANES is 1 or 2, and any other value stops elaboration. The first synthesis gave 26,861 cells with one lane and 34,707 with two, so the tile is built with one lane, the count nearest the planned 25,000.
-     - The first synthesis's cell table in runs/, and the virus run's lane_cycles_per_pair.
+     - The first synthesis's cell table in runs/, and the virus run's lane_cycles_per_pair (10.18).
    * - D2
      - The measured first round waited for about 65 cycles of table building against an allowance of 64, which put the figure at 10.6 to 10.7.
      - serious
@@ -57,22 +57,22 @@ First review
      - signoff adds the 5 mW per SRAM to the fakeram Liberty's own power, so each SRAM counted about 9 mW.
      - serious
      - signoff reads a run-time copy of the fakeram Liberty with its power groups removed, made by a script.
-     - The power report's macro figure of 5.0 mW per SRAM (not yet run).
+     - The array's sign-off configuration names the stripped copy. The power report's macro figure of 5.0 mW per SRAM is not yet run, because the top is not routed.
    * - D9
      - About 5,900 flops a tile need about 3,900 um2 of cells, and 20 chains of 250 hold only 5,000 flops.
      - minor
      - Outline and chain count follow the first synthesis.
-     - The first synthesis's flop count and the floorplan check script.
+     - The first synthesis's flop count (3,555 flops in 16 chains of at most 223) and the floorplan check script.
    * - D10
      - An SRAM clock 50 ps early at SS is only about 28 ps early at FF, so launching flops miss the fakeram's 50 ps hold by 5 to 9 ps.
      - minor
      - The offset is sized at FF, about 55 ps there.
-     - Hold at FF at the SRAM inputs in the top's timing (not yet run).
+     - The array's clock tree puts the SRAM pins 56.4 ps early at FF in the flow. Hold at the SRAM inputs at sign-off is not yet run.
    * - D11
      - Broadcasting T_hi in the cycle after the read breaks the one-cycle read and broadcast that the requirements fix.
      - minor
      - No register between the table read and the lanes' operand registers.
-     - The tile's placed timing on that path.
+     - The tile's sign-off timing, where that path is not among the worst (setup +29.3 ps on another path).
    * - D12
      - e(x) A(2,x) B(2,x) can come from the adders and c_tile can be folded into T_hi, saving up to three products a pair.
      - minor
@@ -102,7 +102,7 @@ These cases were found by reading the plan and the requirements.
      - The virus vector's first round spends 56% of its cycles with busy lanes at most, so power taken over the whole run understates lane power by about 1.8 times.
      - serious
      - The virus run prints steady windows inside the evaluation and the fold pass, and power is taken over the fold window, which has busy lanes and full-rate bank traffic together. The throughput figure is kept separate.
-     - The power check's window (not yet run, since it needs the routed netlist).
+     - The tile's sign-off power check, which ran on the fold window (15.7 mW a tile). The top's is not yet run.
    * - R3
      - After rst_n alone, or a restart of a layer from its load with the same point, the tables are missing or belong to a later round, so the pass hangs or returns wrong sums.
      - serious
