@@ -189,10 +189,11 @@ CI_ARRAY_NETLIST := $(CI_ARRAY_HOME)/results/asap7/sumcheck_array/base/1_2_yosys
 ci-early-array: $(BUILD)/sumcheck_tile/stamps/place.done strip-liberty
 	@mkdir -p $(CI_VIEWS)
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(CI_VIEWS)/
-	@for corner in slow fast; do \
+	@for corner in slow fast typical; do \
 	  echo "ci: placed tile views, $$corner corner"; \
 	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,place) WORK_HOME=$(CI_VIEWS_HOME) \
-	    ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract > $(CI_VIEWS_HOME)/views_$$corner.log 2>&1 || \
+	    ABSTRACT_SOURCE=3_place CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
+	    do-generate_abstract > $(CI_VIEWS_HOME)/views_$$corner.log 2>&1 || \
 	    { echo "ci: views failed, see $(CI_VIEWS_HOME)/views_$$corner.log"; exit 1; }; \
 	done
 	@echo "ci: array synthesis"
