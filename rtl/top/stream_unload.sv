@@ -36,6 +36,7 @@ module stream_unload (
   logic         land_upper;
   logic         land_last;
   logic [127:0] word;
+  logic [7:0]   pop_select;
   logic [127:0] low_half;
 
   // Wait until every active bank controller holds its first word
@@ -96,6 +97,16 @@ module stream_unload (
     end
   end
 
+  // Decode the popped rank into a one-hot select here, so that the wide word select below
+  // starts from a register and not from a rank compare
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int k = 0; k < 8; k++) begin
+        pop_select[k] <= active[k] && rank[k] == next_rank;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       pop_rank <= next_rank;
@@ -104,17 +115,17 @@ module stream_unload (
     end
   end
 
-  function automatic logic [127:0] select_head(input logic [7:0] enable, input logic [7:0][2:0] ranks, input logic [2:0] wanted, input logic [7:0][127:0] heads);
+  function automatic logic [127:0] select_head(input logic [7:0] select, input logic [7:0][127:0] heads);
     select_head = '0;
     for (int k = 0; k < 8; k++) begin
-      if (enable[k] && ranks[k] == wanted) begin
+      if (select[k]) begin
         select_head = select_head | heads[k];
       end
     end
   endfunction
 
   // Select the popped word
-  assign word = select_head(active, rank, pop_rank, head_data);
+  assign word = select_head(pop_select, head_data);
 
   always_ff @(posedge clk) begin
     if (pop_advance && !land) begin
