@@ -72,3 +72,30 @@ Feeding the late leaf buffers from one tree level higher was tried and taken bac
 
 Next: a balanced branch of its own for the flank registers, and a register stage in the unload's collection.
 Not run: detailed route, final, GDS and the top's sign-off.
+
+Placement after the RTL fixes
+-----------------------------
+
+The array was placed again at commit 305f3af, with the m_axis_tready counter and the one-hot word select in the RTL, on the tile views of commit a95db2f, in a clean checkout.
+
+::
+
+   tns max -4335.12
+   worst slack max -152.33
+   Startpoint: u_tile_0 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: scan_out[0] (output port clocked by clk)
+
+The worst endpoints are now the tiles' scan outputs on their way to the top's scan_out pins, about 390 ps of buffered wire from tile 0 to the south edge.
+The tile's arc carries its own 184 ps of insertion delay while the top's clock is still ideal, so the path reads about 185 ps worse than it will after the clock tree, where the tile's clock pin arrives 185 ps ahead of the top's registers.
+The worst path between registers is u_tile_5 to u_bank_ctrl_5.capture_data[6] at -8.1 ps.
+
+============================  ============  ============  ============
+Figure at placement, SS       e796f28       7464247       305f3af
+============================  ============  ============  ============
+Placed WNS                    -133.5 ps     -212.2 ps     -152.3 ps
+Placed TNS                    -6.4 ns       -17.9 ns      -4.3 ns
+Worst endpoint                scan_out      m_axis_tdata  scan_out
+============================  ============  ============  ============
+
+The placed WNS is still outside the goal of -45 ps as reported, and only the scan ports account for the difference.
+The clock tree and routing of this placement were not run.

@@ -14,6 +14,7 @@ tile, 1 lane, routed + ECO           a95db2f         sign-off          +29.3    
 array, placed, test inputs           e796f28         detailed place    -402.9     -726,246  n/a       n/a       n/a     n/a                  array_place_cts.rst
 array, round-sum register            e796f28         detailed place    -133.5     -6,400    n/a       n/a       n/a     n/a                  array_place_cts.rst
 array, clock tree                    e796f28         global route      -89.7      -2,280    +10.2     391       n/a     5,602                array_place_cts.rst
+array, tready and one-hot            305f3af         detailed place    -152.3     -4,335    n/a       n/a       n/a     n/a                  array_place_cts.rst
 array grid alone                     32b83aa         floorplan         n/a        n/a       n/a       n/a       n/a     n/a                  array_grid_early.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
