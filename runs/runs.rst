@@ -11,6 +11,7 @@ tile, 2 lanes, hierarchical          03449bf         detailed place    +104     
 tile, 2 lanes, flat                  03449bf         detailed place    +69.7      0         +0.1      n/a       n/a     4,773                tile_place_flat.rst
 tile, 1 lane, flat                   b5bf530         detailed place    +42.0      0         n/a       n/a       n/a     3,754                tile_place_one_lane.rst
 tile, 1 lane, routed + ECO           a95db2f         sign-off          +29.3      0         +6.4      0         0       3,733                tile_route_signoff.rst
+tile, denser grid, SIGNOFF PASS      ed231d1         sign-off          +28.7      0         +6.0      0         0       3,734                tile_grid_signoff.rst
 array, placed, test inputs           e796f28         detailed place    -402.9     -726,246  n/a       n/a       n/a     n/a                  array_place_cts.rst
 array, round-sum register            e796f28         detailed place    -133.5     -6,400    n/a       n/a       n/a     n/a                  array_place_cts.rst
 array, clock tree                    e796f28         global route      -89.7      -2,280    +10.2     391       n/a     5,602                array_place_cts.rst
