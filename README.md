@@ -46,6 +46,7 @@ Open (each stands in `signoff/pending` with its figure or cause):
 - The top's `signoff` run, and with it the per-instance IR figures, flat timing across the levels and the top's scan chains.
 - The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4).
 - RTL freeze is not declared, because the top's timing still calls for RTL changes.
+- The array's functional constraints hold scan_mode low and give scan_en four core periods in the flow only; sign-off holds both ports by case analysis and never reads those lines, and no proof or testbench assertion covers the scan_en multicycle.
 
 ## Using the repository
 
