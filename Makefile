@@ -1,6 +1,8 @@
 # Sumcheck array build
 
+# Threads of each flow run. Results repeat exactly only at a fixed count, so each level pins its own.
 NUM_CORES ?= 4
+NUM_CORES_sumcheck_array ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -34,7 +36,7 @@ PREVIOUS_abstract := final
 STAGES := synth floorplan global_place place cts route final abstract
 
 # Arguments of every flow run of a level
-flow_arguments = WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+flow_arguments = WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) \
   DONT_USE_CELLS="$(if $(filter synth,$(2)),$(SYNTH_DONT_USE),$(FLOW_DONT_USE))"
 # Run a stage's steps one after another even when make runs jobs side by side, since the flow's
 # step targets do not depend on each other.

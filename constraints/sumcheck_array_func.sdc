@@ -64,10 +64,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports {digest_in_data digest_in_val
 set_output_delay {*}$core_outside -max 402 [get_ports {digest_out_data digest_out_valid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {digest_out_data digest_out_valid}]
 
-# Scan, on the stream ports' budget
-set_input_delay {*}$core_outside -max 447 [get_ports {scan_en scan_mode scan_in}]
+# Scan. The tester drives and reads the scan ports in shift mode, and in this mode they carry
+# nothing, so they take 100 ps outside the die. That leaves the chains' hops between the pins at
+# the middle of the south edge and the first and last flops of each chain, up to about 450 um,
+# time to be buffered at the core period.
+set_input_delay {*}$core_outside -max 100 [get_ports {scan_en scan_mode scan_in}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode scan_in}]
-set_output_delay {*}$core_outside -max 447 [get_ports scan_out]
+set_output_delay {*}$core_outside -max 100 [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
 
 # AHB-Lite subordinate, with hresetn synchronous to hclk

@@ -35,6 +35,15 @@ name = "fakeram_256x128"
 lib = { slow = "build/views/fakeram_256x128_no_power.lib", typical = "build/views/fakeram_256x128_no_power.lib", fast = "build/views/fakeram_256x128_no_power.lib" }
 
 # Ports that the specification gives no budget
+# The scan ports carry nothing in functional mode; their hops to the chains are long
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]

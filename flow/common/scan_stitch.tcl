@@ -184,6 +184,16 @@ foreach entry $order {
     set west [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 2 [lrange $column $half end]]
 
+    # A chain must not end on a synchronizer's first stage, whose output is not yet settled in
+    # capture. Such a flop is moved to the head of the chain, where it only takes scan_in.
+    set links [concat $west $east]
+    while {[regexp {_sync\.stage1\M} [[lindex $links end 0] getName]]} {
+      if {[regexp {_sync\.stage1\M} [[lindex $links 0 0] getName]]} {
+        utl::error FLW 938 "Chain $chain holds only synchronizer first stages at both ends."
+      }
+      set links [concat [lrange $links end end] [lrange $links 0 end-1]]
+    }
+
     # Buffer the scan input onto the first flop
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set in_buffer [port_buffer $in_port scan_in_buffer_$chain]
@@ -195,7 +205,7 @@ foreach entry $order {
     lassign [$in_buffer getLocation] previous_x previous_y
     set wire 0.0
     set position 0
-    foreach flop_entry [concat $west $east] {
+    foreach flop_entry $links {
       lassign $flop_entry flop x y
       [$flop findITerm SI] connect $net
       set wire [expr {$wire + double(abs($x - $previous_x) + abs($y - $previous_y)) / $dbu}]

@@ -72,10 +72,14 @@ def main():
         sys.exit(result.returncode)
 
     # Hash the values and the content of every project file that they name
+    # Paths count from the checkout, so that a clone with the same content gives the same digest
     digest = hashlib.sha256()
     root = os.path.realpath(args.root)
+    given = os.path.abspath(args.root)
     for line in sorted(result.stdout.splitlines()):
-        digest.update(line.encode() + b"\n")
+        portable = line.replace(root + os.sep, "<root>/").replace(given + os.sep, "<root>/")
+        portable = re.sub("(^|\\s)(" + re.escape(root) + "|" + re.escape(given) + ")$", "\\1<root>", portable)
+        digest.update(portable.encode() + b"\n")
         for word in line.split()[1:]:
             path = os.path.realpath(word)
             if path.startswith(root + os.sep) and os.path.isfile(path):

@@ -56,10 +56,8 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Clock the SRAMs 55 ps ahead of their registers at the fast corner, which covers the
-# fakeram's 50 ps hold at every corner without buffer chains
-export ARRAY_SRAM_CLOCK_EARLY = 55
-export ARRAY_SPINE_BUFFER = BUFx12f_ASAP7_75t_L
+# The clock spines and their settings are in pre_cts.tcl and post_cts.tcl, so that a change
+# to them reruns the clock tree stage only
 
 # Routing
 export MIN_ROUTING_LAYER = M2

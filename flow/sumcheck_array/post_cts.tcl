@@ -41,7 +41,7 @@ proc clock_tree_path {liberty} {
 # Place a clock buffer centred on a point, driving a new clock net
 proc add_clock_buffer {name x y} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(ARRAY_SPINE_BUFFER)]
+  set master [[ord::get_db] findMaster $::spine_buffer]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
@@ -65,6 +65,51 @@ proc build_spine {prefix sinks leaf_y trunk_y} {
       set buffer [add_clock_buffer ${prefix}_${level}_$index $x $y]
       foreach child [list $first $second] {
         [lindex $child 2] connect [[$buffer findITerm Y] getNet]
+      }
+      lappend parents [list $x $y [$buffer findITerm A]]
+      incr index
+    }
+    set nodes $parents
+    incr level
+  }
+  return [[lindex [lindex $nodes 0] 2] getInst]
+}
+
+# Build a mirrored tree over sinks that lie along one line: pair neighbours along the coordinate
+# at list index $axis, level by level, with each new buffer midway between its two children.
+# A child farther than $spacing from its parent is reached through repeaters at that spacing,
+# first along x and then along y. The number of sinks must be a power of two. Returns the root
+# buffer.
+proc build_tree {prefix sinks axis {spacing 0}} {
+  set level 0
+  set nodes [lsort -integer -index $axis $sinks]
+  while {[llength $nodes] > 1} {
+    set parents {}
+    set index 0
+    foreach {first second} $nodes {
+      set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+      set y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+      set buffer [add_clock_buffer ${prefix}_${level}_$index $x $y]
+      set side 0
+      foreach child [list $first $second] {
+        set net [[$buffer findITerm Y] getNet]
+        if {$spacing > 0} {
+          lassign $child child_x child_y
+          set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+          set repeaters [expr {int(($length - 1) / $spacing)}]
+          for {set step 1} {$step <= $repeaters} {incr step} {
+            set along [expr {$step * $spacing}]
+            set run_x [expr {min($along, abs($child_x - $x))}]
+            set point_x [expr {$x + ($child_x > $x ? $run_x : -$run_x)}]
+            set run_y [expr {$along - $run_x}]
+            set point_y [expr {$y + ($child_y > $y ? $run_y : -$run_y)}]
+            set repeater [add_clock_buffer ${prefix}_${level}_${index}_${side}_$step $point_x $point_y]
+            [$repeater findITerm A] connect $net
+            set net [[$repeater findITerm Y] getNet]
+          }
+        }
+        [lindex $child 2] connect $net
+        incr side
       }
       lappend parents [list $x $y [$buffer findITerm A]]
       incr index
@@ -108,9 +153,42 @@ set clock_pin [[$block findBTerm clk] getBBox]
 set clock_x [$clock_pin xCenter]
 set clock_y [expr {[$clock_pin yMax] + [ord::microns_to_dbu 2.0]}]
 
+# The register tree that the tree builder made hangs from these pins on the clock port's net
+set register_roots [$clock_net getITerms]
 set registers [all_registers -clock clk -clock_pins]
 
-# Build the tile spine 4 um under the tiles, timed late at the slow corner
+# Put buffers between the clock port and the register tree until the registers' mean arrival
+# reaches both targets, late at the slow corner and early at the fast corner
+proc delay_registers {registers late_target early_target x y} {
+  set roots [$::clock_net getITerms]
+  set count 0
+  set head $::clock_net
+  while {1} {
+    estimate_parasitics -placement
+    set late [mean_arrival $registers arrival_max_rise]
+    set early [mean_arrival $registers arrival_min_rise]
+    if {$count} {
+      set step [expr {$late - $previous}]
+    } else {
+      set step 20.0
+    }
+    if {$late >= $late_target - $step / 2 && $early >= $early_target - $step / 2} {
+      break
+    }
+    set buffer [add_clock_buffer register_delay_$count $x [expr {$y + $count * [ord::microns_to_dbu 0.27]}]]
+    [$buffer findITerm A] connect $head
+    foreach iterm $roots {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    set head [[$buffer findITerm Y] getNet]
+    set previous $late
+    incr count
+  }
+  return [list $count $late $early]
+}
+
+# Build the tile spine 4 um under the tiles, and the SRAM spine with its trunk 3 um below that
 set tile_pins [macro_clock_pins $::env(ARRAY_TILE_MASTER)]
 set tile_sinks {}
 foreach iterm $tile_pins {
@@ -119,17 +197,7 @@ foreach iterm $tile_pins {
 }
 set tile_y [expr {[lindex [lindex $tile_sinks 0] 1] - [ord::microns_to_dbu 4.0]}]
 set tile_root [build_spine tile_spine $tile_sinks $tile_y $tile_y]
-set insertion [clock_tree_path $::env(ARRAY_TILE_SLOW_LIB)]
-set register_late [mean_arrival $registers arrival_max_rise]
-set tile_target [expr {$register_late - $insertion}]
-lassign [delay_spine tile_spine $tile_root $tile_pins arrival_max_rise $tile_target $clock_x $clock_y] \
-  tile_delays tile_arrival
-puts [format "Clock tree: registers at %.1f ps, tile insertion %.1f ps, tile pins aimed at %.1f ps" \
-  $register_late $insertion $tile_target]
-puts [format "Clock tree: tile spine with %d delay buffers reaches the tile pins at %.1f ps" \
-  $tile_delays $tile_arrival]
 
-# Build the SRAM spine with its trunk 3 um below the tile spine, timed early at the fast corner
 set sram_pins [macro_clock_pins $::env(ARRAY_SRAM_MASTER)]
 set sram_sinks {}
 foreach iterm $sram_pins {
@@ -138,12 +206,109 @@ foreach iterm $sram_pins {
 }
 set sram_y [lindex [lindex $sram_sinks 0] 1]
 set sram_root [build_spine sram_spine $sram_sinks $sram_y [expr {$tile_y - [ord::microns_to_dbu 3.0]}]]
+
+# Give the digest port registers in the flanks a branch of their own. In each flank the
+# registers are cut by height into as many groups as there are flank leaves, each under a leaf buffer at its
+# centre, and the leaves are paired up the flank. The two flank roots meet under one buffer on
+# the tile spine's line at the middle of the die, which is fed from the clock port through
+# delay buffers until the registers' mean arrival at the slow corner is reached.
+set leaves $::flank_leaves
+set flank_registers {}
+foreach inst [$block getInsts] {
+  set side [flank_side $inst]
+  if {$side >= 0 && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    dict lappend flank_registers $side $inst
+  }
+}
+if {[dict size $flank_registers] != 2} {
+  utl::error FLW 944 "Digest port registers off the tree in [dict size $flank_registers] flanks, not 2."
+}
+set flank_roots {}
+set flank_pins {}
+foreach side [lsort -integer [dict keys $flank_registers]] {
+  set members {}
+  foreach inst [dict get $flank_registers $side] {
+    set box [$inst getBBox]
+    lappend members [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  set members [lsort -integer -index 1 $members]
+  set count [llength $members]
+  if {$count < $leaves} {
+    utl::error FLW 945 "Flank $side holds $count registers, fewer than $leaves leaves."
+  }
+  set leaf_sinks {}
+  set start 0
+  for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+    set size [expr {$count / $leaves + ($leaf < $count % $leaves)}]
+    set group [lrange $members $start [expr {$start + $size - 1}]]
+    incr start $size
+    set x 0
+    set y 0
+    foreach member $group {
+      incr x [lindex $member 0]
+      incr y [lindex $member 1]
+    }
+    set x [expr {$x / $size}]
+    set y [expr {$y / $size}]
+    set buffer [add_clock_buffer flank_leaf_${side}_$leaf $x $y]
+    $buffer swapMaster [[ord::get_db] findMaster $::flank_leaf_buffer]
+    foreach member $group {
+      set pin [[lindex $member 2] findITerm CLK]
+      $pin connect [[$buffer findITerm Y] getNet]
+      lappend flank_pins $pin
+    }
+    lappend leaf_sinks [list $x $y [$buffer findITerm A]]
+  }
+  set root [build_tree flank_spine_$side $leaf_sinks 1]
+  set box [$root getBBox]
+  lappend flank_roots [list [expr {([$box xMin] + [$box xMax]) / 2}] $tile_y [$root findITerm A]]
+}
+# The two flanks lie about 300 um either side of the middle: repeat the trunk every 75 um
+set flank_root [build_tree flank_spine_top $flank_roots 0 [ord::microns_to_dbu 75.0]]
+
+# Read the spines' own delay with their roots on the clock port. Where a spine cannot reach its
+# sinks as early as the registers need, the register tree is delayed to suit it.
+[$tile_root findITerm A] connect $clock_net
+[$sram_root findITerm A] connect $clock_net
+[$flank_root findITerm A] connect $clock_net
+estimate_parasitics -placement
+set insertion [clock_tree_path $::env(ARRAY_TILE_SLOW_LIB)]
+set tile_fastest [mean_arrival [lmap iterm $tile_pins {sta_pin $iterm}] arrival_max_rise]
+set sram_fastest [mean_arrival [lmap iterm $sram_pins {sta_pin $iterm}] arrival_min_rise]
+set flank_fastest [mean_arrival [lmap iterm $flank_pins {sta_pin $iterm}] arrival_max_rise]
+puts [format "Clock tree: registers at %.1f ps (slow) and %.1f ps (fast); spines alone reach the tiles at %.1f ps (slow), the SRAMs at %.1f ps (fast) and the flanks at %.1f ps (slow)" \
+  [mean_arrival $registers arrival_max_rise] [mean_arrival $registers arrival_min_rise] $tile_fastest $sram_fastest $flank_fastest]
+[$tile_root findITerm A] disconnect
+[$sram_root findITerm A] disconnect
+[$flank_root findITerm A] disconnect
+lassign [delay_registers $registers [expr {max($tile_fastest + $insertion, $flank_fastest)}] [expr {$sram_fastest + $::sram_clock_early}] \
+  [expr {$clock_x + [ord::microns_to_dbu 6.0]}] $clock_y] register_delays register_late register_early
+puts [format "Clock tree: register tree behind %d delay buffers, registers at %.1f ps (slow) and %.1f ps (fast)" \
+  $register_delays $register_late $register_early]
+
+# Time the tile spine late at the slow corner
+set tile_target [expr {$register_late - $insertion}]
+lassign [delay_spine tile_spine $tile_root $tile_pins arrival_max_rise $tile_target $clock_x $clock_y] \
+  tile_delays tile_arrival
+puts [format "Clock tree: tile insertion %.1f ps, tile pins aimed at %.1f ps" $insertion $tile_target]
+puts [format "Clock tree: tile spine with %d delay buffers reaches the tile pins at %.1f ps" \
+  $tile_delays $tile_arrival]
+
+# Time the SRAM spine early at the fast corner
 set register_early [mean_arrival $registers arrival_min_rise]
-set sram_target [expr {$register_early - $::env(ARRAY_SRAM_CLOCK_EARLY)}]
+set sram_target [expr {$register_early - $::sram_clock_early}]
 lassign [delay_spine sram_spine $sram_root $sram_pins arrival_min_rise $sram_target \
   [expr {$clock_x + [ord::microns_to_dbu 3.0]}] $clock_y] sram_delays sram_arrival
 puts [format "Clock tree: SRAM spine with %d delay buffers reaches the SRAM pins at %.1f ps, %.1f ps before the registers at the fast corner" \
   $sram_delays $sram_arrival [expr {$register_early - $sram_arrival}]]
+
+set flank_target [mean_arrival $registers arrival_max_rise]
+lassign [delay_spine flank_spine $flank_root $flank_pins arrival_max_rise $flank_target \
+  [expr {$clock_x - [ord::microns_to_dbu 3.0]}] $clock_y] flank_delays flank_arrival
+puts [format "Clock tree: flank branch with %d delay buffers reaches %d digest port registers at %.1f ps, registers at %.1f ps" \
+  $flank_delays [llength $flank_pins] $flank_arrival $flank_target]
+set arrivals [lsort -real [lmap pin $flank_pins {get_property [sta_pin $pin] arrival_max_rise}]]
+puts [format "Clock tree: digest port registers from %.1f to %.1f ps at the slow corner" [lindex $arrivals 0] [lindex $arrivals end]]
 
 # Report the macro clock pins
 foreach iterm [concat $tile_pins $sram_pins] {
@@ -153,6 +318,16 @@ foreach iterm [concat $tile_pins $sram_pins] {
 }
 set arrivals [lsort -real [lmap iterm $tile_pins {get_property [sta_pin $iterm] arrival_max_rise}]]
 puts [format "Clock tree: tile clock pins %.1f ps apart" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+
+# Read the worst paths on the built tree before repair, for the log
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+puts "Clock tree: worst endpoints before repair"
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 30 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
 
 # Repair against the budgets of the built tree
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl

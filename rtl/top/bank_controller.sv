@@ -57,8 +57,10 @@ module bank_controller
   logic         tile_pop;
   logic         unload_pop;
   logic         take_word;
+  logic [8:0]   word_count_copy;
   logic [8:0]   fetch;
   logic [8:0]   fetch_next;
+  logic [8:0]   fetch_plus_one;
   logic         fetch_in_range;
   logic         read_enable;
   logic [127:0] bank0_read_data;
@@ -76,6 +78,14 @@ module bank_controller
   logic [7:0]   write_address;
   logic [127:0] write_data;
   logic [127:0] fold_word;
+  logic         write_enable_q;
+  logic         write_bank_q;
+  logic [7:0]   write_address_q;
+  logic [127:0] write_data_q;
+  logic         write_now0;
+  logic         write_now1;
+  logic         read_now0;
+  logic         read_now1;
 
   // Latch the operation
   always_ff @(posedge clk) begin
@@ -126,11 +136,20 @@ module bank_controller
     end
   end
 
+  // Keep a copy of the word count here, since the count comes from array_control across the
+  // array. The count is written with op_start and holds still for the whole command, and
+  // neither compare below reads it in the op_start cycle.
+  always_ff @(posedge clk) begin
+    word_count_copy <= word_count;
+  end
+
   // Read the head word again in every cycle until it is taken, because the bank
   // output is valid only in the cycle after a read. The bank output register
   // then holds the head for the tile and the unload.
-  assign fetch_next = op_start ? 9'd0 : fetch + {8'd0, take_word};
-  assign fetch_in_range = take_word ? (fetch + 9'd1 < word_count) : (fetch < word_count);
+  // The late take_word only selects between results that are worked out from registers
+  assign fetch_plus_one = fetch + 9'd1;
+  assign fetch_next = op_start ? 9'd0 : take_word ? fetch_plus_one : fetch;
+  assign fetch_in_range = take_word ? (fetch_plus_one < word_count_copy) : (fetch < word_count_copy);
   assign read_enable = op_start ? (active & !op_load) : reading & fetch_in_range;
 
   always_ff @(posedge clk) begin
@@ -180,7 +199,7 @@ module bank_controller
     end
   end
 
-  assign last_entry = received + 9'd1 == word_count;
+  assign last_entry = received + 9'd1 == word_count_copy;
 
   // Keep an even folded value, or q(0) and q(1)
   always_ff @(posedge clk) begin
@@ -217,22 +236,48 @@ module bank_controller
   assign write_address = load_match1 ? word_address[1] : load_match0 ? word_address[0] : received[8:1];
   assign write_data = load_match1 ? word_data[255:128] : load_match0 ? word_data[127:0] : fold_word;
 
+  // Register each write next to the SRAMs, since the load words and the tile's results come
+  // from across the array, and the SRAMs are clocked ahead of the registers. The write keeps the
+  // bank that it was decided for, which is the one that is not current. The delay does not meet
+  // a read of that bank: the banks swap at op_end, which follows the last write by a cycle at
+  // least, and the next command's reads follow op_end by several cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable_q <= 1'b0;
+    end else begin
+      write_enable_q <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      write_bank_q <= !current_bank;
+      write_address_q <= write_address;
+      write_data_q <= write_data;
+    end
+  end
+
+  assign write_now0 = write_enable_q & !write_bank_q;
+  assign write_now1 = write_enable_q & write_bank_q;
+  assign read_now0 = !current_bank & read_enable;
+  assign read_now1 = current_bank & read_enable;
+
   // Ping-pong banks
   bank_ram u_bank_0 (
     .clk        (clk),
-    .enable     (current_bank ? write_enable : read_enable),
-    .write      (current_bank),
-    .address    (current_bank ? write_address : fetch_next[7:0]),
-    .write_data (write_data),
+    .enable     (write_now0 | read_now0),
+    .write      (write_now0),
+    .address    (write_now0 ? write_address_q : fetch_next[7:0]),
+    .write_data (write_data_q),
     .read_data  (bank0_read_data)
   );
 
   bank_ram u_bank_1 (
     .clk        (clk),
-    .enable     (current_bank ? read_enable : write_enable),
-    .write      (!current_bank),
-    .address    (current_bank ? fetch_next[7:0] : write_address),
-    .write_data (write_data),
+    .enable     (write_now1 | read_now1),
+    .write      (write_now1),
+    .address    (write_now1 ? write_address_q : fetch_next[7:0]),
+    .write_data (write_data_q),
     .read_data  (bank1_read_data)
   );
 

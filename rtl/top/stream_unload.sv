@@ -38,6 +38,10 @@ module stream_unload (
   logic [127:0] word;
   logic [7:0]   pop_select;
   logic [127:0] low_half;
+  logic         beat_valid;
+  logic         beat_last;
+  logic [255:0] beat_data;
+  logic         move;
 
   // Wait until every active bank controller holds its first word
   always_ff @(posedge clk) begin
@@ -48,13 +52,14 @@ module stream_unload (
     end
   end
 
-  // Pop one word a cycle. A pop that completes a beat waits until the output
-  // register is sure to be free, so the decision is registered and only the
-  // output register itself depends on m_axis_tready.
-  // Keep the word count's compares in registers, so that m_axis_tready only selects the next
-  // count and does not pass through a decrement or a compare.
+  // Pop one word a cycle. A completed beat lands in the beat register, which hands it to the
+  // output register. A pop that completes a beat goes ahead only while at most one of the beat
+  // register, the output register and the landing beat is taken: its beat then finds the beat
+  // register free, or leaving, whatever m_axis_tready does in between. So m_axis_tready reaches
+  // only the output valid and last flags, and the pop decision and the word count start from
+  // registers.
   assign lands_next = upper_half | one_left;
-  assign room = !(m_axis_tvalid & !m_axis_tready) & !land;
+  assign room = !(beat_valid & m_axis_tvalid) & !(beat_valid & land) & !(m_axis_tvalid & land);
   assign advance = started & !none_left & (room | !lands_next);
   assign words_less_one = words_left - 12'd1;
 
@@ -133,14 +138,36 @@ module stream_unload (
     end
   end
 
+  // Land a completed beat
+  always_ff @(posedge clk) begin
+    if (land) begin
+      beat_data <= land_upper ? {word, low_half} : {128'd0, word};
+      beat_last <= land_last;
+    end
+  end
+
+  // Hand the beat to the output register once that is empty. A beat that is read leaves the
+  // output register empty for one cycle, which keeps the beats at most every other cycle.
+  assign move = beat_valid & !m_axis_tvalid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (land) begin
+      beat_valid <= 1'b1;
+    end else if (move) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
   // Load the output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
-    end else if (land) begin
+    end else if (move) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tlast <= land_last;
+      m_axis_tlast <= beat_last;
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
@@ -148,11 +175,11 @@ module stream_unload (
   end
 
   always_ff @(posedge clk) begin
-    if (land) begin
-      m_axis_tdata <= land_upper ? {word, low_half} : {128'd0, word};
+    if (move) begin
+      m_axis_tdata <= beat_data;
     end
   end
 
-  assign busy = !none_left | pop_advance | m_axis_tvalid;
+  assign busy = !none_left | pop_advance | beat_valid | m_axis_tvalid;
 
 endmodule
