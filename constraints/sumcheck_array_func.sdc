@@ -28,19 +28,12 @@ set_load 10 [all_outputs]
 # Test inputs
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # Hold scan_en and scan_mode low at sign-off only. The flow leaves scan_en free so that the shift
-  # paths get hold repair.
+  # paths get hold repair, and times it at the core period, which is stricter than it needs.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } else {
   # Hold scan_mode low in the flow as well. Its reset bypass only switches under the 10 ns shift
   # clock, and timed at the core period it sets hresetn and rst_n paths that cannot occur in use.
   set_case_analysis 0 [get_ports scan_mode]
-  # Give scan_en four core periods for setup in the flow, and keep its hold check on the launch
-  # edge. It reaches every scan flop across the die but only switches between shift cycles.
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
-  # Allow the scan_en paths into hclk registers the same four periods. The crossing bound below
-  # would otherwise hold them to one core period, which overrides the multicycle.
-  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk] 3572
 }
 
 set core_outside [at_mean_arrival clk]
