@@ -94,7 +94,7 @@ Bumps
 It centres a 50 um bump array on the die, alternates VDD and VSS in a checkerboard, and feeds each bump at four points along every M9 strap of its own rail that passes under its 16 um pad.
 The points are taken from the straps in the database, so they always lie on a wire of the right net.
 On the die above that gives 12 x 4 bumps and 256 feed points for each rail.
-``make array-bumps`` writes it as a TOML fragment to ``build/sumcheck_array/power_sources.toml``, with its generator named in the first line.
+``make array-bumps`` writes it as a TOML fragment to ``signoff/sumcheck_array.bumps.toml``, with its generator named in the first line, and the sign-off configuration includes that file.
 Rebuild it whenever the die or the M9 straps change.
 
 Early grid check
@@ -139,7 +139,7 @@ array-synth               Synthesized netlist (1_synth.odb)
 array-die                 die_area.mk from the tile and SRAM views
 array-floorplan           Floorplan with macros, pins, taps and grid (2_floorplan.odb)
 array-place               Placed design (3_place.odb), and so on to array-final
-array-bumps               power_sources.toml for sign-off
+array-bumps               signoff/sumcheck_array.bumps.toml for sign-off
 array-grid-check          Drop per rail in the log 2_6_grid_check.log
 ========================  ====================================================================
 

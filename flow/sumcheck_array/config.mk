@@ -63,5 +63,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# GDS: the tile's own, from its ECO variant, and none for the fakeram, whose kit has no layout
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x128
+
 # Reports
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -3,7 +3,8 @@
 ARRAY_LEVEL := $(ROOT)/flow/sumcheck_array
 ARRAY_BUILD := $(BUILD)/sumcheck_array
 ARRAY_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/base
-ARRAY_BUMPS := $(ARRAY_BUILD)/power_sources.toml
+# The bump feed points are committed with the sign-off configuration that includes them
+ARRAY_BUMPS := $(ROOT)/signoff/sumcheck_array.bumps.toml
 array_flow = $(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,floorplan)
 
 # Run the stages after the tile's views

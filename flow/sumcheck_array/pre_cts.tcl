@@ -20,6 +20,14 @@ set ::sram_clock_early 55
 # each flop's clock by tracing its clock pin to a port.
 source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
+# Buffer the new chain wires. The hops between the scan pins at the middle of the south edge and
+# the ends of the chains run up to about 450 um, which a port buffer alone drives far too slowly
+# for timing repair to mend.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
