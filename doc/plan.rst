@@ -155,6 +155,7 @@ Clock plan
 
 The tile's tree is built on M5 and its lanes' clock gates sit inside it.
 At the top, a balanced spine reaches the eight tiles' clock pins, and the bank controllers' registers are balanced to the tiles' internal insertion delay.
+The digest port registers in the flanks get a repeated branch of their own, timed to the registers' mean, and the register tree is delayed behind buffers where a spine cannot reach its sinks early enough (the array floorplan page, Clock tree).
 The SRAM clock pins are driven early, so that the fakeram's 50 ps hold (the same at every corner, because its view is typical only) is met by skew rather than by buffer chains.
 The offset is sized at the fast corner, where a buffer is about half as slow as at SS: about 55 ps at FF, which is about 100 ps at SS and still leaves over 700 ps for setup at the SRAM inputs.
 
