@@ -1,6 +1,7 @@
 # Sumcheck array
 
-include = "signoff/sumcheck_array.limits.toml"
+# The bump feed points are generated from the floorplan by make array-bumps
+include = ["signoff/sumcheck_array.limits.toml", "signoff/sumcheck_array.bumps.toml"]
 design = "designs/sumcheck_array.json"
 
 # The tile's hand-off views; CI points this at views of its placed tile
