@@ -45,7 +45,8 @@ proc add_clock_buffer {name x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net takes its own name: a netlist may not give a wire and a cell one name
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
