@@ -21,7 +21,8 @@ STEPS_floorplan := do-floorplan
 STEPS_global_place := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 STEPS_place := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 STEPS_cts := do-cts
-STEPS_route := do-route
+STEPS_grt := do-5_1_grt
+STEPS_route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 STEPS_final := do-finish do-gds
 STEPS_abstract := do-generate_abstract
 
@@ -29,11 +30,13 @@ PREVIOUS_floorplan := synth
 PREVIOUS_global_place := floorplan
 PREVIOUS_place := global_place
 PREVIOUS_cts := place
-PREVIOUS_route := cts
+PREVIOUS_grt := cts
+PREVIOUS_route := grt
 PREVIOUS_final := route
 PREVIOUS_abstract := final
 
-STAGES := synth floorplan global_place place cts route final abstract
+# Global route is a stage of its own, so that a run can be judged there before detailed routing
+STAGES := synth floorplan global_place place cts grt route final abstract
 
 # Arguments of every flow run of a level
 flow_arguments = WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) \

@@ -17,6 +17,7 @@ FLOW_STAGES = {
     "global_place": ["place"],
     "place": ["place"],
     "cts": ["cts"],
+    "grt": ["grt"],
     "route": ["grt", "route"],
     "final": ["final"],
     "abstract": ["final"],
