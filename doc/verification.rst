@@ -152,7 +152,7 @@ Where the Interface document leaves a result open, the bench does not check it:
 Surviving mutants
 -----------------
 
-The mutant check passes its bars at both levels (the tile at commit ac8a50a, the array at commit 43746d9, whose RTL is that of the array placed below).
+The mutant check passes its bars at both levels (the tile at commit ac8a50a, the array at commit 43746d9).
 The mutants below survive.
 Each was traced by reading the RTL at the mutant's place, and none changes what the array shows at its ports in any stimulus found, so the top-level bench cannot catch it.
 A bench at the tile's own ports could catch the first four of the tile level, and none has been written.
