@@ -81,3 +81,31 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 workload = "test=virus"
 from_ns = "fold_window_start_ns"
 to_ns = "fold_window_end_ns"
+
+# Crossings between clk and hclk, and the resets (interface, Resets and Command crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_crossing.request", "u_command_crossing.acknowledge", "u_command_crossing.core_busy"]
+reason = "flags of the four-phase command handshake and the core's busy flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_command_crossing.u_core_reset_sync.stage1"]
+reason = "asynchronous core reset pin, into a two-stage reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_command_crossing.u_host_reset_sync.stage1"]
+reason = "hresetn is synchronous to hclk; it reaches the core clock only through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.command_code", "u_ahb_registers.local_vars", "u_ahb_registers.tile_vars", "u_ahb_registers.tile_mask", "u_ahb_registers.load_words", "u_ahb_registers.unload_words", "u_ahb_registers.challenge", "u_ahb_registers.point"]
+reason = "command registers, which the host may not write while busy; the core copies them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_crossing.result_round", "u_command_crossing.result_loaded", "u_command_crossing.result_sequence_error", "u_command_crossing.result_tlast_error", "u_command_crossing.result_sum", "u_command_crossing.result_pass_cycles"]
+reason = "results, held while the acknowledge is high; the host side copies them once the synchronized acknowledge is seen"
