@@ -68,6 +68,8 @@ module array_control
   logic         command_error;
   logic [7:0][2:0] prefix_count;
   logic [3:0]   tile_count;
+  logic [3:0]   tile_count_q;
+  logic [8:0]   words_q;
   logic [3:0]   pair_shift;
   logic [127:0] config_beat;
   logic [2:0][127:0] point_beat;
@@ -98,6 +100,13 @@ module array_control
   end
 
   assign tile_count = count_ones(tile_mask);
+
+  // The copied command registers hold still from two cycles before start until the next
+  // command is taken, so the factors of the word total are registered a cycle ahead
+  always_ff @(posedge clk) begin
+    tile_count_q <= tile_count;
+    words_q <= is_load ? load_words : unload_words;
+  end
 
   assign pair_shift = local_vars - round;
 
@@ -205,7 +214,7 @@ module array_control
       op_unload <= is_unload;
       rank <= prefix_count;
       last_rank <= tile_count[2:0] - 3'd1;
-      word_total <= (is_load ? {3'd0, load_words} : {3'd0, unload_words}) * {8'd0, tile_count};
+      word_total <= {3'd0, words_q} * {8'd0, tile_count_q};
       word_count <= is_unload ? unload_words : 9'd1 << pair_shift;
     end
   end

@@ -61,6 +61,8 @@ module bank_controller
   logic [8:0]   fetch;
   logic [8:0]   fetch_next;
   logic [8:0]   fetch_plus_one;
+  logic         in_range0;
+  logic         in_range1;
   logic         fetch_in_range;
   logic         read_enable;
   logic [127:0] bank0_read_data;
@@ -138,9 +140,12 @@ module bank_controller
 
   // Keep a copy of the word count here, since the count comes from array_control across the
   // array. The count is written with op_start and holds still for the whole command, and
-  // neither compare below reads it in the op_start cycle.
+  // nothing below reads the copy in the op_start cycle. Each controller copies it only when it
+  // is active, which also keeps synthesis from merging the eight copies into one.
   always_ff @(posedge clk) begin
-    word_count_copy <= word_count;
+    if (op_start && active) begin
+      word_count_copy <= word_count;
+    end
   end
 
   // Read the head word again in every cycle until it is taken, because the bank
@@ -149,7 +154,21 @@ module bank_controller
   // The late take_word only selects between results that are worked out from registers
   assign fetch_plus_one = fetch + 9'd1;
   assign fetch_next = op_start ? 9'd0 : take_word ? fetch_plus_one : fetch;
-  assign fetch_in_range = take_word ? (fetch_plus_one < word_count_copy) : (fetch < word_count_copy);
+
+  // Keep the fetch pointer's range compares in registers: in_range0 is fetch < word count and
+  // in_range1 is fetch + 1 < word count. The pointer moves by at most one a cycle, so the
+  // compares for the next cycle come from registers too.
+  always_ff @(posedge clk) begin
+    if (op_start) begin
+      in_range0 <= word_count != 9'd0;
+      in_range1 <= word_count > 9'd1;
+    end else if (take_word) begin
+      in_range0 <= in_range1;
+      in_range1 <= fetch + 9'd2 < word_count_copy;
+    end
+  end
+
+  assign fetch_in_range = take_word ? in_range1 : in_range0;
   assign read_enable = op_start ? (active & !op_load) : reading & fetch_in_range;
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,9 @@ module round_sum_tree (
 
   logic [3:0][30:0] level1;
   logic [1:0][30:0] level2;
-  logic [2:0]       valid_pipe;
+  logic [30:0]      total_sum;
+  logic [31:0]      total_sum_plus_one;
+  logic [3:0]       valid_pipe;
 
   // Add two reduced values modulo p in one adder delay. The sum plus one carries
   // into bit 31 exactly when the sum is p or more, and its low 31 bits are then
@@ -38,18 +40,23 @@ module round_sum_tree (
     end
   end
 
-  // Add the halves
+  // Add the halves over two cycles: both sums first, then the choice between them
   always_ff @(posedge clk) begin
-    total <= add_mod(level2[0], level2[1]);
+    total_sum <= level2[0] + level2[1];
+    total_sum_plus_one <= {1'b0, level2[0]} + {1'b0, level2[1]} + 32'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    total <= total_sum_plus_one[31] ? total_sum_plus_one[30:0] : total_sum;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_pipe <= 3'b000;
+      valid_pipe <= 4'b0000;
       valid_out <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], valid_in};
-      valid_out <= valid_pipe[2];
+      valid_pipe <= {valid_pipe[2:0], valid_in};
+      valid_out <= valid_pipe[3];
     end
   end
 
