@@ -70,10 +70,12 @@ Unit                             Contents
 ===============================  ======================================================================
 bank_controller (x 8)            Two bank_ram wrappers used as ping-pong banks, read and write address
                                  counters, packing of two folded values into one word, configuration
-                                 and point beats, round-sum capture
+                                 and point beats, round-sum capture; writes registered next to the
+                                 SRAMs, and the read range compares kept in registers
 stream_load                      s_axis port register and a registered distribution pipeline
-stream_unload                    Registered collection from the bank controllers and the m_axis port
-                                 register
+stream_unload                    Registered collection from the bank controllers, a beat register and
+                                 the m_axis port register, with m_axis_tready reaching only the
+                                 port's valid and last flags
 round_sum_tree                   Pipelined modular adder tree over the active tiles' q(0), q(1), q(2)
 ahb_registers                    AHB-Lite register port in the hclk domain
 command_crossing                 Four-phase request and acknowledge between hclk and clk, with held data
