@@ -3,6 +3,8 @@
 # The bump feed points are generated from the floorplan by make array-bumps
 include = ["signoff/sumcheck_array.limits.toml", "signoff/sumcheck_array.bumps.toml"]
 design = "designs/sumcheck_array.json"
+# The top holds eight tiles flat at sign-off, about 230,000 cells: allow each tool four times its usual time
+patience = 4
 
 # The tile's hand-off views; CI points this at views of its placed tile
 [vars]
