@@ -26,8 +26,8 @@ module bank_controller
   input  logic [1:0][7:0]      word_address,
   input  logic [255:0]         word_data,
 
-  input  logic                 pop_advance,
-  input  logic [2:0]           pop_rank,
+  input  logic                 pop_request,
+  input  logic [2:0]           pop_request_rank,
   output logic                 head_valid,
   output logic [127:0]         head_data,
 
@@ -56,6 +56,7 @@ module bank_controller
   logic         need_bus_next;
   logic         tile_pop;
   logic         unload_pop;
+  logic         pop_mine;
   logic         take_word;
   logic [8:0]   word_count_copy;
   logic [8:0]   fetch;
@@ -124,7 +125,17 @@ module bank_controller
   assign bus_wait = need_bus & (beats_taken[1:0] == bus_index);
 
   assign tile_pop = opnd_in_valid & opnd_in_ready;
-  assign unload_pop = pop_advance & head_valid & (rank == pop_rank);
+  // Register this controller's share of the unload's pop here, since the unload sits across the
+  // array and the pop steers the SRAM address
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_mine <= 1'b0;
+    end else begin
+      pop_mine <= pop_request & (rank == pop_request_rank);
+    end
+  end
+
+  assign unload_pop = pop_mine & head_valid;
   assign take_word = (tile_pop & !need_bus) | unload_pop;
 
   assign beats_taken_next = beats_taken + {2'd0, tile_pop & need_bus};

@@ -18,8 +18,8 @@ module stream_unload (
 
   input  logic [7:0]           head_valid,
   input  logic [7:0][127:0]    head_data,
-  output logic                 pop_advance,
-  output logic [2:0]           pop_rank
+  output logic                 pop_request,
+  output logic [2:0]           pop_request_rank
 );
 
   logic [11:0]  words_left;
@@ -38,6 +38,8 @@ module stream_unload (
   logic [127:0] word;
   logic [7:0]   pop_select;
   logic [127:0] low_half;
+  logic         pop_advance;
+  logic [2:0]   pop_rank;
   logic         beat_valid;
   logic         beat_last;
   logic [255:0] beat_data;
@@ -91,7 +93,12 @@ module stream_unload (
     end
   end
 
-  // Register the pop for the bank controllers
+  // Offer the pop to the bank controllers, which each register their own share of it next to
+  // their SRAMs
+  assign pop_request = advance;
+  assign pop_request_rank = next_rank;
+
+  // Register the pop for the collection here
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_advance <= 1'b0;

@@ -108,8 +108,8 @@ module sumcheck_array
 
   logic [7:0]         head_valid;
   logic [7:0][127:0]  head_data;
-  logic               pop_advance;
-  logic [2:0]         pop_rank;
+  logic               pop_request;
+  logic [2:0]         pop_request_rank;
 
   logic               sum_valid;
   logic [1:0]         sum_select;
@@ -300,8 +300,8 @@ module sumcheck_array
     .busy          (unload_busy),
     .head_valid    (head_valid),
     .head_data     (head_data),
-    .pop_advance   (pop_advance),
-    .pop_rank      (pop_rank)
+    .pop_request   (pop_request),
+    .pop_request_rank (pop_request_rank)
   );
 
   // Round sums over the active tiles
@@ -359,8 +359,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[0]),
     .head_data      (head_data[0]),
     .sum_select     (sum_select),
@@ -417,8 +417,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[1]),
     .head_data      (head_data[1]),
     .sum_select     (sum_select),
@@ -475,8 +475,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[2]),
     .head_data      (head_data[2]),
     .sum_select     (sum_select),
@@ -533,8 +533,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[3]),
     .head_data      (head_data[3]),
     .sum_select     (sum_select),
@@ -591,8 +591,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[4]),
     .head_data      (head_data[4]),
     .sum_select     (sum_select),
@@ -649,8 +649,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[5]),
     .head_data      (head_data[5]),
     .sum_select     (sum_select),
@@ -707,8 +707,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[6]),
     .head_data      (head_data[6]),
     .sum_select     (sum_select),
@@ -765,8 +765,8 @@ module sumcheck_array
     .word_rank      (word_rank),
     .word_address   (word_address),
     .word_data      (word_data),
-    .pop_advance    (pop_advance),
-    .pop_rank       (pop_rank),
+    .pop_request    (pop_request),
+    .pop_request_rank (pop_request_rank),
     .head_valid     (head_valid[7]),
     .head_data      (head_data[7]),
     .sum_select     (sum_select),
