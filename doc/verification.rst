@@ -152,7 +152,7 @@ Where the Interface document leaves a result open, the bench does not check it:
 Surviving mutants
 -----------------
 
-The mutant check passes its bars at both levels (the tile at commit ac8a50a, the array at commit 43746d9).
+The mutant check passes its bars at both levels (the tile at commit ac8a50a, the array at commit 0e606c2).
 The mutants below survive.
 Each was traced by reading the RTL at the mutant's place, and none changes what the array shows at its ports in any stimulus found, so the top-level bench cannot catch it.
 A bench at the tile's own ports could catch the first four of the tile level, and none has been written.
@@ -160,12 +160,10 @@ A bench at the tile's own ports could catch the first four of the tile level, an
 =========================================  ====================================================================
 Mutant                                     Why no port of the array shows it
 =========================================  ====================================================================
-bank_controller.sv:163, reset of           The stale opnd_in_valid lasts one cycle and always falls on the
+bank_controller.sv:193, reset of           The stale opnd_in_valid lasts one cycle and always falls on the
 opnd_in_valid stuck off                    cycle in which the tile is itself in reset
 product_lane.sv:186, m0_hold enable        m0_hold is always written again before it is read, and the fold
 stuck on                                   path is never active in that slot
-bank_controller.sv:125, unload pop of an   An inactive controller's extra pops only move its fetch pointer,
-inactive controller                        which the next command clears
 skid_buffer.sv:30, output buffer free      The array holds opnd_out_ready high outside reset, so the second
 flag                                       buffer entry is never needed
 digest_feedthrough.sv:20, reset of the     The top's digest input register is cleared one cycle before the
