@@ -272,6 +272,7 @@ scan_out               out    CHAINS     Scan chain outputs
 
 A beat moves in a cycle in which valid and ready are both high.
 Valid, once high, stays high with its data unchanged until the beat moves.
+A sender never waits for ready before it raises valid, and a receiver may wait for valid before it raises ready.
 
 Configuration beat (opnd_in_kind 1):
 

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The array is verified at its ports by one self-checking testbench, ``sumcheck_array_tb``, written from the Interface document.
+The array is verified at its ports by a self-checking testbench, ``sumcheck_array_tb``, written from the Interface document, and the tile also has a bench of its own at its ports, ``sumcheck_tile_tb``.
 It drives the AHB-Lite register port, the two AXI4-Stream ports and the digest feedthrough, and it checks every result against its own model of the field arithmetic, the banks and the round protocol.
 A Python reference model in ``model/`` is kept beside it and supplies the golden cases in ``tests/cases/``.
 
@@ -149,35 +149,47 @@ Where the Interface document leaves a result open, the bench does not check it:
 - The unload is held only to its ceiling of one beat every other cycle, not to a rate.
 - PASS_CYCLES is compared only with the time that the command took, and not between masks that differ only in which tiles are active.
 
+Tile bench
+----------
+
+``tb/tile/sumcheck_tile_tb.sv`` drives one sumcheck_tile directly, in the ways that the array never does, and checks every result beat against a field model of its own built from the Interface formulas.
+Each of its two runs (``+seed=1`` and ``+seed=2``) takes under half a second:
+
+- resets of 1 to 8 cycles with digest_in_valid held high, in and out of scan mode;
+- one n = 9 job run five times, with ready always high, with random ready and input gaps, with stalls of 16 to 160 cycles, with a receiver that raises ready only after valid, and with a reset in the middle of a stalled fold; every rerun must give exactly the beats of the first;
+- setups with gaps of 0 to 12 cycles between the beats, cut short by a reset or replaced before any pass, over several (n, t) shapes;
+- n = 1 to 9 under random back-pressure.
+
+The sign-off configuration of the tile lists it as an extra bench, so it counts in the mutant check, but not in the bench check or at a release.
+
 Surviving mutants
 -----------------
 
-The mutant check passes its bars at both levels (the tile at commit ac8a50a, the array at commit 0e606c2).
+The mutant check passes its bars at both levels (the tile at commit ac8a50a, and with the tile bench at the commit that added it; the array at commit 0e606c2).
 The mutants below survive.
-Each was traced by reading the RTL at the mutant's place, and none changes what the array shows at its ports in any stimulus found, so the top-level bench cannot catch it.
-A bench at the tile's own ports could catch the first four of the tile level, and none has been written.
+Each was traced by reading the RTL at the mutant's place.
 
 =========================================  ====================================================================
-Mutant                                     Why no port of the array shows it
+Mutant                                     Why no bench shows it
 =========================================  ====================================================================
 bank_controller.sv:193, reset of           The stale opnd_in_valid lasts one cycle and always falls on the
 opnd_in_valid stuck off                    cycle in which the tile is itself in reset
-product_lane.sv:186, m0_hold enable        m0_hold is always written again before it is read, and the fold
-stuck on                                   path is never active in that slot
-skid_buffer.sv:30, output buffer free      The array holds opnd_out_ready high outside reset, so the second
-flag                                       buffer entry is never needed
-digest_feedthrough.sv:20, reset of the     The top's digest input register is cleared one cycle before the
-tile's digest valid                        tiles, so the tile's own reset of valid is never seen at the port
-eq_factor_pipeline.sv:92, write enable of  The stray write comes from the first coordinate of every point beat
-one bit of z(10)                           and is always overwritten by the third beat of the setup
+product_lane.sv:186, m0_hold enable        The tile's mutant check proves it changes no output; in the array's
+stuck on                                   check that proof does not finish in time, so it stays a survivor
+eq_factor_pipeline.sv:92, write enable of  The stray write to bit 10 of z(10) is always overwritten by the
+one bit of z(10)                           third point beat of the setup, and z(10) is read before that only
+                                           in a fold with n of 11 or more, which the specification excludes
 =========================================  ====================================================================
+
+The tile bench catches the two survivors of the array's bench in skid_buffer.sv (the output buffer's free flag, by the receiver that waits for valid) and in digest_feedthrough.sv (the reset of the digest valid).
 
 Not covered
 -----------
 
 - The saturation of PASS_CYCLES at 65,535 cycles.
-- Scan shift.
-- The sumcheck_tile ports on their own, which are reached only through the array. The array holds opnd_out_ready high outside reset, sends the three point beats of a setup together, and clears the digest valid at its input port register one cycle before the tiles. The tile's output buffer under back-pressure, a setup cut short and the reset of the tile's own digest valid therefore have no effect at the array ports.
+- Scan shift in the benches; the chains are flushed by the scan shift script on the gate-level netlists.
+- The tile bench's own checks of its reruns against the first run were never seen to fail alone, since every fault tried broke the model check first.
+- The tile bench allows a pass 128 cycles beyond full rate, and the first evaluation after a setup takes 2,137 cycles against its limit of 2,176.
 - Load and unload counts that leave words of the bank unwritten by the job, apart from reading back a load.
 - Writes and reads at addresses that are not word aligned.
 - A change of SIZE or POINT between the LOAD of a layer and its rounds.

@@ -13,6 +13,13 @@ gds = "build/sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Bench at the tile's own ports, for the back-pressure, reset and setup orders that the array
+# never drives
+[[extra_bench]]
+top = "sumcheck_tile_tb"
+files = ["tb/tile/sumcheck_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # Modes
 [[mode]]
 name = "func"
