@@ -34,10 +34,22 @@ set core_outside [at_mean_arrival clk]
 set bus_outside [at_mean_arrival hclk]
 
 # Scan chains
-set_input_delay {*}$core_outside -max 3000 [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max 3000 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+# The stitching gives the clocks their chains in order of size, so the top's last three chains,
+# 152 to 154, run on hclk and their ports count from hclk.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 152} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 3000 [get_ports $clk_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$core_outside -max 3000 [get_ports $clk_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}$bus_outside -max 3000 [get_ports {scan_in[152] scan_in[153] scan_in[154]}]
+set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[152] scan_in[153] scan_in[154]}]
+set_output_delay {*}$bus_outside -max 3000 [get_ports {scan_out[152] scan_out[153] scan_out[154]}]
+set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[152] scan_out[153] scan_out[154]}]
 
 # Core reset, driven by the tester
 set_input_delay {*}$core_outside -max 3000 [get_ports rst_n]
@@ -56,16 +68,20 @@ set_output_delay {*}$bus_outside -max 3000 [get_ports {hreadyout hresp hrdata}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {hreadyout hresp hrdata}]
 
 # Clock crossings
-# Chains never cross between clk and hclk. Keep the functional bound on the crossings.
+# Chains never cross between clk and hclk. Keep the functional bound on the crossings from clk to hclk.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 893
-# Skip the hold check between the two tester clocks, which are not aligned.
+# Skip the hold check from clk to hclk, since the two tester clocks are not aligned.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Bound the return path in the same way.
+# Keep the functional bound on the crossings from hclk to clk.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 893
-# Skip the hold check between the two tester clocks, which are not aligned.
+# Skip the hold check from hclk to clk, since the two tester clocks are not aligned.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# Bound each reset into the other clock at half the shift period. In this mode the reset bypass
-# carries both resets across, and their 3 ns port delay counts from the mean register arrival,
-# about 500 ps into the tree, so the crossing bound above left them no time.
+
+# Resets across the clocks
+# In this mode the reset bypass carries both resets across, and their 3 ns port delay counts from
+# the mean register arrival, about 500 ps into the tree, so the crossing bounds above leave them
+# no time.
+# Bound hresetn into clk at half the shift period.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 5000
+# Bound rst_n into hclk at half the shift period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk] 5000

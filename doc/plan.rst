@@ -174,3 +174,10 @@ The tile's Liberty carries no internal power, so that the top counts each tile w
 Each SRAM counts as exactly 5 mW, so the SRAM Liberty given to sign-off is a run-time copy of the kit's without its power groups.
 A script adds the two levels' drops for each tile instance, scales them by 1.25 and draws the maps.
 That sum assumes that the tile's current is spread evenly over its pins, which the second review (case R4) shows can understate the drop over the lane and tables.
+
+RTL freeze
+----------
+
+The RTL of commit 0e606c2 is frozen at both levels.
+The tile's outline is a die of 64.7 x 102.3 um around a core of 62.5 x 100.2 um, which its scan netlist fills to 58%, and the top's die is 609.3 x 218.7 um with the eight tiles in one row.
+After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.

@@ -17,6 +17,9 @@ array, round-sum register            e796f28         detailed place    -133.5   
 array, clock tree                    e796f28         global route      -89.7      -2,280    +10.2     391       n/a     5,602                array_place_cts.rst
 array, tready and one-hot            305f3af         detailed place    -152.3     -4,335    n/a       n/a       n/a     n/a                  array_place_cts.rst
 array grid alone                     32b83aa         floorplan         n/a        n/a       n/a       n/a       n/a     n/a                  array_grid_early.rst
+array, flank branch, RTL fixes       fcf1860         clock tree        -6.7       n/a       +9.7      n/a       n/a     n/a                  array_route.rst
+array, pop registered per bank       0e606c2         detailed place    -96.3      -2,260    n/a       n/a       n/a     n/a                  array_route.rst
+array, scan_en hold budget           0e606c2         global route      -23.6      -282      met       0         n/a     n/a                  array_route.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

@@ -111,3 +111,24 @@ reason = "command registers, which the host may not write while busy; the core c
 scheme = "qualified"
 from = ["u_command_crossing.result_round", "u_command_crossing.result_loaded", "u_command_crossing.result_sequence_error", "u_command_crossing.result_tlast_error", "u_command_crossing.result_sum", "u_command_crossing.result_pass_cycles"]
 reason = "results, held while the acknowledge is high; the host side copies them once the synchronized acknowledge is seen"
+
+# Ports that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "registers are whole words, and a read returns the whole word whatever its size (interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is taken on htrans(1) alone, so IDLE and BUSY, and NONSEQ and SEQ, are alike (interface, Register port)"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[31]", "s_axis_tdata[31]", "s_axis_tdata[63]", "s_axis_tdata[95]", "s_axis_tdata[127]", "s_axis_tdata[159]", "s_axis_tdata[191]", "s_axis_tdata[223]", "s_axis_tdata[255]"]
+reason = "bit 31 of every value slot is ignored on input (interface, Values)"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[31]"]
+reason = "bit 31 of every value read is zero (interface, Values)"

@@ -44,3 +44,21 @@ array-grid-check: array-bumps
 
 clean-array:
 	rm -rf $(ARRAY_BUILD)
+
+# ECO on the routed array
+# The ECO writes the fill stage of the flow variant eco, whose final report and GDS the flow then
+# makes as usual.
+ARRAY_ECO_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco
+ARRAY_ECO_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco
+
+.PHONY: array-eco
+array-eco: $(ARRAY_BUILD)/stamps/eco.done
+
+$(ARRAY_BUILD)/stamps/eco.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_LEVEL)/eco.tcl $(ROOT)/flow/common/eco_reroute.tcl
+	@echo "array eco: repairing $(ARRAY_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(ARRAY_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(ARRAY_RESULTS) > /dev/null
+	@test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb || { echo "array eco: failed, see $(ARRAY_ECO_LOGS)/5_4_eco.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@

@@ -1,0 +1,50 @@
+# Routed array ECO
+
+proc progress {message} {
+  puts "eco: [clock format [clock seconds] -format %T] $message"
+}
+
+# Load the routed array with its extracted parasitics
+progress "reading $::env(ECO_SOURCE)/6_final.odb"
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+read_spef $::env(ECO_SOURCE)/6_final.spef
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep scan_en's hold budget of the clock tree stage
+set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
+report_check_types -max_slew -max_cap -max_fanout -violators -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Remove the fill and record where every cell stands
+set block [ord::get_db_block]
+remove_fillers
+set ::eco_before {}
+foreach inst [$block getInsts] {
+  dict set ::eco_before [$inst getName] [$inst getLocation]
+}
+
+# Repair slew, then setup and hold, on the extracted parasitics. Sign-off read slews of up to
+# 0.83 ns on a few long nets, setup misses on the operand bus into the tiles, and hold misses
+# at the SRAM write data, which the flow's estimates had passed.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Reroute the nets of every new or moved cell
+source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
