@@ -15,6 +15,7 @@ TILES = [f"u_tile_{index}" for index in range(8)]
 MARGIN = 1.25
 LIMIT_PCT = 3.0
 PIN_LAYER = "M7"
+# The top's solver may give a hardened block's supply as a single node on another layer
 
 
 class CannotRun(Exception):
@@ -182,7 +183,12 @@ def main():
         for tile_name in TILES:
             pins = [row for row in voltages[net] if row[0] == tile_name and row[1] == PIN_LAYER]
             if not pins:
-                fail(f"no {PIN_LAYER} pin of {tile_name} in the top's {net} voltages")
+                pins = [row for row in voltages[net] if row[0] == tile_name]
+                if not pins:
+                    fail(f"no node of {tile_name} in the top's {net} voltages")
+                layers = sorted({row[1] for row in pins})
+                print(f"ir_per_instance: note: {tile_name} has no {PIN_LAYER} pin in the top's {net} voltages; "
+                      f"using its {len(pins)} node(s) on {', '.join(layers)}")
             worst = max(row[4] if net_is_ground(net) else supply - row[4] for row in pins)
             top_percent = 100 * worst / supply
             total = MARGIN * (top_percent + tile[net][0])

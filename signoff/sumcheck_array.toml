@@ -103,6 +103,12 @@ to = ["u_command_crossing.u_host_reset_sync.stage1"]
 reason = "hresetn is synchronous to hclk; it reaches the core clock only through a two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ahb_registers.hrdata", "u_ahb_registers.point"]
+to = ["scan_out"]
+reason = "the last flops of the hclk scan chains drive scan_out, which the tester reads only in shift mode"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.command_code", "u_ahb_registers.local_vars", "u_ahb_registers.tile_vars", "u_ahb_registers.tile_mask", "u_ahb_registers.load_words", "u_ahb_registers.unload_words", "u_ahb_registers.challenge", "u_ahb_registers.point"]
 reason = "command registers, which the host may not write while busy; the core copies them only once the synchronized request is seen"
