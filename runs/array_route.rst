@@ -2,7 +2,7 @@ Array clock tree and routing
 ============================
 
 The array was built again from synthesis on the tile's signed-off views, with eight threads, after the RTL and clock tree changes below.
-This run reached global route with no overflow and went on to detailed routing.
+This run reached global route with no overflow, was routed and streamed, and had a complete sign-off run.
 
 Flank branch and register delay
 -------------------------------
@@ -67,3 +67,66 @@ Global route
 ------------
 
 Global route finished with no overflow on any layer (M6 the busiest at 32%), 988,646 um of wire, and a WNS of -23.6 ps (bus_index to a tile's operand input) and a TNS of -0.28 ns after its own repair, with hold met.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing took 50 minutes on eight threads, from 9,717 violations after its first pass to none, with 523,358 vias.
+The flow's final report, which reads one extracted SPEF for both corners, gave a setup WNS of -74.4 ps (bus_index to tile 2's operand input) and a TNS of -6.6 ns, and a hold WNS of -27.7 ps at an SRAM's write data.
+The GDS merges the tile's own GDS; the fakeram has no layout in the kit and stands as its LEF pins.
+``runs/array.png`` is drawn from that GDS by ``scripts/layout_picture.py``, with M6 and above left out.
+
+Sign-off
+--------
+
+``signoff run signoff/sumcheck_array.toml`` ran on the routed top with the configuration of commit 9b7b821 (36 minutes on eight threads, DRC the longest at 35 minutes).
+Every check whose pending row no longer applied passed: placement, macros, grid, routing, antenna, DRC (on 269 sampled windows), LVS, parasitics, equivalence, RTL, gate-level simulation, power and levels, besides lock, size, design, bench, coverage, mutants, corners and goals.
+The misses were:
+
+==============  ===========================================================================================
+Check           Miss
+==============  ===========================================================================================
+slack           func setup -74.4 ps at SS (380 endpoints, the operand bus into the tiles); func hold
+                -23.7 ps at FF (421 endpoints, the SRAM write data) and -10.0 ps at SS; in shift mode the
+                hclk chains' scan ports, which the SDC timed against clk, and rst_n's hold into the core
+                reset synchronizer (-70.4 ps at SS)
+clocks          port register skew 51.2 ps at SS against 44.65 ps (48 of 1,043); clock pin slew 128 ps
+                at TT against 60 ps on 21 pins of one leaf
+electrical      121 pins over the 0.32 ns slew limit at SS (worst 0.83 ns), one pin 1 fF over its
+                capacitance limit
+ir              VDD 2.335% against the 2.0% share (16.3 mV), at a hold buffer in the north-west corner;
+                VSS passed
+structure       twelve unread inputs and one constant output without an entry
+crossings       the hclk chains' last flops into scan_out, and the held command registers into scan_out
+exceptions      three exceptions of the shift SDC without a reason of their own
+record          no row for the top in runs/signoff.csv
+==============  ===========================================================================================
+
+The structure, crossings and exceptions misses and the shift-mode scan ports were configuration faults, and are fixed in the configuration and SDC.
+Power was 236.3 mW on the fold window of the virus run, with each tile counted at its own run's 15.66 mW and each SRAM at 5 mW.
+
+Own scripts
+-----------
+
+On the sign-off outputs of that run:
+
+=====================  =========================================================================================
+Script                 Result
+=====================  =========================================================================================
+check_targets          pass: SLVT 1.3% of the top's cells and 0.4% of the whole array's, channels 8.03 to 8.17 um,
+                       digest latency 10 registers
+scan_shift_sim         pass: all 155 chains, 6,289 of the top's 6,289 scan flops and the tiles' chains
+xcheck                 pass: 926 samples, no unknown control output after reset
+ir_per_instance        pass after a fix: worst 1.878% (VSS of u_tile_6) against 3%; the top's solver gives each
+                       tile one node (on M1), which the script first refused
+flat_timing            fail: func setup -107.8 ps and hold -17.3 ps at SS, hold -23.7 ps at FF; shift hold
+                       -77.8 ps at SS and -47.2 ps at FF
+=====================  =========================================================================================
+
+ECO
+---
+
+``make array-eco`` loads the routed top with its extracted SPEF and runs repair_design, repair_timing for setup and for hold, detailed placement, and an incremental reroute of the touched nets.
+Its repair reached +10 ps of setup and +15 ps of hold on those parasitics, with 188 buffers for slew and 3,151 hold buffers.
+The placement of the hold buffers moved 17,370 cells, so the reroute took in 53,498 nets, nearly the whole design, and its incremental global route ran on one thread for 40 minutes without finishing; it was stopped.
+The next ECO must keep the existing cells where they stand (LOCKED around detailed placement), so that only the new buffers' nets are rerouted.

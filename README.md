@@ -5,48 +5,58 @@ Eight identical hardened tiles (level `sumcheck_tile`) compute the equality fact
 
 The design is **not signed off**.
 The tile (`sumcheck_tile`) is signed off: `signoff run signoff/sumcheck_tile.toml` ends SIGNOFF PASS.
-The top (`sumcheck_array`) is placed but not routed, so its sign-off and the per-instance IR figures are open (see Status).
+The top (`sumcheck_array`) is routed and streamed, and its `signoff` run is complete, with its misses open: setup and hold slack, clock skew and slew at the port registers, slew on a few long nets, and the IR drop in one corner (see Status).
 
-![Routed tile](runs/tile.png)
+![Routed array](runs/array.png)
 
-The picture is the routed tile of the first grid (commit a95db2f); the signed-off tile differs only in its M5 and M6 straps.
+The picture is the routed top drawn from its GDS, with M6 and above left out (commit 4a7b028 for the flow, runs/array_route.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 26 checks | runs/tile_grid_signoff.rst |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, with the tile bench | runs/tile_grid_signoff.rst; run again at commit d7b43ac |
 | Core clock, tile | 893 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +28.7 ps at SS, hold +6.0 ps at FF, routed | runs/tile_grid_signoff.rst |
 | Tile IR share | 0.4% at virus power | 0.339% VDD, 0.331% VSS | runs/tile_grid_signoff.rst |
 | Tile power | | 15.7 mW on the virus fold window | runs/tile_grid_signoff.rst |
-| Throughput | lane_cycles_per_pair at most 10.5 | 10.18 | virus run of the testbench |
+| Throughput | lane_cycles_per_pair at most 10.5 | 10.184 | virus run of the testbench |
 | Tile size | about 25,000 cells | 26,856 cells after synthesis, one lane | runs/cell_table.rst |
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
-| SLVT share | at most 28% of cells | 0.2% in the tile, 4.4% in the top after its clock tree | runs/array_place_cts.rst |
-| Top's own logic | about 15,000 cells | 30,406 cells after synthesis, with buffers | runs/array_place_cts.rst |
-| Core clock, top | 893 ps | placed WNS -152.3 ps, all on the scan ports before the clock tree; -8.1 ps between registers | runs/array_place_cts.rst |
-| Top IR share | 2.0% at virus power | 1.20% estimated, grid alone | runs/array_grid_early.rst |
+| Top's own logic | about 15,000 cells, at most 45,000 | 28,071 logic cells after synthesis at commit 43746d9, buffers and ties aside | signoff size check |
+| Top's layout | routed, GDS | routed with no router violation, GDS with the tiles merged | runs/array_route.rst |
+| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -74.4 ps at SS, hold -23.7 ps at FF, routed; -23.6 ps after global route | runs/array_route.rst |
+| Flat timing, both levels | met | setup -107.8 ps at SS, hold -23.7 ps at FF (func) | runs/array_route.rst |
+| Top IR share | 2.0% at virus power | 2.335% VDD in the north-west corner, VSS within | runs/array_route.rst |
+| Static IR per tile instance | 3% at 1.25 times virus power | 1.878% worst (VSS, u_tile_6) | runs/array_route.rst |
+| Array power | | 236.3 mW on the virus fold window | runs/array_route.rst |
+| SLVT share | at most 28% of cells | 0.2% in the tile, 1.3% in the top, 0.4% over the array | runs/array_route.rst |
+| Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_route.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
-| Static IR per tile instance | 3% at 1.25 times virus power | not measured, the top is not routed | |
-| Timing of the top, every mode and corner | met | not run, the top is not routed | |
 
-The figures come from commit 305f3af and the runs named in the last column.
+The figures come from commit b44d6db (the routed top and its sign-off run) and the runs named in the last column.
 
 ## Status
 
 Closed:
 - Specification, reference model and RTL of both levels, with the tile built with one lane.
-- Testbench of eleven runs, passing at both levels, with coverage and mutants passing their bars; the surviving mutants are listed with their reasons in doc/verification.rst.
+- The array's testbench of eleven runs and the tile's own bench of two, passing, with coverage and mutants passing their bars; the surviving mutants are listed with their reasons in doc/verification.rst.
 - Constraints for the func and shift modes of both levels.
 - The tile, from RTL to GDS and its hand-off views, signed off by `signoff`.
-- The top's floorplan, grid and bump scripts, the early grid check, its placement and a first clock tree.
+- The top's floorplan, grid and bumps, its clock tree with balanced branches to the tiles, the SRAMs and the flank registers, scan chains (24 on clk, 3 on hclk), and its crossing entries.
+- The top's placement, routing and GDS, and a complete `signoff` run on it, in which placement, macros, grid, routing, DRC, LVS, parasitics, equivalence, RTL, gate-level simulation, power, crossings and levels pass.
+- The project's own scripts on both levels: targets, scan shift through all 155 chains, four-state simulation and per-instance IR pass.
+- RTL freeze, declared below.
 
 Open (each stands in `signoff/pending` with its figure or cause):
-- The top's routing: the first clock tree clocked the digest port registers in the flanks about 80 ps late, and the hold buffers that followed overflowed global route in the north-west corner. The flank registers need a balanced branch of their own.
-- The top's `signoff` run, and with it the per-instance IR figures, flat timing across the levels and the top's scan chains.
+- The top's timing: setup -74.4 ps at SS on the operand bus from array_control into the tiles, hold -23.7 ps at FF at the SRAM write data, and in shift mode the hold of rst_n into the core reset synchronizer. Flat timing of both levels misses by -107.8 ps of setup. The scripted ECO (`make array-eco`) repaired both on the extracted parasitics, but moved so many cells that its reroute did not finish; it must keep the placed cells locked.
+- The top's clocks: the port registers spread 51.2 ps around the mean at SS, against 44.65 ps, and one leaf of the register tree reaches 128 ps of clock slew at TT, against 60 ps.
+- The top's electrical check: 121 pins over the slew limit at SS and one over its capacitance limit, which the ECO's repair covers.
+- The top's IR drop: 2.335% on VDD against the 2.0% share, at a hold buffer in the north-west corner beyond the outer bumps.
 - The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4).
-- RTL freeze is not declared, because the top's timing still calls for RTL changes.
-- The array's functional constraints hold scan_mode low and give scan_en four core periods in the flow only; sign-off holds both ports by case analysis and never reads those lines, and no proof or testbench assertion covers the scan_en multicycle.
+- The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
+- In the array's flow only, scan_mode is held low and scan_en gets 200 ps of hold outside the die; sign-off holds both ports constant in each mode and never reads those lines.
+
+RTL freeze: the RTL of commit 0e606c2 is frozen (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -57,22 +67,25 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 |---|---|
 | `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
 | `make signoff` | Every level from the committed files to GDS, the tile's ECO included, then `signoff` on each level and the project's own scripts |
-| `make tile-views` | The tile through routing, its slew ECO and its hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/sumcheck_tile/views` |
-| `make array-place` | The top through placement on the tile's views, under `build/sumcheck_array` |
+| `make views` | The tile's hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/sumcheck_tile/views` |
+| `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
+| `make array-eco` | The scripted ECO on the routed top, as a flow variant; it is not yet part of `make signoff`, because its reroute did not finish |
+| `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
 | `make own-checks` | The project's own scripts: four-state simulation, flat timing, per-instance IR, targets, scan shift |
 | `make scripts-fail` | Each own script on a bad input, which it must fail |
 
+The tile's flow runs with four threads and the top's with eight, since results repeat exactly only at a fixed count.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the committed files.
 A stage of the flow reruns when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, with the SRAM, clock-gate and synchronizer wrappers in `rtl/lib` |
-| `tb/`, `model/`, `tests/` | Testbench, Python reference model, golden cases and check scripts |
+| `tb/`, `model/`, `tests/` | Testbenches, Python reference model, golden cases and check scripts |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Flow settings and hooks for OpenROAD-flow-scripts |
 | `scripts/` | The project's own sign-off scripts and the bump map |
-| `signoff/` | Sign-off configuration and limits of each level, and the open items in `signoff/pending` |
+| `signoff/` | Sign-off configuration and limits of each level, the bump feed points, and the open items in `signoff/pending` |
 | `doc/` | Plan, interface, integration notes, verification, floorplan and design review |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run table, run records, layout pictures and sign-off excerpts |
