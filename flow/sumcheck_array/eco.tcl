@@ -27,8 +27,10 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 remove_fillers
 set ::eco_before {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set ::eco_before [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair slew, then setup and hold, on the extracted parasitics. Sign-off read slews of up to
@@ -39,10 +41,26 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
+# Lock every cell that the repair left as it was, so that only new and resized cells move. A
+# first run without the lock moved 17,370 cells for the hold buffers, and its reroute took in
+# nearly every net.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+progress "locked [llength $locked] unchanged cells"
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
