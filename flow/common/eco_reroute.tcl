@@ -1,7 +1,7 @@
 # Reroute after an ECO
 
-# The level's ECO script records the cells' places in ::eco_before before its repair, and the
-# flow sources this file inside a procedure, hence the global names.
+# The level's ECO script records the cells' places in ::eco_before before its repair, and sets
+# ::eco_neighbours; the flow sources this file inside a procedure, hence the global names.
 set block [ord::get_db_block]
 set before $::eco_before
 
@@ -20,8 +20,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Add the nets of the cells beside each of their pins. The router finds no access point on a
-# rerouted pin whose neighbours keep their wires (DRT-1231), so those are rerouted too.
+# Add the nets of the cells beside each of their pins, unless the level turns that off. The router
+# finds no access point on a rerouted pin whose neighbours keep their wires (DRT-1231), so those
+# are rerouted too; with thousands of new cells that takes in nearly every net.
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {2 * $dbu}]
 set bucket_size [expr {4 * $dbu}]
@@ -37,6 +38,9 @@ dict for {name net} $nets {
   }
 }
 set neighbours {}
+if {!$::eco_neighbours} {
+  set cells {}
+}
 dict for {name inst} $cells {
   set box [$inst getBBox]
   set x0 [expr {([$box xMin] - $halo) / $bucket_size - 1}]

@@ -64,5 +64,7 @@ foreach inst $locked {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Reroute the nets of every new or moved cell
+# Reroute the nets of every new or moved cell, but not those of their neighbours: with over
+# 3,000 new cells, the neighbours took in nearly every net of the array
+set ::eco_neighbours 0
 source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
