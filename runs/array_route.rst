@@ -103,6 +103,14 @@ record          no row for the top in runs/signoff.csv
 ==============  ===========================================================================================
 
 The structure, crossings and exceptions misses and the shift-mode scan ports were configuration faults, and are fixed in the configuration and SDC.
+A second run with the configuration of commit 5ac0393 and ``--record`` wrote the top's row in ``runs/signoff.csv`` and ended as follows (excerpt in ``runs/array_signoff.txt``):
+
+::
+
+   SIGNOFF OPEN sumcheck_array (not signed off): 25 passed; open: ir, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack, clocks, electrical and ir figures equal the first run's, and in shift mode only rst_n's hold into the core reset synchronizer still misses (-70.4 ps at SS, -56.9 ps at FF).
 Power was 236.3 mW on the fold window of the virus run, with each tile counted at its own run's 15.66 mW and each SRAM at 5 mW.
 
 Own scripts

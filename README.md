@@ -5,7 +5,7 @@ Eight identical hardened tiles (level `sumcheck_tile`) compute the equality fact
 
 The design is **not signed off**.
 The tile (`sumcheck_tile`) is signed off: `signoff run signoff/sumcheck_tile.toml` ends SIGNOFF PASS.
-The top (`sumcheck_array`) is routed and streamed, and its `signoff` run is complete, with its misses open: setup and hold slack, clock skew and slew at the port registers, slew on a few long nets, and the IR drop in one corner (see Status).
+The top (`sumcheck_array`) is routed and streamed, and its `signoff` run is complete (SIGNOFF OPEN, 25 checks passed), with its misses open: setup and hold slack, clock skew and slew at the port registers, slew on a few long nets, and the IR drop in one corner (see Status).
 
 ![Routed array](runs/array.png)
 
@@ -22,7 +22,7 @@ The picture is the routed top drawn from its GDS, with M6 and above left out (co
 | Throughput | lane_cycles_per_pair at most 10.5 | 10.184 | virus run of the testbench |
 | Tile size | about 25,000 cells | 26,856 cells after synthesis, one lane | runs/cell_table.rst |
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
-| Top's own logic | about 15,000 cells, at most 45,000 | 28,071 logic cells after synthesis at commit 43746d9, buffers and ties aside | signoff size check |
+| Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside; 224,016 cells over all levels | runs/array_signoff.txt |
 | Top's layout | routed, GDS | routed with no router violation, GDS with the tiles merged | runs/array_route.rst |
 | Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -74.4 ps at SS, hold -23.7 ps at FF, routed; -23.6 ps after global route | runs/array_route.rst |
 | Flat timing, both levels | met | setup -107.8 ps at SS, hold -23.7 ps at FF (func) | runs/array_route.rst |
@@ -33,7 +33,7 @@ The picture is the routed top drawn from its GDS, with M6 and above left out (co
 | Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_route.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
 
-The figures come from commit b44d6db (the routed top and its sign-off run) and the runs named in the last column.
+The figures come from commit 5ac0393 (the routed top's recorded sign-off run, runs/array_signoff.txt) and the runs named in the last column.
 
 ## Status
 
