@@ -54,6 +54,7 @@ Open (each stands in `signoff/pending` with its figure or cause):
 - The top's IR drop: 2.335% on VDD against the 2.0% share, at a hold buffer in the north-west corner beyond the outer bumps.
 - The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4).
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
+- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's ECO uses, and the tile bench's own copy of the bench package's constants.
 - In the array's flow only, scan_mode is held low and scan_en gets 200 ps of hold outside the die; sign-off holds both ports constant in each mode and never reads those lines.
 
 RTL freeze: the RTL of commit 0e606c2 is frozen (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
