@@ -24,8 +24,8 @@ The picture is the routed top drawn from its GDS, with M6 and above left out (co
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
 | Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside; 224,016 cells over all levels | runs/array_signoff.txt |
 | Top's layout | routed, GDS | routed with no router violation, GDS with the tiles merged | runs/array_route.rst |
-| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -74.4 ps at SS, hold -23.7 ps at FF, routed; -23.6 ps after global route | runs/array_route.rst |
-| Flat timing, both levels | met | setup -107.8 ps at SS, hold -23.7 ps at FF (func) | runs/array_route.rst |
+| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -74.4 ps at SS and hold -23.7 ps at FF after routing (setup -23.6 ps at global route in the flow) | runs/array_route.rst |
+| Flat timing, both levels | met | func setup -107.8 ps at SS and hold -23.7 ps at FF; shift hold -77.8 ps at SS | runs/array_route.rst |
 | Top IR share | 2.0% at virus power | 2.335% VDD in the north-west corner, VSS within | runs/array_route.rst |
 | Static IR per tile instance | 3% at 1.25 times virus power | 1.878% worst (VSS, u_tile_6) | runs/array_route.rst |
 | Array power | | 236.3 mW on the virus fold window | runs/array_route.rst |
@@ -47,8 +47,8 @@ Closed:
 - The project's own scripts on both levels: targets, scan shift through all 155 chains, four-state simulation and per-instance IR pass.
 - RTL freeze, declared below.
 
-Open (each stands in `signoff/pending` with its figure or cause):
-- The top's timing: setup -74.4 ps at SS on the operand bus from array_control into the tiles, hold -23.7 ps at FF at the SRAM write data, and in shift mode the hold of rst_n into the core reset synchronizer. Flat timing of both levels misses by -107.8 ps of setup. The scripted ECO (`make array-eco`) repaired both on the extracted parasitics, but moved so many cells that its reroute did not finish; it must keep the placed cells locked.
+Open (the sign-off misses and the failing own script stand in `signoff/pending` with their figures):
+- The top's timing: setup -74.4 ps at SS on the operand bus from array_control into the tiles, hold -23.7 ps at FF at the SRAM write data, and in shift mode the hold of rst_n into the core reset synchronizer. Flat timing of both levels misses by -107.8 ps of setup. The scripted ECO (`make array-eco`) repairs both on the extracted parasitics; its reroute, limited to the touched nets with the other cells locked, has not yet been run to its end.
 - The top's clocks: the port registers spread 51.2 ps around the mean at SS, against 44.65 ps, and one leaf of the register tree reaches 128 ps of clock slew at TT, against 60 ps.
 - The top's electrical check: 121 pins over the slew limit at SS and one over its capacitance limit, which the ECO's repair covers.
 - The top's IR drop: 2.335% on VDD against the 2.0% share, at a hold buffer in the north-west corner beyond the outer bumps.
