@@ -57,7 +57,7 @@ First review
      - signoff adds the 5 mW per SRAM to the fakeram Liberty's own power, so each SRAM counted about 9 mW.
      - serious
      - signoff reads a run-time copy of the fakeram Liberty with its power groups removed, made by a script.
-     - The array's sign-off configuration names the stripped copy. The power report's macro figure of 5.0 mW per SRAM is not yet run, because the top is not routed.
+     - The array's sign-off configuration names the stripped copy. The routed top's power check counted 205.6 mW of macro power, within 0.3 mW of the eight tiles at their own run's 15.66 mW and the sixteen SRAMs at 5.0 mW (runs/array_route.rst).
    * - D9
      - About 5,900 flops a tile need about 3,900 um2 of cells, and 20 chains of 250 hold only 5,000 flops.
      - minor
