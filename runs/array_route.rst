@@ -111,7 +111,7 @@ A second run with the configuration of commit 5ac0393 and ``--record`` wrote the
    not applicable: frozen, antenna, rebuilt, faults, record
 
 Its slack, clocks, electrical and ir figures equal the first run's, and in shift mode only rst_n's hold into the core reset synchronizer still misses (-70.4 ps at SS, -56.9 ps at FF).
-Power was 236.3 mW on the fold window of the virus run, with each tile counted at its own run's 15.66 mW and each SRAM at 5 mW.
+Power was 236.3 mW on the fold window of the virus run, 205.6 mW of it in the macros, with each tile counted at its own run's 15.66 mW and each SRAM at 5 mW.
 
 Own scripts
 -----------
