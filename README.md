@@ -46,6 +46,7 @@ Closed:
 - The top's placement, routing and GDS, and a complete `signoff` run on it, in which placement, macros, grid, routing, DRC, LVS, parasitics, equivalence, RTL, gate-level simulation, power, crossings and levels pass.
 - The project's own scripts on both levels: targets, scan shift through all 155 chains, four-state simulation and per-instance IR pass.
 - RTL freeze, declared below.
+- CI (`make ci`) passed in a clean clone at commit e7b1226, in about 14 minutes.
 
 Open (the sign-off misses and the failing own script stand in `signoff/pending` with their figures):
 - The top's timing: setup -74.4 ps at SS on the operand bus from array_control into the tiles, hold -23.7 ps at FF at the SRAM write data, and in shift mode the hold of rst_n into the core reset synchronizer. Flat timing of both levels misses by -107.8 ps of setup. The scripted ECO (`make array-eco`) repairs both on the extracted parasitics; its reroute, limited to the touched nets with the other cells locked, has not yet been run to its end.
