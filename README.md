@@ -53,7 +53,7 @@ Open (the sign-off misses and the failing own script stand in `signoff/pending` 
 - The top's clocks: the port registers spread 51.2 ps around the mean at SS, against 44.65 ps, and one leaf of the register tree reaches 128 ps of clock slew at TT, against 60 ps.
 - The top's electrical check: 121 pins over the slew limit at SS and one over its capacitance limit, which the ECO's repair covers.
 - The top's IR drop: 2.335% on VDD against the 2.0% share, at a hold buffer in the north-west corner beyond the outer bumps.
-- The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4).
+- The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4), and the top's solver gives each tile a single node, which the script takes for all its pins.
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
 - Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's ECO uses, and the tile bench's own copy of the bench package's constants.
 - In the array's flow only, scan_mode is held low and scan_en gets 200 ps of hold outside the die; sign-off holds both ports constant in each mode and never reads those lines.
