@@ -145,7 +145,7 @@ def main():
     tile = None
     try:
         tile_odb = pick(options.tile_odb, [build / "signoff/sumcheck_tile/layout/final.odb",
-                                           build / "sumcheck_tile/results/asap7/sumcheck_tile/base/6_final.odb"])
+                                           build / "sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.odb"])
         tile = dump("sumcheck_tile", tile_odb, options.work)
 
         # Check the SLVT share
@@ -174,7 +174,7 @@ def main():
     # Top
     try:
         top_odb = pick(options.top_odb, [build / "signoff/sumcheck_array/layout/final.odb",
-                                         build / "sumcheck_array/results/asap7/sumcheck_array/base/6_final.odb"])
+                                         build / "sumcheck_array/results/asap7/sumcheck_array/eco/6_final.odb"])
         if tile is None:
             raise CannotRun("the top's checks need the tile's database too")
         top = dump("sumcheck_array", top_odb, options.work)

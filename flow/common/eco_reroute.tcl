@@ -5,17 +5,36 @@
 set block [ord::get_db_block]
 set before $::eco_before
 
-# Collect the nets on every new or moved cell
+# Collect the nets on every new, moved or resized cell
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]
+      && (![info exists ::eco_masters] || [dict get $::eco_masters $name] eq [[$inst getMaster] getName])} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
+    }
+  }
+}
+
+# Add every net whose pins changed, where the level recorded them in ::eco_net_pins, since
+# removed buffers and moved clock pins leave nets whose cells all stand where they were
+if {[info exists ::eco_net_pins]} {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $::eco_net_pins $name] || [dict get $::eco_net_pins $name] ne [lsort $pins]} {
+      dict set nets $name $net
     }
   }
 }

@@ -54,7 +54,14 @@ ARRAY_ECO_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco
 .PHONY: array-eco
 array-eco: $(ARRAY_BUILD)/stamps/eco.done
 
-$(ARRAY_BUILD)/stamps/eco.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_LEVEL)/eco.tcl $(ROOT)/flow/common/eco_reroute.tcl
+# Rerun the ECO when its scripts' content changes
+ARRAY_ECO_SCRIPTS := $(ARRAY_LEVEL)/eco.tcl $(ROOT)/flow/common/eco_reroute.tcl
+$(ARRAY_BUILD)/stamps/eco.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(ARRAY_ECO_SCRIPTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco: scripts changed"; fi
+
+$(ARRAY_BUILD)/stamps/eco.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_BUILD)/stamps/eco.digest
 	@echo "array eco: repairing $(ARRAY_RESULTS)/6_final.odb"
 	@rm -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb
 	$(array_flow) FLOW_VARIANT=eco run RUN_SCRIPT=$(ARRAY_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
