@@ -69,3 +69,66 @@ $(ARRAY_BUILD)/stamps/eco.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_BUILD)/
 	@test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb || { echo "array eco: failed, see $(ARRAY_ECO_LOGS)/5_4_eco.log"; exit 1; }
 	$(array_flow) FLOW_VARIANT=eco do-6_report do-gds
 	@touch $@
+
+# Second, timing-only ECO on the first ECO's routed and extracted database
+ARRAY_ECO_TIMING_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_timing
+ARRAY_ECO_TIMING_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_timing
+
+.PHONY: array-eco-timing
+array-eco-timing: $(ARRAY_BUILD)/stamps/eco_timing.done
+
+$(ARRAY_BUILD)/stamps/eco_timing.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_timing.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_timing: script changed"; fi
+
+$(ARRAY_BUILD)/stamps/eco_timing.done: $(ARRAY_BUILD)/stamps/eco.done $(ARRAY_BUILD)/stamps/eco_timing.digest
+	@echo "array eco_timing: repairing $(ARRAY_ECO_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_TIMING_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco_timing run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing \
+	  ECO_SOURCE=$(ARRAY_ECO_RESULTS) > /dev/null
+	@test -f $(ARRAY_ECO_TIMING_RESULTS)/6_1_fill.odb || { echo "array eco_timing: failed, see $(ARRAY_ECO_TIMING_LOGS)/5_4_eco_timing.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco_timing do-6_report do-gds
+	@touch $@
+
+# Routing of the nets that the timing ECO left without wires
+ARRAY_ECO_ROUTE_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_route
+ARRAY_ECO_ROUTE_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_route
+
+.PHONY: array-eco-route
+array-eco-route: $(ARRAY_BUILD)/stamps/eco_route.done
+
+$(ARRAY_BUILD)/stamps/eco_route.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_route.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_route: script changed"; fi
+
+$(ARRAY_BUILD)/stamps/eco_route.done: $(ARRAY_BUILD)/stamps/eco_timing.done $(ARRAY_BUILD)/stamps/eco_route.digest
+	@echo "array eco_route: routing $(ARRAY_ECO_TIMING_RESULTS)/6_1_fill.odb"
+	@rm -f $(ARRAY_ECO_ROUTE_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco_route run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
+	  ECO_SOURCE=$(ARRAY_ECO_TIMING_RESULTS) > /dev/null
+	@test -f $(ARRAY_ECO_ROUTE_RESULTS)/6_1_fill.odb || { echo "array eco_route: failed, see $(ARRAY_ECO_ROUTE_LOGS)/5_4_eco_route.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco_route do-6_report do-gds
+	@touch $@
+
+# Hold padding trim and hold repair on the routed ECO database
+ARRAY_ECO_TRIM_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_trim
+ARRAY_ECO_TRIM_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_trim
+
+.PHONY: array-eco-trim
+array-eco-trim: $(ARRAY_BUILD)/stamps/eco_trim.done
+
+$(ARRAY_BUILD)/stamps/eco_trim.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_trim.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_trim: script changed"; fi
+
+$(ARRAY_BUILD)/stamps/eco_trim.done: $(ARRAY_BUILD)/stamps/eco_route.done $(ARRAY_BUILD)/stamps/eco_trim.digest
+	@echo "array eco_trim: repairing $(ARRAY_ECO_ROUTE_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_TRIM_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco_trim run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_trim.tcl RUN_LOG_NAME_STEM=5_4_eco_trim \
+	  ECO_SOURCE=$(ARRAY_ECO_ROUTE_RESULTS) > /dev/null
+	@test -f $(ARRAY_ECO_TRIM_RESULTS)/6_1_fill.odb || { echo "array eco_trim: failed, see $(ARRAY_ECO_TRIM_LOGS)/5_4_eco_trim.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco_trim do-6_report do-gds
+	@touch $@
