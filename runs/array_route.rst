@@ -139,3 +139,4 @@ Its repair reached +10 ps of setup and +15 ps of hold on those parasitics, with 
 The new and moved cells put 17,370 cells on changed nets, and with the nets of the cells beside them the reroute took in 53,498 nets, nearly the whole design; its incremental global route ran on one thread for 40 minutes without finishing, and it was stopped.
 A second attempt locked the 44,693 cells that the repair left unchanged around detailed placement and rerouted only the nets of new and moved cells, 6,458 in all.
 Its detailed route ended the first pass with 10,677 violations and was stopped early in the second, to keep the session's time, so the ECO has no routed database yet and is not part of ``make signoff``.
+The ECO was later run to its end and followed by three more stages, which runs/array_eco.rst records.

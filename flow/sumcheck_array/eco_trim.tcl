@@ -1,4 +1,4 @@
-# Hold padding trim on the routed array
+# Hold padding trim and repair on the routed array
 
 proc progress {message} {
   puts "eco_trim: [clock format [clock seconds] -format %T] $message"
@@ -15,6 +15,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 read_spef $::env(ECO_SOURCE)/6_final.spef
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Estimate the nets that the repair changes from their placement. Global route is not
+# started here, so that repair_timing does not stop with GRT-0703.
+est::set_parasitics_src placement
 
 # Keep the hold budgets of the earlier stages
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
@@ -75,15 +80,19 @@ progress "removed [llength $removed] hold buffers"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair hold. New nets have no parasitics here, which can only overstate a hold miss.
+# Repair slew, then setup and hold
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Place the new buffers with every other cell locked
+# Place the new and resized cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]]
+      && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -96,11 +105,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Collect the nets of new cells, every net whose pins changed, and every net without wires
+# Collect the nets of new, moved and resized cells, every net whose pins changed, and every
+# net without wires
 set nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]
+      && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
     continue
   }
   set pins [net_pins $net]

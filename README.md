@@ -5,11 +5,11 @@ Eight identical hardened tiles (level `sumcheck_tile`) compute the equality fact
 
 The design is **not signed off**.
 The tile (`sumcheck_tile`) is signed off: `signoff run signoff/sumcheck_tile.toml` ends SIGNOFF PASS.
-The top (`sumcheck_array`) is routed and streamed, and its `signoff` run is complete (SIGNOFF OPEN, 25 checks passed), with its misses open: setup and hold slack, clock skew and slew at the port registers, slew on a few long nets, and the IR drop in one corner (see Status).
+The top (`sumcheck_array`) is routed, taken through three scripted ECO stages and streamed, and its `signoff` run is complete (SIGNOFF OPEN), with two checks open: setup and hold slack on a few endpoints, and slew on 34 pins (see Status).
 
 ![Routed array](runs/array.png)
 
-The picture is the routed top drawn from its GDS, with M6 and above left out (commit 4a7b028 for the flow, runs/array_route.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
+The picture is the top after its ECO stages, drawn from its GDS with the front-end layers and M6 and above left out (commit 80e1a28 for the flow, runs/array_eco.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
 
 ## Targets and results
 
