@@ -81,3 +81,60 @@ Each of the 238 changed nets gets a guide over its pins, as in the routing stage
 Detailed routing reached 62 violations in its third pass and then stopped with a C++ length error (``vector::_M_fill_insert``) in the guide tile iteration, so this stage has no database.
 Its guides cover a long net's whole bounding box on M1 to M6, and the nets of its setup repair include some that span much of the die; that is the likely cause, and it is not yet confirmed.
 Sign-off therefore reads the routing stage's database, and the trim stage stands in the Makefile, outside ``make signoff``, for the next run.
+
+Sign-off
+--------
+
+``signoff run signoff/sumcheck_array.toml -j 12 --record`` on the routing stage's database, with the configuration of commit ecb4c9e, took 40 minutes (DRC 25 of them) and ended as follows (excerpt in ``runs/array_signoff.txt``):
+
+::
+
+   SIGNOFF OPEN sumcheck_array (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  ===============  ===============  ===============
+Figure                              Routed top       First ECO        Routing ECO
+==================================  ===============  ===============  ===============
+Setup, func, SS                     -74.4 ps (380)   -61.2 ps (182)   -18.5 ps (5)
+Hold, func, FF                      -23.7 ps (421)   -16.6 ps (29)    -24.0 ps (3)
+Hold, shift (rst_n)                 -70.4 ps         met              met
+Port register skew, SS              51.2 ps          68.5 ps          within 44.65 ps
+Clock pin slew, TT                  128 ps           61.5 ps          within 60 ps
+Pins over slew, SS                  121              13               34
+VDD drop                            2.335%           1.593%           1.658%
+VSS drop                            1.686%           1.71%            1.749%
+Power, virus fold window            236.3 mW         235.6 mW         235.5 mW
+Nets without wires                  0                91               0
+==================================  ===============  ===============  ===============
+
+Endpoint counts are in brackets.
+The remaining setup misses are five operand inputs of tile 0 behind array_control's bus_index, and the hold misses are three scan inputs of the command registers, whose leaves differ by 74 ps at FF behind the moved branch buffer.
+The 34 slew misses are on nets that the timing stage changed (worst 0.40 ns at SS).
+All three stand in ``signoff/pending``.
+
+Own scripts
+-----------
+
+On the outputs of that run:
+
+=====================  ==========================================================================================
+Script                 Result
+=====================  ==========================================================================================
+check_targets          pass: SLVT 2.2% of the top's cells and 0.5% of the array's, channels 8.03 to 8.17 um,
+                       digest latency 10 registers
+scan_shift_sim         pass: all 155 chains, 6,289 of 6,289 top scan flops and the tiles' chains
+xcheck                 pass: 926 samples, no unknown control output after reset
+ir_per_instance        pass: worst 1.884% (VSS of u_tile_6) against 3%
+flat_timing            fail: func setup -33.7 ps at SS (bus_index into tile 1's operand input buffer), hold -2.6 ps
+                       at SS and -24.0 ps at FF, and the same hold in shift mode
+=====================  ==========================================================================================
+
+Flat timing reads the setup miss 15 ps worse than the top's own sign-off, which times the tile by its views.
+On the first ECO's database it had read -78.9 ps of setup and -16.6 ps of hold.
+
+Not done
+--------
+
+- The trim stage's detailed route is to be made to finish, most likely with guides that follow a net's pins more closely than its bounding box; its session had closed setup, hold and slew.
+- The first stage places its delay cells before global route starts, and leaves them to the routing stage; the order is kept so that its database can be rebuilt as it was signed off.
+- The picture ``runs/array.png`` is drawn by ``scripts/layout_picture.py`` from this database's GDS with ``--width 1200 --height 450 --hide 1,2,3,7,10,11,12,13,16,17,18,88,97,98,100,235,60,65,70,75,80,85,90,95``.

@@ -22,7 +22,7 @@ array, pop registered per bank       0e606c2         detailed place    -96.3    
 array, scan_en hold budget           0e606c2         global route      -23.6      -282      met       0         n/a     n/a                  array_route.rst
 array, routed                        4a7b028         sign-off          -74.4      -5,949    -23.7     0         0       6,172                array_route.rst
 array, first ECO                     b7f5087         sign-off          -61.2      -2,356    -16.6     0         0       6,350                array_eco.rst
-array, timing and routing ECOs       80e1a28         sign-off          -18.5      -51       -24.0     0         n/a     n/a                  array_eco.rst
+array, timing and routing ECOs       ecb4c9e         sign-off          -18.5      -51       -24.0     0         0       6,399                array_eco.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

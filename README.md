@@ -22,18 +22,20 @@ The picture is the top after its ECO stages, drawn from its GDS with the front-e
 | Throughput | lane_cycles_per_pair at most 10.5 | 10.184 | virus run of the testbench |
 | Tile size | about 25,000 cells | 26,856 cells after synthesis, one lane | runs/cell_table.rst |
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
-| Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside; 224,016 cells over all levels | runs/array_signoff.txt |
-| Top's layout | routed, GDS | routed with no router violation, GDS with the tiles merged | runs/array_route.rst |
-| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -74.4 ps at SS and hold -23.7 ps at FF after routing (setup -23.6 ps at global route in the flow) | runs/array_route.rst |
-| Flat timing, both levels | met | func setup -107.8 ps at SS and hold -23.7 ps at FF; shift hold -77.8 ps at SS | runs/array_route.rst |
-| Top IR share | 2.0% at virus power | 2.335% VDD in the north-west corner, VSS within | runs/array_route.rst |
-| Static IR per tile instance | 3% at 1.25 times virus power | 1.878% worst (VSS, u_tile_6) | runs/array_route.rst |
-| Array power | | 236.3 mW on the virus fold window | runs/array_route.rst |
-| SLVT share | at most 28% of cells | 0.2% in the tile, 1.3% in the top, 0.4% over the array | runs/array_route.rst |
-| Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_route.rst |
+| Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside | runs/array_signoff.txt |
+| Top's layout | routed, GDS | routed, then taken through three ECO stages, the last of which leaves no router violation and no net without wires; GDS with the tiles merged; DRC and LVS pass | runs/array_eco.rst |
+| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -18.5 ps at SS on 5 endpoints and hold -24.0 ps at FF on 3 endpoints after the ECO stages (-74.4 ps and -23.7 ps before them) | runs/array_eco.rst |
+| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | both within, every corner | runs/array_eco.rst |
+| Top slew | 0.32 ns | 34 pins over at SS, worst 0.40 ns | runs/array_eco.rst |
+| Flat timing, both levels | met | func setup -33.7 ps at SS, hold -2.6 ps at SS and -24.0 ps at FF, the same hold in shift mode | runs/array_eco.rst |
+| Top IR share | 2.0% at virus power | 1.658% VDD, 1.749% VSS | runs/array_eco.rst |
+| Static IR per tile instance | 3% at 1.25 times virus power | 1.884% worst (VSS, u_tile_6) | runs/array_eco.rst |
+| Array power | | 235.5 mW on the virus fold window, 205.6 mW of it in the SRAMs | runs/array_eco.rst |
+| SLVT share | at most 28% of cells | 0.2% in the tile, 2.2% in the top, 0.5% over the array | runs/array_eco.rst |
+| Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_eco.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
 
-The figures come from commit 5ac0393 (the routed top's recorded sign-off run, runs/array_signoff.txt) and the runs named in the last column.
+The top's figures come from the recorded sign-off run with the configuration of commit ecb4c9e on the ECO database (runs/array_signoff.txt) and the own scripts on its outputs; the rest come from the runs named in the last column.
 
 ## Status
 
@@ -43,19 +45,19 @@ Closed:
 - Constraints for the func and shift modes of both levels.
 - The tile, from RTL to GDS and its hand-off views, signed off by `signoff`.
 - The top's floorplan, grid and bumps, its clock tree with balanced branches to the tiles, the SRAMs and the flank registers, scan chains (24 on clk, 3 on hclk), and its crossing entries.
-- The top's placement, routing and GDS, and a complete `signoff` run on it, in which placement, macros, grid, routing, DRC, LVS, parasitics, equivalence, RTL, gate-level simulation, power, crossings and levels pass.
+- The top's placement, routing, ECO stages and GDS, and a complete `signoff` run on the ECO database, in which 27 checks pass, among them placement, routing, DRC, LVS, parasitics, equivalence, gate-level simulation, power, IR drop, clocks and crossings.
 - The project's own scripts on both levels: targets, scan shift through all 155 chains, four-state simulation and per-instance IR pass.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit e7b1226, in about 14 minutes.
+- CI (`make ci`) passed in a clean clone at commit ecb4c9e, in about 14 minutes.
 
 Open (the sign-off misses and the failing own script stand in `signoff/pending` with their figures):
-- The top's timing: setup -74.4 ps at SS on the operand bus from array_control into the tiles, hold -23.7 ps at FF at the SRAM write data, and in shift mode the hold of rst_n into the core reset synchronizer. Flat timing of both levels misses by -107.8 ps of setup. The scripted ECO (`make array-eco`) repairs both on the extracted parasitics; its reroute, limited to the touched nets with the other cells locked, has not yet been run to its end.
-- The top's clocks: the port registers spread 51.2 ps around the mean at SS, against 44.65 ps, and one leaf of the register tree reaches 128 ps of clock slew at TT, against 60 ps.
-- The top's electrical check: 121 pins over the slew limit at SS and one over its capacitance limit, which the ECO's repair covers.
-- The top's IR drop: 2.335% on VDD against the 2.0% share, at a hold buffer in the north-west corner beyond the outer bumps.
+- The top's timing: setup -18.5 ps at SS on five operand inputs of tile 0, and hold -24.0 ps at FF on three scan inputs of the command registers. Flat timing of both levels misses by -33.7 ps of setup and -24.0 ps of hold.
+- The top's slew: 34 pins over 0.32 ns at SS (worst 0.40 ns), on nets that the timing ECO changed.
+- The trim ECO stage (`make array-eco-trim`), which repairs all three in its session, stopped in detailed route with a length error, and is not part of `make signoff`.
+- The placed WNS of the top reads -96.3 ps at the frozen RTL, outside the -45 ps goal for placement; the same operand bus is the last setup miss after routing.
 - The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4), and the top's solver gives each tile a single node, which the script takes for all its pins.
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
-- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's ECO uses, and the tile bench's own copy of the bench package's constants.
+- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's first ECO uses, the record, lock and guide steps repeated in the array's later ECO stages, and the tile bench's own copy of the bench package's constants.
 - In the array's flow only, scan_mode is held low and scan_en gets 200 ps of hold outside the die; sign-off holds both ports constant in each mode and never reads those lines.
 
 RTL freeze: the RTL of commit 0e606c2 is frozen (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
@@ -68,10 +70,11 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 | Command | Result |
 |---|---|
 | `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
-| `make signoff` | Every level from the committed files to GDS, the tile's ECO included, then `signoff` on each level and the project's own scripts |
+| `make signoff` | Every level from the committed files to GDS, the tile's ECO and the top's first three ECO stages included, then `signoff` on each level and the project's own scripts |
 | `make views` | The tile's hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/sumcheck_tile/views` |
 | `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
-| `make array-eco` | The scripted ECO on the routed top, as a flow variant; it is not yet part of `make signoff`, because its reroute did not finish |
+| `make array-eco-route` | The top's ECO stages on the routed top, each a flow variant: `array-eco` (clock tree, digest hold padding, repair), `array-eco-timing` (repair on the first one's extraction) and `array-eco-route` (nets left without wires), whose database sign-off reads |
+| `make array-eco-trim` | The fourth ECO stage (hold padding trim and repair), outside `make signoff` until its detailed route finishes |
 | `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
 | `make own-checks` | The project's own scripts: four-state simulation, flat timing, per-instance IR, targets, scan shift |
