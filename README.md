@@ -48,7 +48,7 @@ Closed:
 - The top's placement, routing, ECO stages and GDS, and a complete `signoff` run on the ECO database, in which 27 checks pass, among them placement, routing, DRC, LVS, parasitics, equivalence, gate-level simulation, power, IR drop, clocks and crossings.
 - The project's own scripts on both levels: targets, scan shift through all 155 chains, four-state simulation and per-instance IR pass.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit ecb4c9e, in about 14 minutes.
+- CI (`make ci`) passed in a clean clone at commit ecb4c9e and again at commit 319eda0, each in about 14 minutes.
 
 Open (the sign-off misses and the failing own script stand in `signoff/pending` with their figures):
 - The top's timing: setup -18.5 ps at SS on five operand inputs of tile 0, and hold -24.0 ps at FF on three scan inputs of the command registers. Flat timing of both levels misses by -33.7 ps of setup and -24.0 ps of hold.
