@@ -167,7 +167,7 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-function-tile ci-function-array ci-flow ci-early-tile
 ci:
 	@echo "ci: function checks and the tile's flow, side by side"
-	$(MAKE) --no-print-directory -j 3 ci-function-tile ci-function-array ci-flow
+	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-array ci-flow operand-bus-check
 	$(MAKE) --no-print-directory -j 2 ci-early-tile ci-early-array
 	@echo "ci: pass"
 
@@ -228,7 +228,7 @@ signoff:
 signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
 	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES)
 
-signoff-array: $(BUILD)/sumcheck_array/stamps/eco_route.done strip-liberty
+signoff-array: $(BUILD)/sumcheck_array/stamps/eco_close.done strip-liberty
 	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of the tile (GDS, LEF, Liberty by corner, netlist, SPEF, SDC)

@@ -138,6 +138,24 @@ The second tile's input is assumed to arrive at 450 ps and leaves 893 - 450 - 27
 The 84 ps between 366 ps and 450 ps covers the 8 um channel wire and the skew between the tiles' clock pins, which the clock spine holds within 10 ps.
 A bank controller's register drives an operand input across the channel under the tile, and the tile's result outputs reach the bank controller's registers, within the same margins.
 
+Operand bus multicycle path
+---------------------------
+
+The configuration and point beats reach the tiles over one bus: array_control's bus_index register selects the beat, and every bank controller passes it to its tile's operand inputs while the tile still needs bus beats.
+That path is not a register-to-register path of one cycle.
+A bank controller raises opnd_in_valid for a bus beat only from its valid register, which compares its count of beats taken with bus_index, so the beat is offered in the cycle after bus_index takes its value.
+bus_index steps only once every active tile has taken the current beat, and is set to zero in the cycle that starts a command, one cycle before the bank controllers offer the first beat.
+A tile therefore takes a bus beat at the earliest at the second clock edge after bus_index changed, and the path from bus_index to the tiles' operand and kind inputs has two core cycles for setup, with its hold check at the launch edge.
+Paths into the same inputs from the SRAMs, the bank controllers' mode registers and the beat count keep one cycle.
+
+The functional constraints state this in a file of their own, read after the functional SDC at sign-off, by the flat timing check and by the closing ECO stage.
+The flow's placement, clock tree and routing, and its earlier ECO stages, were run without it, under the single-cycle check, which is stricter.
+The operand bus check (make operand-bus-check) binds an assertion into every bank controller and runs the bench's eleven runs with it: at each beat that a tile takes from the bus, bus_index must equal its value of the cycle before.
+It is seen to fail on a bank controller that offers the beat without waiting for bus_index (make scripts-fail).
+The assertion covers the bench's runs; no formal proof over all inputs was run.
+
+Read on the array's placement at the frozen RTL (make array-place-timing), the placed setup WNS at SS is -1.4 ps with the multicycle path, against -96.3 ps without it on the same database, where every violating endpoint was a tile operand input from bus_index.
+
 Floorplan
 ---------
 

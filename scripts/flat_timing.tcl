@@ -37,15 +37,22 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
 # Find the inputs
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 set flow_tile $build/sumcheck_tile/results/asap7/sumcheck_tile/eco
-set flow_top $build/sumcheck_array/results/asap7/sumcheck_array/eco_route
+set flow_top $build/sumcheck_array/results/asap7/sumcheck_array/eco_close
 set tile_netlist [pick FLAT_TILE_NETLIST [list $build/signoff/sumcheck_tile/layout/final.v $flow_tile/6_final.v]]
 set top_netlist [pick FLAT_TOP_NETLIST [list $build/signoff/sumcheck_array/layout/final.v $flow_top/6_final.v]]
 set tile_spef [pick FLAT_TILE_SPEF [list $build/signoff/sumcheck_tile/parasitics/$corner.spef $flow_tile/6_final.spef]]
 set top_spef [pick FLAT_TOP_SPEF [list $build/signoff/sumcheck_array/parasitics/$corner.spef $flow_top/6_final.spef]]
-set sdc $root/constraints/sumcheck_array_$mode.sdc
-if {![file isfile $sdc]} {
-  puts "flat_timing: missing $sdc"
-  set sdc ""
+# The mode's constraints as sign-off reads them, with the operand bus multicycle path in func mode
+set sdcs [list $root/constraints/sumcheck_array_$mode.sdc]
+if {$mode eq "func"} {
+  lappend sdcs $root/constraints/sumcheck_array_func_multicycle.sdc
+}
+set sdc [join $sdcs]
+foreach file $sdcs {
+  if {![file isfile $file]} {
+    puts "flat_timing: missing $file"
+    set sdc ""
+  }
 }
 if {"" in [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc]} {
   fail "cannot run without routed netlists and parasitics of both levels"
@@ -129,8 +136,10 @@ if {[catch {
   set ::env(SIGNOFF_CORNER) $corner
   set ::env(SIGNOFF_ROLE) [expr {$corner eq "SS" ? "slow" : "fast"}]
   set ::clock_tree_built 1
-  puts "flat_timing: constraints $sdc"
-  read_sdc $sdc
+  foreach file $sdcs {
+    puts "flat_timing: constraints $file"
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
 
   # Derate the SRAM's typical-only view like every such instance at sign-off

@@ -1,6 +1,6 @@
 # Own sign-off checks
 
-OWN_CHECKS := strip-liberty xcheck flat-timing ir-per-instance check-targets scan-shift
+OWN_CHECKS := strip-liberty xcheck operand-bus-check flat-timing ir-per-instance check-targets scan-shift
 
 .PHONY: own-checks $(OWN_CHECKS) scripts-fail
 
@@ -10,6 +10,10 @@ strip-liberty:
 
 xcheck:
 	$(ROOT)/scripts/xcheck/xcheck.sh
+
+# The bench's runs with the operand bus multicycle path asserted in every bank controller
+operand-bus-check:
+	$(ROOT)/scripts/operand_bus_check.sh
 
 # One sta session for each mode and corner
 flat-timing:

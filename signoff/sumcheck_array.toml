@@ -12,14 +12,14 @@ tile_views = "build/sumcheck_tile/views"
 
 [files]
 synth = "build/sumcheck_array/results/asap7/sumcheck_array/base/1_2_yosys.v"
-# The routed top after its ECO stages (make array-eco-route)
-odb = "build/sumcheck_array/results/asap7/sumcheck_array/eco_route/6_final.odb"
-gds = "build/sumcheck_array/results/asap7/sumcheck_array/eco_route/6_final.gds"
+# The routed top after its ECO stages (make array-eco-close)
+odb = "build/sumcheck_array/results/asap7/sumcheck_array/eco_close/6_final.odb"
+gds = "build/sumcheck_array/results/asap7/sumcheck_array/eco_close/6_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/sumcheck_array_func.sdc"]
+sdc = ["constraints/sumcheck_array_func.sdc", "constraints/sumcheck_array_func_multicycle.sdc"]
 
 [[mode]]
 name = "shift"

@@ -38,6 +38,18 @@ sed 's/^\(\s*reg\s*rst_n\) = 0;/\1 = 1;/' tests/xcheck_tb.sv > "$BAD/xcheck_no_r
 expect_failure xcheck "unknown control at" \
   env XCHECK_BENCH="$BAD/xcheck_no_reset_tb.sv" XCHECK_WORK="$BAD/xcheck" scripts/xcheck/xcheck.sh
 
+# Bank controller that offers a bus beat without waiting for bus_index, so that a tile takes the
+# beat in the first cycle of a new bus_index
+sed 's/opnd_in_valid <= need_bus_next ? (beats_taken_next\[1:0\] == bus_index) :/opnd_in_valid <= need_bus_next ? 1'"'"'b1 :/' \
+  rtl/top/bank_controller.sv > "$BAD/bank_controller_early_valid.sv"
+if cmp -s rtl/top/bank_controller.sv "$BAD/bank_controller_early_valid.sv"; then
+  echo "scripts_fail: the bank controller's valid register was not found to change"
+  failures=$((failures + 1))
+fi
+expect_failure operand_bus "took a bus beat in the first cycle of bus_index" \
+  env OPERAND_BUS_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
+  OPERAND_BUS_WORK="$BAD/operand_bus" scripts/operand_bus_check.sh
+
 # Array netlist linked against a tile of another scan width
 expect_failure flat_timing "port connections differ in width" \
   env FLAT_TILE_NETLIST=tests/cases/flat_tile_stub.v FLAT_TOP_NETLIST=tests/cases/flat_top_stub.v \

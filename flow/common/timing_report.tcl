@@ -2,6 +2,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
+# Constraints read after the stage's own, such as the array's operand bus multicycle path
+if {[info exists ::env(REPORT_EXTRA_SDC)] && $::env(REPORT_EXTRA_SDC) ne ""} {
+  foreach file $::env(REPORT_EXTRA_SDC) {
+    puts "report: constraints $file"
+    source $file
+  }
+}
 estimate_parasitics -placement
 
 # Setup at the slow corner and hold at the fast corner

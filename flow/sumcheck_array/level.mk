@@ -112,23 +112,34 @@ $(ARRAY_BUILD)/stamps/eco_route.done: $(ARRAY_BUILD)/stamps/eco_timing.done $(AR
 	$(array_flow) FLOW_VARIANT=eco_route do-6_report do-gds
 	@touch $@
 
-# Hold padding trim and hold repair on the routed ECO database
-ARRAY_ECO_TRIM_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_trim
-ARRAY_ECO_TRIM_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_trim
+# Closing ECO on the routing ECO's database: slew, setup and hold repair with the operand bus
+# multicycle path, and detailed route of the changed nets
+ARRAY_ECO_CLOSE_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_close
+ARRAY_ECO_CLOSE_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_close
+ARRAY_MULTICYCLE_SDC := $(ROOT)/constraints/sumcheck_array_func_multicycle.sdc
 
-.PHONY: array-eco-trim
-array-eco-trim: $(ARRAY_BUILD)/stamps/eco_trim.done
+.PHONY: array-eco-close
+array-eco-close: $(ARRAY_BUILD)/stamps/eco_close.done
 
-$(ARRAY_BUILD)/stamps/eco_trim.digest: FORCE
+$(ARRAY_BUILD)/stamps/eco_close.digest: FORCE
 	@mkdir -p $(dir $@)
-	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_trim.tcl > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_trim: script changed"; fi
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_close.tcl $(patsubst $(ROOT)/%,%,$(ARRAY_MULTICYCLE_SDC)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_close: inputs changed"; fi
 
-$(ARRAY_BUILD)/stamps/eco_trim.done: $(ARRAY_BUILD)/stamps/eco_route.done $(ARRAY_BUILD)/stamps/eco_trim.digest
-	@echo "array eco_trim: repairing $(ARRAY_ECO_ROUTE_RESULTS)/6_final.odb"
-	@rm -f $(ARRAY_ECO_TRIM_RESULTS)/6_1_fill.odb
-	$(array_flow) FLOW_VARIANT=eco_trim run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_trim.tcl RUN_LOG_NAME_STEM=5_4_eco_trim \
-	  ECO_SOURCE=$(ARRAY_ECO_ROUTE_RESULTS) > /dev/null
-	@test -f $(ARRAY_ECO_TRIM_RESULTS)/6_1_fill.odb || { echo "array eco_trim: failed, see $(ARRAY_ECO_TRIM_LOGS)/5_4_eco_trim.log"; exit 1; }
-	$(array_flow) FLOW_VARIANT=eco_trim do-6_report do-gds
+$(ARRAY_BUILD)/stamps/eco_close.done: $(ARRAY_BUILD)/stamps/eco_route.done $(ARRAY_BUILD)/stamps/eco_close.digest
+	@echo "array eco_close: repairing $(ARRAY_ECO_ROUTE_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_CLOSE_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco_close run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_close \
+	  ECO_SOURCE=$(ARRAY_ECO_ROUTE_RESULTS) ARRAY_MULTICYCLE_SDC=$(ARRAY_MULTICYCLE_SDC) > /dev/null
+	@test -f $(ARRAY_ECO_CLOSE_RESULTS)/6_1_fill.odb || { echo "array eco_close: failed, see $(ARRAY_ECO_CLOSE_LOGS)/5_4_eco_close.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco_close do-6_report do-gds
 	@touch $@
+
+# Placed timing of the array with the operand bus multicycle path, which the flow's placement
+# did not read. The report is written to the base variant's logs.
+.PHONY: array-place-timing
+array-place-timing: $(ARRAY_BUILD)/stamps/place.done
+	$(array_flow) run RUN_SCRIPT=$(ROOT)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc \
+	  REPORT_EXTRA_SDC=$(ARRAY_MULTICYCLE_SDC) NUM_CORES=2
+	@grep -E "^report: |^worst slack|^tns" $(ARRAY_BUILD)/logs/asap7/sumcheck_array/base/3_place_timing.log

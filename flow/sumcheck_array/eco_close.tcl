@@ -1,32 +1,38 @@
-# Hold padding trim and repair on the routed array
+# Closing ECO on the routed array: slew, setup and hold repair with the operand bus multicycle path
 
 proc progress {message} {
-  puts "eco_trim: [clock format [clock seconds] -format %T] $message"
+  puts "eco_close: [clock format [clock seconds] -format %T] $message"
 }
 
-# Load the routed array with its extracted parasitics
+# Load the routing ECO's database with its extracted parasitics. The parasitics are read before
+# the constraints, so that the port budgets count from the registers' extracted clock arrival.
 progress "reading $::env(ECO_SOURCE)/6_final.odb"
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 read_spef $::env(ECO_SOURCE)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+source $::env(ARRAY_MULTICYCLE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Estimate the nets that the repair changes from their placement. Global route is not
-# started here, so that repair_timing does not stop with GRT-0703.
+# Estimate the nets that the repair changes from their placement. Global route is not started
+# here: on this database it stops with GRT-0703, since earlier stages moved pins under routes.
 est::set_parasitics_src placement
 
-# Keep the hold budgets of the earlier stages
+# Keep the hold budgets of the earlier stages: scan_en from 200 ps after the clock, and rst_n
+# timed for hold as in shift mode, where the tester drives it as data
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+report_check_types -max_slew -max_capacitance -violators -digits 3
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
 # Remove the fill and record every cell's place and master, and every net's pins
 set block [ord::get_db_block]
@@ -49,41 +55,11 @@ foreach net [$block getNets] {
   }
 }
 
-# Remove hold buffers from the paths that miss setup, one at a time, while their hold slack
-# keeps 15 ps beyond the buffer's own delay at FF. The earlier stages moved some register
-# clocks earlier, so that padding sized for the late clock now costs setup.
-set candidates {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
-  set buffers {}
-  foreach pin [[$path_end path] pins] {
-    set cell [file dirname [get_full_name $pin]]
-    if {[regexp {^hold[0-9]+$} $cell] && [lsearch -exact $buffers $cell] < 0} {
-      lappend buffers $cell
-    }
-  }
-  lappend candidates {*}[lreverse $buffers]
-}
-set removed {}
-foreach cell $candidates {
-  if {[lsearch -exact $removed $cell] >= 0} {
-    continue
-  }
-  set hold [get_property [get_pins $cell/Y] slack_min]
-  set setup [get_property [get_pins $cell/Y] slack_max]
-  if {![string is double -strict $hold] || $setup >= 5 || $hold < 35} {
-    continue
-  }
-  remove_buffers $cell
-  lappend removed $cell
-}
-progress "removed [llength $removed] hold buffers"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
 # Repair slew, then setup and hold
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+report_check_types -max_slew -max_capacitance -violators -digits 3
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -108,11 +84,13 @@ foreach inst $locked {
 # Collect the nets of new, moved and resized cells, every net whose pins changed, and every
 # net without wires
 set nets {}
+set changed_cells 0
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]
       && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
+  incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -131,13 +109,14 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
+progress "$changed_cells new, moved or resized cells, [dict size $nets] nets to route"
 
-# Give each a guide over its pins, and rip up its wires. Incremental global route stops with
-# GRT-0703 on this database, whose earlier stages moved pins under existing routes.
+# Rip up each and give it a guide over its pins, as the routing ECO did: up to M3 for a net of
+# under 5 um, up to M6 for a longer one. Incremental global route is not used (GRT-0703).
 set tech [ord::get_db_tech]
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {2 * $dbu}]
 set die [$block getDieArea]
-set guided 0
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -154,17 +133,20 @@ dict for {name net} $nets {
   }
   set rect [odb::new_Rect [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
     [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
+  set top [expr {($x1 - $x0) + ($y1 - $y0) > 5 * $dbu ? "M6" : "M3"}]
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
   foreach layer_name {M1 M2 M3 M4 M5 M6} {
     set layer [$tech findLayer $layer_name]
     odb::dbGuide_create $net $layer $layer $rect 0
+    if {$layer_name eq $top} {
+      break
+    }
   }
-  incr guided
 }
-progress "rerouting $guided nets"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+progress "routing [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_close_drc.rpt -droute_end_iter 64 -verbose 1
 
 # List every net that is still without wires
 set unrouted {}
@@ -175,13 +157,23 @@ foreach net [$block getNets] {
   }
 }
 progress "[llength $unrouted] nets without wires after detailed route: [lrange $unrouted 0 9]"
+if {[llength $unrouted] > 0} {
+  error "eco_close: [llength $unrouted] nets without wires"
+}
 
-# Fill the rows again
+# Fill the rows again and connect the new cells
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Save the database for the final report of this variant, which extracts it again
+# Save the database for the final report of this variant, which extracts it again. Its
+# constraints are the source's with the operand bus multicycle path.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
+puts $sdc [read [set source [open $::env(ECO_SOURCE)/6_1_fill.sdc]]]
+close $source
+puts $sdc "# Operand bus multicycle path, from $::env(ARRAY_MULTICYCLE_SDC)"
+puts $sdc [read [set source [open $::env(ARRAY_MULTICYCLE_SDC)]]]
+close $source
+close $sdc
 progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
