@@ -159,8 +159,9 @@ array-grid-check          Drop per rail in the log 2_6_grid_check.log
 array-eco                 First ECO on the routed top (flow variant eco)
 array-eco-timing          Timing ECO on the first one's result (eco_timing)
 array-eco-route           Routing of the nets left without wires (eco_route)
-array-eco-trim            Hold padding trim and repair, the database that sign-off reads
-                          (eco_trim)
+array-eco-close           Slew, setup and hold repair with the operand bus multicycle path,
+                          the database that sign-off reads (eco_close)
+array-place-timing        Placed timing at SS with the operand bus multicycle path
 ========================  ====================================================================
 
 The tile's views are read from ``build/sumcheck_tile``, and you can point ARRAY_TILE_LEF, ARRAY_TILE_SLOW_LIB and ARRAY_TILE_FAST_LIB elsewhere on the make command line.

@@ -80,7 +80,8 @@ Each of the 238 changed nets gets a guide over its pins, as in the routing stage
 
 Detailed routing reached 62 violations in its third pass and then stopped with a C++ length error (``vector::_M_fill_insert``) in the guide tile iteration, so this stage has no database.
 Its guides cover a long net's whole bounding box on M1 to M6, and the nets of its setup repair include some that span much of the die; that is the likely cause, and it is not yet confirmed.
-Sign-off therefore reads the routing stage's database, and the trim stage stands in the Makefile, outside ``make signoff``, for the next run.
+Sign-off therefore read the routing stage's database, and the trim stage stood in the Makefile, outside ``make signoff``, for the next run.
+It was later removed: the setup misses that its trim aimed at were on the operand bus, which is now constrained as a two-cycle path, and the closing stage in runs/array_close.rst took its place.
 
 Sign-off
 --------
@@ -135,6 +136,6 @@ On the first ECO's database it had read -78.9 ps of setup and -16.6 ps of hold.
 Not done
 --------
 
-- The trim stage's detailed route is to be made to finish, most likely with guides that follow a net's pins more closely than its bounding box; its session had closed setup, hold and slew.
+- The trim stage's detailed route is to be made to finish, most likely with guides that follow a net's pins more closely than its bounding box; its session had closed setup, hold and slew. (Superseded by the closing stage, runs/array_close.rst.)
 - The first stage places its delay cells before global route starts, and leaves them to the routing stage; the order is kept so that its database can be rebuilt as it was signed off.
 - The picture ``runs/array.png`` is drawn by ``scripts/layout_picture.py`` from this database's GDS with ``--width 1200 --height 450 --hide 1,2,3,7,10,11,12,13,16,17,18,88,97,98,100,235,60,65,70,75,80,85,90,95``.

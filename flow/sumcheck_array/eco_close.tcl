@@ -111,39 +111,30 @@ foreach net [$block getNets] {
 }
 progress "$changed_cells new, moved or resized cells, [dict size $nets] nets to route"
 
-# Rip up each and give it a guide over its pins, as the routing ECO did: up to M3 for a net of
-# under 5 um, up to M6 for a longer one. Incremental global route is not used (GRT-0703).
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {2 * $dbu}]
-set die [$block getDieArea]
+# Rip up each and remove its guides, and run the global router, which routes the nets that have
+# no guide: here only these, while every other net keeps its wires and guides. Guides drawn by
+# hand over a net's pins made detailed route stop in its guide tile pass (a length error, then a
+# segmentation fault in FlexDRWorker::processPathSeg), and incremental global route, which takes
+# up only the nets that its callbacks mark, wrote no guide for these.
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set x0 [$die xMax]
-  set y0 [$die yMax]
-  set x1 [$die xMin]
-  set y1 [$die yMin]
-  foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  set rect [odb::new_Rect [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
-    [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
-  set top [expr {($x1 - $x0) + ($y1 - $y0) > 5 * $dbu ? "M6" : "M3"}]
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  foreach layer_name {M1 M2 M3 M4 M5 M6} {
-    set layer [$tech findLayer $layer_name]
-    odb::dbGuide_create $net $layer $layer $rect 0
-    if {$layer_name eq $top} {
-      break
-    }
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_close_congestion.rpt
+set unguided {}
+dict for {name net} $nets {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided $name
   }
+}
+progress "[llength $unguided] of [dict size $nets] nets without a guide after global route: [lrange $unguided 0 9]"
+if {[llength $unguided] > 0} {
+  error "eco_close: [llength $unguided] nets without a guide"
 }
 progress "routing [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_close_drc.rpt -droute_end_iter 64 -verbose 1
