@@ -183,6 +183,16 @@ one bit of z(10)                           third point beat of the setup, and z(
 
 The tile bench catches the two survivors of the array's bench in skid_buffer.sv (the output buffer's free flag, by the receiver that waits for valid) and in digest_feedthrough.sv (the reset of the digest valid).
 
+Operand bus assertion
+---------------------
+
+The functional constraints give the path from array_control's bus_index to the tiles' operand inputs two cycles (Shandur-SC sumcheck prover array, Operand bus multicycle path).
+``tests/operand_bus_checker.sv`` asserts what that rests on: at every bus beat that a tile takes, bus_index holds the value of the cycle before.
+``make operand-bus-check`` (``scripts/operand_bus_check.sh``) binds it into every bank controller, builds the array bench with Verilator's assertions on, and runs the eleven runs of the design file; it fails on any assertion, on a run without ``BENCH PASS``, or when no run takes a bus beat.
+The bench itself cannot reach inside the design, so the assertion sits in this check and not in the bench.
+``make scripts-fail`` runs it on a bank controller whose valid register offers the bus beat without waiting for bus_index, and every run stops on the assertion.
+CI runs the check; it covers the bench's runs and is no proof over all inputs.
+
 Not covered
 -----------
 

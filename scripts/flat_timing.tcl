@@ -37,7 +37,7 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
 # Find the inputs
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 set flow_tile $build/sumcheck_tile/results/asap7/sumcheck_tile/eco
-set flow_top $build/sumcheck_array/results/asap7/sumcheck_array/eco_close
+set flow_top $build/sumcheck_array/results/asap7/sumcheck_array/eco_vt
 set tile_netlist [pick FLAT_TILE_NETLIST [list $build/signoff/sumcheck_tile/layout/final.v $flow_tile/6_final.v]]
 set top_netlist [pick FLAT_TOP_NETLIST [list $build/signoff/sumcheck_array/layout/final.v $flow_top/6_final.v]]
 set tile_spef [pick FLAT_TILE_SPEF [list $build/signoff/sumcheck_tile/parasitics/$corner.spef $flow_tile/6_final.spef]]

@@ -135,6 +135,29 @@ $(ARRAY_BUILD)/stamps/eco_close.done: $(ARRAY_BUILD)/stamps/eco_route.done $(ARR
 	$(array_flow) FLOW_VARIANT=eco_close do-6_report do-gds
 	@touch $@
 
+# Threshold-voltage swap of the scan input buffers whose shift-mode hold is short, on the closing
+# ECO's database. The routing stands, so only the final report and GDS are made again.
+ARRAY_ECO_VT_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_vt
+ARRAY_ECO_VT_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_vt
+ARRAY_SHIFT_SDC := $(ROOT)/constraints/sumcheck_array_shift.sdc
+
+.PHONY: array-eco-vt
+array-eco-vt: $(ARRAY_BUILD)/stamps/eco_vt.done
+
+$(ARRAY_BUILD)/stamps/eco_vt.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_vt.tcl $(patsubst $(ROOT)/%,%,$(ARRAY_SHIFT_SDC)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_vt: inputs changed"; fi
+
+$(ARRAY_BUILD)/stamps/eco_vt.done: $(ARRAY_BUILD)/stamps/eco_close.done $(ARRAY_BUILD)/stamps/eco_vt.digest
+	@echo "array eco_vt: swapping in $(ARRAY_ECO_CLOSE_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_VT_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco_vt run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  ECO_SOURCE=$(ARRAY_ECO_CLOSE_RESULTS) ARRAY_SHIFT_SDC=$(ARRAY_SHIFT_SDC) > /dev/null
+	@test -f $(ARRAY_ECO_VT_RESULTS)/6_1_fill.odb || { echo "array eco_vt: failed, see $(ARRAY_ECO_VT_LOGS)/5_4_eco_vt.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco_vt do-6_report do-gds
+	@touch $@
+
 # Placed timing of the array with the operand bus multicycle path, which the flow's placement
 # did not read. The report is written to the base variant's logs.
 .PHONY: array-place-timing
