@@ -60,3 +60,62 @@ Threshold-voltage stage
 ``make array-eco-vt`` (``flow/sumcheck_array/eco_vt.tcl``) reads the closing stage's database with its extraction and the shift-mode SDC, and swaps each scan input buffer whose hold slack at the fast corner is under 10 ps to the RVT flavour of its cell.
 One buffer qualified: scan_in_buffer_152, BUFx2 from LVT to RVT, which took the session's hold on that path from -2.6 ps to +0.3 ps.
 An RVT cell has the same outline and pins as its LVT twin, so the routing stands and the stage only makes the final report and GDS again.
+
+Sign-off
+--------
+
+``signoff run signoff/sumcheck_array.toml -j 12 --record`` on this database, with the configuration of commit 6dc1477, took 30 minutes, DRC 26 of them, and ended as follows (excerpt in ``runs/array_signoff.txt``):
+
+::
+
+   SIGNOFF PASS sumcheck_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ===================  ===================  ===================
+Figure                                 Routing ECO          Closing stage        RVT stage
+=====================================  ===================  ===================  ===================
+Setup, func, SS                        -18.5 ps (5)         +5.4 ps              +5.4 ps
+Hold, func, SS / TT / FF               met, -12.6, -24.0    met                  +1.3, +3.7, +1.6 ps
+Hold, shift, FF                        -24.0 ps             -1.5 ps (1)          +1.4 ps
+Pins over slew, SS                     34 (worst 0.40 ns)   0                    0 (worst 0.319 ns)
+Port register skew, clk, SS            within 44.65 ps      within               42.5 ps
+Clock pin slew, TT                     within 60 ps         within               48.8 ps
+VDD / VSS drop                         1.658% / 1.749%      pass                 1.658% / 1.749%
+Power, virus fold window               235.5 mW             235.52 mW            235.52 mW
+Standard-cell area                     6,399 um2            6,403 um2            6,403 um2
+=====================================  ===================  ===================  ===================
+
+The routing ECO's column is from runs/array_eco.rst; its hold figures are in ps.
+Endpoint counts of misses are in brackets; the closing stage's run wrote over its own reports, so only its misses, its setup and hold figures and its log are kept.
+The worst setup path now runs from the command registers (local_vars, which hold still through a command) through the configuration beat into tile 7's operand input, and the worst hold path from tile 7's result output into its bank controller's capture register.
+
+Own scripts
+-----------
+
+``make own-checks NUM_CORES=8`` on the outputs of that run:
+
+=====================  ==========================================================================================
+Script                 Result
+=====================  ==========================================================================================
+strip_liberty_power    pass
+xcheck                 pass: no unknown control output after reset
+operand_bus_check      pass: eleven runs, no assertion failure
+flat_timing            fail: func setup -26.6 ps at SS (the bank controllers' mode and bank registers into the
+                       tiles' operand input buffers), hold -5.2 ps at SS and -1.5 ps at FF (tile 7's result
+                       output into its bank controller's capture register), and the same hold in shift mode
+ir_per_instance        pass: worst 1.884% (VSS of u_tile_6) against 3%
+check_targets          pass: SLVT 0.2% of the tile's cells, 2.2% of the top's and 0.5% of the array's, channels
+                       8.03 to 8.17 um, digest latency 10 registers
+scan_shift_sim         pass: all 155 chains, 6,289 of 6,289 top scan flops and the tiles' chains
+=====================  ==========================================================================================
+
+Flat timing reads the hold path from tile 7's result output 6.5 ps worse than the top's sign-off, which gives the same path +1.3 ps, and the setup paths at least 32 ps worse, since sign-off's worst setup is +5.4 ps; sign-off times the tile through its views.
+On the flat path the tile's inner clock tree (about 180 ps) and its input logic carry the 5% derates, which the views' check arcs do not carry; that is the likely cause, and it is not confirmed.
+On the routing ECO's database flat timing had read -33.7 ps of setup on the operand bus and -24.0 ps of hold.
+
+Not done
+--------
+
+- Flat timing is not met. Closing it needs margin on the top's paths into and out of the tiles, for instance a closing stage that repairs against the flat analysis or against tile views with the derates folded in.
+- No ``make signoff`` from a clean checkout has run these stages end to end; each stage was run by its make target and the sign-off runs on their databases.
+- The sign-off margins are a few picoseconds: setup +5.4 ps, hold +1.3 ps, slew 0.319 ns against 0.32 ns, port register skew 42.5 ps against 44.65 ps.
+- ``runs/array.png`` is drawn by ``scripts/layout_picture.py`` from this database's GDS with ``--width 1200 --height 450 --hide 1,2,3,7,10,11,12,13,16,17,18,88,97,98,100,235,60,65,70,75,80,85,90,95``.

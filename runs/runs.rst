@@ -3,6 +3,7 @@ Runs
 
 One line for each run that decided something.
 WNS and TNS are setup at SS in func mode with 5% OCV and uncertainty, hold is at FF, and area is standard-cell area.
+In the last three rows hold is the worst over modes and corners (the closing ECO's in shift mode at FF, the last one's at SS).
 
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 Run                                  Commit          Stage reached     WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area (um2)           Record
@@ -23,6 +24,9 @@ array, scan_en hold budget           0e606c2         global route      -23.6    
 array, routed                        4a7b028         sign-off          -74.4      -5,949    -23.7     0         0       6,172                array_route.rst
 array, first ECO                     b7f5087         sign-off          -61.2      -2,356    -16.6     0         0       6,350                array_eco.rst
 array, timing and routing ECOs       ecb4c9e         sign-off          -18.5      -51       -24.0     0         0       6,399                array_eco.rst
+array, placed, bus multicycle        1392122         detailed place    -1.4       -1.4      n/a       n/a       n/a     n/a                  array_close.rst
+array, closing ECO                   a2eed3b         sign-off          +5.4       0         -1.5      0         0       6,403                array_close.rst
+array, RVT scan buffer, PASS         6dc1477         sign-off          +5.4       0         +1.3      0         0       6,403                array_close.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

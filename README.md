@@ -4,12 +4,13 @@ Shandur-SC is the prover core of a verifiable-computation accelerator: a GKR sum
 Eight identical hardened tiles (level `sumcheck_tile`) compute the equality factors, round sums and folds, and the top (level `sumcheck_array`) holds sixteen 256 x 128 SRAMs, their bank controllers, a 256-bit AXI4-Stream load and unload port, the adder tree over the tiles' round sums and an AHB-Lite register port.
 
 The design is **not signed off**.
-The tile (`sumcheck_tile`) is signed off: `signoff run signoff/sumcheck_tile.toml` ends SIGNOFF PASS.
-The top (`sumcheck_array`) is routed, taken through three scripted ECO stages and streamed, and its `signoff` run is complete (SIGNOFF OPEN), with two checks open: setup and hold slack on a few endpoints, and slew on 34 pins (see Status).
+Both levels pass `signoff`: `signoff run signoff/sumcheck_tile.toml` and `signoff run signoff/sumcheck_array.toml` each end SIGNOFF PASS.
+One of the project's own scripts still fails: flat timing of both levels together misses setup by -26.6 ps and hold by -5.2 ps at SS on paths across the tile boundary, which the top's sign-off times through the tile's views (see Status).
+No single `make signoff` run from a clean checkout has yet produced these results end to end; they come from the stage runs and sign-off runs named below.
 
 ![Routed array](runs/array.png)
 
-The picture is the top after its ECO stages, drawn from its GDS with the front-end layers and M6 and above left out (commit 80e1a28 for the flow, runs/array_eco.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
+The picture is the top after its ECO stages, drawn from its GDS with the front-end layers and M6 and above left out (commit 6dc1477, runs/array_close.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
 
 ## Targets and results
 
@@ -23,38 +24,41 @@ The picture is the top after its ECO stages, drawn from its GDS with the front-e
 | Tile size | about 25,000 cells | 26,856 cells after synthesis, one lane | runs/cell_table.rst |
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
 | Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside | runs/array_signoff.txt |
-| Top's layout | routed, GDS | routed, then taken through three ECO stages, the last of which leaves no router violation and no net without wires; GDS with the tiles merged; DRC and LVS pass | runs/array_eco.rst |
-| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -18.5 ps at SS on 5 endpoints and hold -24.0 ps at FF on 3 endpoints after the ECO stages (-74.4 ps and -23.7 ps before them) | runs/array_eco.rst |
-| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | both within, every corner | runs/array_eco.rst |
-| Top slew | 0.32 ns | 34 pins over at SS, worst 0.40 ns | runs/array_eco.rst |
-| Flat timing, both levels | met | func setup -33.7 ps at SS, hold -2.6 ps at SS and -24.0 ps at FF, the same hold in shift mode | runs/array_eco.rst |
-| Top IR share | 2.0% at virus power | 1.658% VDD, 1.749% VSS | runs/array_eco.rst |
-| Static IR per tile instance | 3% at 1.25 times virus power | 1.884% worst (VSS, u_tile_6) | runs/array_eco.rst |
-| Array power | | 235.5 mW on the virus fold window, 205.6 mW of it in the SRAMs | runs/array_eco.rst |
-| SLVT share | at most 28% of cells | 0.2% in the tile, 2.2% in the top, 0.5% over the array | runs/array_eco.rst |
-| Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_eco.rst |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | runs/array_close.rst, runs/array_signoff.txt |
+| Top's layout | routed, GDS | routed, then taken through five scripted ECO stages, the last two of which leave no router violation and no net without wires; GDS with the tiles merged; DRC and LVS pass | runs/array_eco.rst, runs/array_close.rst |
+| Top placed timing | WNS no worse than -45 ps at SS | -1.4 ps with the operand bus multicycle path, at the frozen RTL (-96.3 ps under a single-cycle check) | runs/array_close.rst |
+| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup +5.4 ps at SS; hold +1.6 ps at FF and +1.3 ps at SS in func mode, +1.4 ps at FF in shift mode | runs/array_close.rst |
+| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | 42.5 ps at SS; 48.8 ps | runs/array_close.rst |
+| Top slew | 0.32 ns | none over, worst 0.319 ns at SS | runs/array_close.rst |
+| Flat timing, both levels | met | func setup -26.6 ps at SS; hold -5.2 ps at SS and -1.5 ps at FF, in both modes, on paths across the tile boundary | runs/array_close.rst |
+| Top IR share | 2.0% at virus power | 1.658% VDD, 1.749% VSS | runs/array_close.rst |
+| Static IR per tile instance | 3% at 1.25 times virus power | 1.884% worst (VSS, u_tile_6) | runs/array_close.rst |
+| Array power | | 235.5 mW on the virus fold window, about 205 mW of it in the eight tiles and sixteen SRAMs, counted at 15.66 mW and 5 mW each | runs/array_close.rst |
+| SLVT share | at most 28% of cells | 0.2% in the tile, 2.2% in the top, 0.5% over the array | runs/array_close.rst |
+| Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_close.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
 
-The top's figures come from the recorded sign-off run with the configuration of commit ecb4c9e on the ECO database (runs/array_signoff.txt) and the own scripts on its outputs; the rest come from the runs named in the last column.
+The top's figures come from the recorded sign-off run with the configuration of commit 6dc1477 on the database of the last ECO stage (runs/array_signoff.txt) and the own scripts on its outputs; the rest come from the runs named in the last column.
 
 ## Status
 
 Closed:
 - Specification, reference model and RTL of both levels, with the tile built with one lane.
 - The array's testbench of eleven runs and the tile's own bench of two, passing, with coverage and mutants passing their bars; the surviving mutants are listed with their reasons in doc/verification.rst.
-- Constraints for the func and shift modes of both levels.
+- Constraints for the func and shift modes of both levels, with the operand bus from array_control's bus_index into the tiles given two cycles in func mode; an assertion bound into every bank controller holds that over the bench's runs (`make operand-bus-check`).
 - The tile, from RTL to GDS and its hand-off views, signed off by `signoff`.
 - The top's floorplan, grid and bumps, its clock tree with balanced branches to the tiles, the SRAMs and the flank registers, scan chains (24 on clk, 3 on hclk), and its crossing entries.
-- The top's placement, routing, ECO stages and GDS, and a complete `signoff` run on the ECO database, in which 27 checks pass, among them placement, routing, DRC, LVS, parasitics, equivalence, gate-level simulation, power, IR drop, clocks and crossings.
-- The project's own scripts on both levels: targets, scan shift through all 155 chains, four-state simulation and per-instance IR pass.
+- The top's placed timing at the frozen RTL: -1.4 ps of WNS at SS with the operand bus multicycle path.
+- The top's placement, routing, five scripted ECO stages and GDS, signed off by `signoff` (SIGNOFF PASS, 29 checks) on the last stage's database.
+- The project's own scripts: targets, scan shift through all 155 chains, four-state simulation, the operand bus check and per-instance IR pass.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit ecb4c9e and again at commit 319eda0, each in about 14 minutes.
+- CI (`make ci`) passed in a clean clone at commit 1392122 in about 20 minutes on two cores a job.
 
-Open (the sign-off misses and the failing own script stand in `signoff/pending` with their figures):
-- The top's timing: setup -18.5 ps at SS on five operand inputs of tile 0, and hold -24.0 ps at FF on three scan inputs of the command registers. Flat timing of both levels misses by -33.7 ps of setup and -24.0 ps of hold.
-- The top's slew: 34 pins over 0.32 ns at SS (worst 0.40 ns), on nets that the timing ECO changed.
-- The trim ECO stage (`make array-eco-trim`), which repairs all three in its session, stopped in detailed route with a length error, and is not part of `make signoff`.
-- The placed WNS of the top reads -96.3 ps at the frozen RTL, outside the -45 ps goal for placement; the same operand bus is the last setup miss after routing.
+Open (the failing own script stands in `signoff/pending` with its figures):
+- Flat timing of both levels together misses: func setup -26.6 ps at SS from the bank controllers' mode and bank registers into the tiles' operand input buffers, and hold -5.2 ps at SS and -1.5 ps at FF from tile 7's result output into its bank controller's capture register, in both modes. The top's sign-off times these paths through the tile's views and passes them; the likely cause, not confirmed, is that the 5% derates reach the tile's inner clock and data paths only in flat timing. So the design is not signed off.
+- No `make signoff` from a clean checkout has been run end to end; each stage and sign-off run above was run on its own, from the committed scripts.
+- The top's sign-off margins are thin: setup +5.4 ps, hold +1.3 ps, port register skew 42.5 ps against 44.65 ps, and the worst slew 0.319 ns against 0.32 ns.
+- The operand bus assertion covers the bench's runs; no formal proof of the multicycle path was run.
 - The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4), and the top's solver gives each tile a single node, which the script takes for all its pins.
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
 - Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's first ECO uses, the record, lock and guide steps repeated in the array's later ECO stages and their make rules, and the tile bench's own copy of the bench package's constants.
@@ -69,15 +73,15 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
-| `make signoff` | Every level from the committed files to GDS, the tile's ECO and the top's first three ECO stages included, then `signoff` on each level and the project's own scripts |
+| `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the operand bus check, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
+| `make signoff` | Every level from the committed files to GDS, the tile's ECO and the top's five ECO stages included, then `signoff` on each level and the project's own scripts |
 | `make views` | The tile's hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/sumcheck_tile/views` |
 | `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
-| `make array-eco-route` | The top's ECO stages on the routed top, each a flow variant: `array-eco` (clock tree, digest hold padding, repair), `array-eco-timing` (repair on the first one's extraction) and `array-eco-route` (nets left without wires), whose database sign-off reads |
-| `make array-eco-trim` | The fourth ECO stage (hold padding trim and repair), outside `make signoff` until its detailed route finishes |
+| `make array-eco-vt` | The top's ECO stages on the routed top, each a flow variant: `array-eco` (clock tree, digest hold padding, repair), `array-eco-timing` (repair on the first one's extraction), `array-eco-route` (nets left without wires), `array-eco-close` (slew, setup and hold repair with the operand bus multicycle path) and `array-eco-vt` (RVT scan input buffers for shift-mode hold), whose database sign-off reads |
+| `make array-place-timing` | The top's placed timing at SS with the operand bus multicycle path |
 | `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
-| `make own-checks` | The project's own scripts: four-state simulation, flat timing, per-instance IR, targets, scan shift |
+| `make own-checks` | The project's own scripts: four-state simulation, the operand bus check, flat timing, per-instance IR, targets, scan shift |
 | `make scripts-fail` | Each own script on a bad input, which it must fail |
 
 The tile's flow runs with four threads and the top's with eight, since results repeat exactly only at a fixed count.
