@@ -116,6 +116,8 @@ Not done
 --------
 
 - Flat timing is not met. Closing it needs margin on the top's paths into and out of the tiles, for instance a closing stage that repairs against the flat analysis or against tile views with the derates folded in.
+  One such stage was tried on the RVT stage's database and is not in the repository: it raised the setup uncertainty at the tiles' clock pins by 38 ps and the hold uncertainty at the 496 capture registers by 8 ps, which took the session to -32.6 ps of setup (166 endpoints) and -6.7 ps of hold, as flat timing reads them.
+  Its setup repair stopped at the first resize with a segmentation fault in the global router's callback (``GlobalRouter::addDirtyNet``), although the same repair had run on the routing ECO's database; with incremental global route started before the repair, it stopped with RSZ-0074 (no global route to build a net's tree from).
 - No ``make signoff`` from a clean checkout has run these stages end to end; each stage was run by its make target and the sign-off runs on their databases.
 - The sign-off margins are a few picoseconds: setup +5.4 ps, hold +1.3 ps, slew 0.319 ns against 0.32 ns, port register skew 42.5 ps against 44.65 ps.
 - ``runs/array.png`` is drawn by ``scripts/layout_picture.py`` from this database's GDS with ``--width 1200 --height 450 --hide 1,2,3,7,10,11,12,13,16,17,18,88,97,98,100,235,60,65,70,75,80,85,90,95``.
