@@ -159,8 +159,10 @@ array-grid-check          Drop per rail in the log 2_6_grid_check.log
 array-eco                 First ECO on the routed top (flow variant eco)
 array-eco-timing          Timing ECO on the first one's result (eco_timing)
 array-eco-route           Routing of the nets left without wires (eco_route)
-array-eco-close           Slew, setup and hold repair with the operand bus multicycle path,
-                          the database that sign-off reads (eco_close)
+array-eco-close           Slew, setup and hold repair with the operand bus multicycle path
+                          (eco_close)
+array-eco-vt              RVT swap of scan input buffers short of shift-mode hold, the
+                          database that sign-off reads (eco_vt)
 array-place-timing        Placed timing at SS with the operand bus multicycle path
 ========================  ====================================================================
 
