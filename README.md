@@ -61,7 +61,7 @@ Open (the failing own script stands in `signoff/pending` with its figures):
 - The operand bus assertion covers the bench's runs; no formal proof of the multicycle path was run.
 - The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4), and the top's solver gives each tile a single node, which the script takes for all its pins.
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
-- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's first ECO uses, the record, lock and guide steps repeated in the array's later ECO stages and their make rules, and the tile bench's own copy of the bench package's constants.
+- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's first ECO uses, the load, record, lock and unrouted-net steps repeated in the array's ECO stages and their make rules, the tool and file checks that the operand bus check shares in shape with the four-state check, and the tile bench's own copy of the bench package's constants.
 - In the array's flow only, scan_mode is held low and scan_en gets 200 ps of hold outside the die; sign-off holds both ports constant in each mode and never reads those lines.
 
 RTL freeze: the RTL of commit 0e606c2 is frozen (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
