@@ -23,7 +23,7 @@ The picture is the top after its ECO stages, drawn from its GDS with the front-e
 | Throughput | lane_cycles_per_pair at most 10.5 | 10.184 | virus run of the testbench |
 | Tile size | about 25,000 cells | 26,856 cells after synthesis, one lane | runs/cell_table.rst |
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
-| Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside | runs/array_signoff.txt |
+| Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside | size check of the top's sign-off run (runs/array_signoff.txt) |
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks | runs/array_close.rst, runs/array_signoff.txt |
 | Top's layout | routed, GDS | routed, then taken through five scripted ECO stages, the last two of which leave no router violation and no net without wires; GDS with the tiles merged; DRC and LVS pass | runs/array_eco.rst, runs/array_close.rst |
 | Top placed timing | WNS no worse than -45 ps at SS | -1.4 ps with the operand bus multicycle path, at the frozen RTL (-96.3 ps under a single-cycle check) | runs/array_close.rst |
@@ -52,7 +52,7 @@ Closed:
 - The top's placement, routing, five scripted ECO stages and GDS, signed off by `signoff` (SIGNOFF PASS, 29 checks) on the last stage's database.
 - The project's own scripts: targets, scan shift through all 155 chains, four-state simulation, the operand bus check and per-instance IR pass.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit b668ebc in about 13 minutes, with three cores a job; later commits change only records and the README.
+- CI (`make ci`) passed in a clean clone at commit b668ebc in about 13 minutes, with three cores a job; later commits change only the records, the documents and the README.
 
 Open (the failing own script stands in `signoff/pending` with its figures):
 - Flat timing of both levels together misses: func setup -26.6 ps at SS from the bank controllers' mode and bank registers into the tiles' operand input buffers, and hold -5.2 ps at SS and -1.5 ps at FF from tile 7's result output into its bank controller's capture register, in both modes. The top's sign-off times these paths through the tile's views and passes them; the likely cause, not confirmed, is that the 5% derates reach the tile's inner clock and data paths only in flat timing. So the design is not signed off.
