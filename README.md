@@ -16,7 +16,7 @@ The picture is the top after its ECO stages, drawn from its GDS with the front-e
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, with the tile bench | runs/tile_grid_signoff.rst; run again at commit d7b43ac |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, with the tile bench | runs/tile_grid_signoff.rst; run again at commits d7b43ac and 9c6be27 |
 | Core clock, tile | 893 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +28.7 ps at SS, hold +6.0 ps at FF, routed | runs/tile_grid_signoff.rst |
 | Tile IR share | 0.4% at virus power | 0.339% VDD, 0.331% VSS | runs/tile_grid_signoff.rst |
 | Tile power | | 15.7 mW on the virus fold window | runs/tile_grid_signoff.rst |
