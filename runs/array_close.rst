@@ -116,8 +116,12 @@ Not done
 --------
 
 - Flat timing is not met. Closing it needs margin on the top's paths into and out of the tiles, for instance a closing stage that repairs against the flat analysis or against tile views with the derates folded in.
-  One such stage was tried on the RVT stage's database and is not in the repository: it raised the setup uncertainty at the tiles' clock pins by 38 ps and the hold uncertainty at the 496 capture registers by 8 ps, which took the session to -32.6 ps of setup (166 endpoints) and -6.7 ps of hold, as flat timing reads them.
-  Its setup repair stopped at the first resize with a segmentation fault in the global router's callback (``GlobalRouter::addDirtyNet``), although the same repair had run on the routing ECO's database; with incremental global route started before the repair, it stopped with RSZ-0074 (no global route to build a net's tree from).
+  Such a stage was tried three times. It raises the setup uncertainty at the tiles' clock pins by 38 ps and the hold uncertainty at the 496 capture registers by 8 ps, in its session only, and then repairs.
+  On the RVT stage's database the session read -32.6 ps of setup (166 endpoints) and -6.7 ps of hold, as flat timing reads them, but its setup repair stopped at the first resize with a segmentation fault in the global router's callback (``GlobalRouter::addDirtyNet``); with incremental global route started before the repair, it stopped with RSZ-0074 (no global route to build a net's tree from).
+  ``make array-eco-flat`` (``flow/sumcheck_array/eco_flat.tcl``) is the third form, kept in the Makefile outside ``make signoff``: the closing stage's steps with these margins, on the routing ECO's database, where the repair runs.
+  Its session reached +4.9 ps of setup and +10.0 ps of hold with the margins (8 buffers and one resize for slew; 6 buffers inserted, 2 removed, 71 cells resized and one cloned for setup; 51 hold buffers), for 136 changed cells and 304 nets.
+  Detailed routing went from 2,702 violations to 108 in two passes and then stopped with DRT-1231: the scan enable pin of u_bank_ctrl_0.capture_data[25] had no access point.
+  The tool's notes give the remedy, to destroy the wires of such a pin's net as well and route again; it was not run in this session, and ``make array-eco-flat-vt``, which would swap scan input buffers on its result as the RVT stage does, has not run either.
 - No ``make signoff`` from a clean checkout has run these stages end to end; each stage was run by its make target and the sign-off runs on their databases.
 - The sign-off margins are a few picoseconds: setup +5.4 ps, hold +1.3 ps, slew 0.319 ns against 0.32 ns, port register skew 42.5 ps against 44.65 ps.
 - ``runs/array.png`` is drawn by ``scripts/layout_picture.py`` from this database's GDS with ``--width 1200 --height 450 --hide 1,2,3,7,10,11,12,13,16,17,18,88,97,98,100,235,60,65,70,75,80,85,90,95``.

@@ -158,6 +158,45 @@ $(ARRAY_BUILD)/stamps/eco_vt.done: $(ARRAY_BUILD)/stamps/eco_close.done $(ARRAY_
 	$(array_flow) FLOW_VARIANT=eco_vt do-6_report do-gds
 	@touch $@
 
+# Closing ECO for flat timing on the routing ECO's database, and the threshold-voltage swap on its
+# result
+ARRAY_ECO_FLAT_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_flat
+ARRAY_ECO_FLAT_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_flat
+ARRAY_ECO_FLAT_VT_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_flat_vt
+ARRAY_ECO_FLAT_VT_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_flat_vt
+
+.PHONY: array-eco-flat array-eco-flat-vt
+array-eco-flat: $(ARRAY_BUILD)/stamps/eco_flat.done
+array-eco-flat-vt: $(ARRAY_BUILD)/stamps/eco_flat_vt.done
+
+$(ARRAY_BUILD)/stamps/eco_flat.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_flat.tcl $(patsubst $(ROOT)/%,%,$(ARRAY_MULTICYCLE_SDC)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_flat: inputs changed"; fi
+
+$(ARRAY_BUILD)/stamps/eco_flat.done: $(ARRAY_BUILD)/stamps/eco_route.done $(ARRAY_BUILD)/stamps/eco_flat.digest
+	@echo "array eco_flat: repairing $(ARRAY_ECO_ROUTE_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_FLAT_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco_flat run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_flat.tcl RUN_LOG_NAME_STEM=5_4_eco_flat \
+	  ECO_SOURCE=$(ARRAY_ECO_ROUTE_RESULTS) ARRAY_MULTICYCLE_SDC=$(ARRAY_MULTICYCLE_SDC) > /dev/null
+	@test -f $(ARRAY_ECO_FLAT_RESULTS)/6_1_fill.odb || { echo "array eco_flat: failed, see $(ARRAY_ECO_FLAT_LOGS)/5_4_eco_flat.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco_flat do-6_report do-gds
+	@touch $@
+
+$(ARRAY_BUILD)/stamps/eco_flat_vt.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/eco_vt.tcl $(patsubst $(ROOT)/%,%,$(ARRAY_SHIFT_SDC)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco_flat_vt: inputs changed"; fi
+
+$(ARRAY_BUILD)/stamps/eco_flat_vt.done: $(ARRAY_BUILD)/stamps/eco_flat.done $(ARRAY_BUILD)/stamps/eco_flat_vt.digest
+	@echo "array eco_flat_vt: swapping in $(ARRAY_ECO_FLAT_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_FLAT_VT_RESULTS)/6_1_fill.odb
+	$(array_flow) FLOW_VARIANT=eco_flat_vt run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  ECO_SOURCE=$(ARRAY_ECO_FLAT_RESULTS) ARRAY_SHIFT_SDC=$(ARRAY_SHIFT_SDC) > /dev/null
+	@test -f $(ARRAY_ECO_FLAT_VT_RESULTS)/6_1_fill.odb || { echo "array eco_flat_vt: failed, see $(ARRAY_ECO_FLAT_VT_LOGS)/5_4_eco_vt.log"; exit 1; }
+	$(array_flow) FLOW_VARIANT=eco_flat_vt do-6_report do-gds
+	@touch $@
+
 # Placed timing of the array with the operand bus multicycle path, which the flow's placement
 # did not read. The report is written to the base variant's logs.
 .PHONY: array-place-timing

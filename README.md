@@ -56,6 +56,7 @@ Closed:
 
 Open (the failing own script stands in `signoff/pending` with its figures):
 - Flat timing of both levels together misses: func setup -26.6 ps at SS from the bank controllers' mode and bank registers into the tiles' operand input buffers, and hold -5.2 ps at SS and -1.5 ps at FF from tile 7's result output into its bank controller's capture register, in both modes. The top's sign-off times these paths through the tile's views and passes them; the likely cause, not confirmed, is that the 5% derates reach the tile's inner clock and data paths only in flat timing. So the design is not signed off.
+- A closing stage for flat timing, `make array-eco-flat` (margins at the tiles' clock pins and the capture registers, then repair on the routing ECO's database), reached +4.9 ps of setup and +10.0 ps of hold with its margins in its session, but its detailed route stopped with DRT-1231 on a scan enable pin; it is outside `make signoff` (runs/array_close.rst).
 - No `make signoff` from a clean checkout has been run end to end; each stage and sign-off run above was run on its own, from the committed scripts.
 - The top's sign-off margins are thin: setup +5.4 ps, hold +1.3 ps, port register skew 42.5 ps against 44.65 ps, and the worst slew 0.319 ns against 0.32 ns.
 - The operand bus assertion covers the bench's runs; no formal proof of the multicycle path was run.
@@ -78,6 +79,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 | `make views` | The tile's hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/sumcheck_tile/views` |
 | `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
 | `make array-eco-vt` | The top's ECO stages on the routed top, each a flow variant: `array-eco` (clock tree, digest hold padding, repair), `array-eco-timing` (repair on the first one's extraction), `array-eco-route` (nets left without wires), `array-eco-close` (slew, setup and hold repair with the operand bus multicycle path) and `array-eco-vt` (RVT scan input buffers for shift-mode hold), whose database sign-off reads |
+| `make array-eco-flat` | The flat-timing closing stage on the routing ECO's database, and `array-eco-flat-vt` after it; outside `make signoff`, since its detailed route stopped with DRT-1231 |
 | `make array-place-timing` | The top's placed timing at SS with the operand bus multicycle path |
 | `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
