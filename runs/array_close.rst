@@ -7,7 +7,7 @@ This record covers the constraint that the operand bus was missing, the placemen
 Operand bus multicycle path
 ---------------------------
 
-Every setup miss of the top at placement and after routing ran from array_control's bus_index through the configuration and point beat multiplexer into the tiles' operand inputs.
+The worst setup misses of the top at placement and after routing ran from array_control's bus_index through the configuration and point beat multiplexer into the tiles' operand inputs; at placement all of them but one of -1.4 ps did.
 A bank controller offers a bus beat only from its valid register, which compares its count of beats taken with bus_index, so a tile takes a beat at the earliest two clock edges after bus_index changed (Shandur-SC sumcheck prover array, Operand bus multicycle path).
 ``constraints/sumcheck_array_func_multicycle.sdc`` gives that path two cycles for setup and keeps its hold check at the launch edge; sign-off reads it after the functional SDC, as do the flat timing check and the closing stage.
 The flow's own stages and the earlier ECO stages ran without it, under the stricter single-cycle check.
