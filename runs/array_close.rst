@@ -121,7 +121,8 @@ Not done
   ``make array-eco-flat`` (``flow/sumcheck_array/eco_flat.tcl``) is the third form, kept in the Makefile outside ``make signoff``: the closing stage's steps with these margins, on the routing ECO's database, where the repair runs.
   Its session reached +4.9 ps of setup and +10.0 ps of hold with the margins (8 buffers and one resize for slew; 6 buffers inserted, 2 removed, 71 cells resized and one cloned for setup; 51 hold buffers), for 136 changed cells and 304 nets.
   Detailed routing went from 2,702 violations to 108 in two passes and then stopped with DRT-1231: the scan enable pin of u_bank_ctrl_0.capture_data[25] had no access point.
-  The tool's notes give the remedy, to destroy the wires of such a pin's net as well and route again; it was not run in this session, and ``make array-eco-flat-vt``, which would swap scan input buffers on its result as the RVT stage does, has not run either.
+  The tool's notes give a remedy, to destroy the wires of such a pin's net as well and route again. A second run of the same repair that also ripped up the 647 signal nets of the unchanged cells standing within 1 um of a changed one in its row, keeping their guides, went from 5,821 violations to 250 and stopped the same way in its second pass, on that pin and on u_array_control.round_sum[26]/SI; that change is not kept.
+  The pin's access, not its net's wire, seems to be what fails there, so the next step is to keep the new cells clear of such pins (placement padding around them, or letting the detailed placer move the neighbours). ``make array-eco-flat-vt``, which would swap scan input buffers on the stage's result as the RVT stage does, has not run.
 - No ``make signoff`` from a clean checkout has run these stages end to end; each stage was run by its make target and the sign-off runs on their databases.
 - The sign-off margins are a few picoseconds: setup +5.4 ps, hold +1.3 ps, slew 0.319 ns against 0.32 ns, port register skew 42.5 ps against 44.65 ps.
 - ``runs/array.png`` is drawn by ``scripts/layout_picture.py`` from this database's GDS with ``--width 1200 --height 450 --hide 1,2,3,7,10,11,12,13,16,17,18,88,97,98,100,235,60,65,70,75,80,85,90,95``.

@@ -56,7 +56,7 @@ Closed:
 
 Open (the failing own script stands in `signoff/pending` with its figures):
 - Flat timing of both levels together misses: func setup -26.6 ps at SS from the bank controllers' mode and bank registers into the tiles' operand input buffers, and hold -5.2 ps at SS and -1.5 ps at FF from tile 7's result output into its bank controller's capture register, in both modes. The top's sign-off times these paths through the tile's views and passes them; the likely cause, not confirmed, is that the 5% derates reach the tile's inner clock and data paths only in flat timing. So the design is not signed off.
-- A closing stage for flat timing, `make array-eco-flat` (margins at the tiles' clock pins and the capture registers, then repair on the routing ECO's database), reached +4.9 ps of setup and +10.0 ps of hold with its margins in its session, but its detailed route stopped with DRT-1231 on a scan enable pin; it is outside `make signoff` (runs/array_close.rst).
+- A closing stage for flat timing, `make array-eco-flat` (margins at the tiles' clock pins and the capture registers, then repair on the routing ECO's database), reached +4.9 ps of setup and +10.0 ps of hold with its margins in its session, but its detailed route stopped with DRT-1231 (a pin without access point beside the new cells), also when the nets of the neighbouring cells were ripped up; it is outside `make signoff` (runs/array_close.rst).
 - No `make signoff` from a clean checkout has been run end to end; each stage and sign-off run above was run on its own, from the committed scripts.
 - The top's sign-off margins are thin: setup +5.4 ps, hold +1.3 ps, port register skew 42.5 ps against 44.65 ps, and the worst slew 0.319 ns against 0.32 ns.
 - The operand bus assertion covers the bench's runs; no formal proof of the multicycle path was run.
