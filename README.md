@@ -52,7 +52,7 @@ Closed:
 - The top's placement, routing, five scripted ECO stages and GDS, signed off by `signoff` (SIGNOFF PASS, 29 checks) on the last stage's database.
 - The project's own scripts: targets, scan shift through all 155 chains, four-state simulation, the operand bus check and per-instance IR pass.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit b668ebc in about 13 minutes, with three cores a job; later commits change only the records, the documents and the README.
+- CI (`make ci`) passed in a clean clone at commits b668ebc and 8edccfd, each in about 13 minutes with three cores a job; later commits change only the README.
 
 Open (the failing own script stands in `signoff/pending` with its figures):
 - Flat timing of both levels together misses: func setup -26.6 ps at SS from the bank controllers' mode and bank registers into the tiles' operand input buffers, and hold -5.2 ps at SS and -1.5 ps at FF from tile 7's result output into its bank controller's capture register, in both modes. The top's sign-off times these paths through the tile's views and passes them; the likely cause, not confirmed, is that the 5% derates reach the tile's inner clock and data paths only in flat timing. So the design is not signed off.
