@@ -71,3 +71,9 @@ output_ns = [0.0, 0.8]
 [[goal]]
 figure = "bench_lane_cycles_per_pair"
 max = 10.5
+
+# Outline: eight tiles of the 58% outline in one row with channels of at most 10 um, their SRAM
+# pairs below and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 140000

@@ -27,3 +27,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at about 58% utilization: the frozen tile's 3,734 um2 of cells over a 6,438 um2 core,
+# plus the core margin, is about 6,800 um2
+[[goal]]
+figure = "die_area_um2"
+min = 6450
+max = 6950
