@@ -1,6 +1,6 @@
 # Own sign-off checks
 
-OWN_CHECKS := strip-liberty xcheck operand-bus-check flat-timing ir-per-instance check-targets scan-shift
+OWN_CHECKS := strip-liberty xcheck operand-bus-check operand-bus-proof flat-timing ir-per-instance check-targets scan-shift
 
 .PHONY: own-checks $(OWN_CHECKS) scripts-fail
 

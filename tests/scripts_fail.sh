@@ -49,6 +49,9 @@ fi
 expect_failure operand_bus "took a bus beat in the first cycle of bus_index" \
   env OPERAND_BUS_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
   OPERAND_BUS_WORK="$BAD/operand_bus" scripts/operand_bus_check.sh
+expect_failure operand_bus_proof "failed assertion .*beat_after_steady_index" \
+  env OPERAND_BUS_PROOF_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
+  OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof" scripts/operand_bus_proof.sh
 
 # Array netlist linked against a tile of another scan width
 expect_failure flat_timing "port connections differ in width" \

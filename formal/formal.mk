@@ -1,0 +1,7 @@
+# Formal proofs (included from the Makefile, which sets ROOT)
+
+.PHONY: operand-bus-proof
+
+# The operand bus multicycle path, proven for all time by SymbiYosys (formal/operand_bus.sby)
+operand-bus-proof:
+	$(ROOT)/scripts/operand_bus_proof.sh
