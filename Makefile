@@ -121,7 +121,13 @@ TILE_ECO_LOGS := $(BUILD)/sumcheck_tile/logs/asap7/sumcheck_tile/eco
 .PHONY: tile-eco
 tile-eco: $(BUILD)/sumcheck_tile/stamps/eco.done
 
-$(BUILD)/sumcheck_tile/stamps/eco.done: $(BUILD)/sumcheck_tile/stamps/final.done $(ROOT)/flow/sumcheck_tile/eco.tcl
+# Rerun the ECO and the views when their scripts' content changes, not their dates
+$(BUILD)/sumcheck_tile/stamps/eco.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum flow/sumcheck_tile/eco.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_tile eco: script changed"; fi
+
+$(BUILD)/sumcheck_tile/stamps/eco.done: $(BUILD)/sumcheck_tile/stamps/final.done $(BUILD)/sumcheck_tile/stamps/eco.digest
 	@echo "tile eco: repairing $(TILE_RESULTS)/6_final.odb"
 	@rm -f $(TILE_ECO_RESULTS)/6_1_fill.odb
 	$(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,final) FLOW_VARIANT=eco run \
@@ -133,14 +139,24 @@ $(BUILD)/sumcheck_tile/stamps/eco.done: $(BUILD)/sumcheck_tile/stamps/final.done
 # Tile hand-off views
 # Each Liberty view is written in a session of its own with one corner loaded, from the functional
 # constraints without their driving cell, which write_timing_model would add to every arc.
+# write_timing_model leaves out the derates and takes an ideal edge at each input, so a second
+# session times every input's setup and hold again with both, and view_arcs.py puts those values
+# into the view with the edge as each input's max_transition (doc/plan.rst, Tile views).
 TILE_VIEWS := $(BUILD)/sumcheck_tile/views
 TILE_CORNERS := slow typical fast
+TILE_VIEW_INPUT_SLEW := 80
 
 .PHONY: tile-views
 tile-views: $(BUILD)/sumcheck_tile/stamps/views.done
 
-$(BUILD)/sumcheck_tile/stamps/views.done: $(BUILD)/sumcheck_tile/stamps/eco.done \
-  $(ROOT)/flow/common/write_views.tcl $(ROOT)/constraints/sumcheck_tile_func.sdc
+TILE_VIEW_INPUTS := flow/common/write_views.tcl flow/common/view_arcs.tcl flow/common/view_arcs.py \
+  constraints/sumcheck_tile_func.sdc
+$(BUILD)/sumcheck_tile/stamps/views.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && { sha256sum $(TILE_VIEW_INPUTS); echo "input slew $(TILE_VIEW_INPUT_SLEW)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_tile views: inputs changed"; fi
+
+$(BUILD)/sumcheck_tile/stamps/views.done: $(BUILD)/sumcheck_tile/stamps/eco.done $(BUILD)/sumcheck_tile/stamps/views.digest
 	@mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $(ROOT)/constraints/sumcheck_tile_func.sdc > $(TILE_VIEWS)/sumcheck_tile_views.sdc
 	@for corner in $(TILE_CORNERS); do \
@@ -151,6 +167,15 @@ $(BUILD)/sumcheck_tile/stamps/views.done: $(BUILD)/sumcheck_tile/stamps/eco.done
 	    VIEW_SDC=$(TILE_VIEWS)/sumcheck_tile_views.sdc VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef > /dev/null; \
 	  grep -q "^views: .* no power data" $(TILE_ECO_LOGS)/views_$$corner.log || \
 	    { echo "tile views: $$corner failed, see $(TILE_ECO_LOGS)/views_$$corner.log"; exit 1; }; \
+	  echo "tile views: $$corner input arcs"; \
+	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,final) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(ROOT)/flow/common/view_arcs.tcl RUN_LOG_NAME_STEM=view_arcs_$$corner \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(TILE_ECO_RESULTS)/6_final.odb VIEW_INPUT_SLEW=$(TILE_VIEW_INPUT_SLEW) \
+	    VIEW_SDC=$(TILE_VIEWS)/sumcheck_tile_views.sdc VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
+	    VIEW_ARCS=$(TILE_VIEWS)/sumcheck_tile_$${corner}_arcs.tsv > /dev/null || \
+	    { echo "tile views: $$corner arcs failed, see $(TILE_ECO_LOGS)/view_arcs_$$corner.log"; exit 1; }; \
+	  python3 $(ROOT)/flow/common/view_arcs.py $(TILE_VIEWS)/sumcheck_tile_$$corner.lib \
+	    $(TILE_VIEWS)/sumcheck_tile_$${corner}_arcs.tsv --max-transition $(TILE_VIEW_INPUT_SLEW) || exit 1; \
 	done
 	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS)/sumcheck_tile.v
 	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_VIEWS)/sumcheck_tile.spef
@@ -167,7 +192,7 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-function-tile ci-function-array ci-flow ci-early-tile
 ci:
 	@echo "ci: function checks and the tile's flow, side by side"
-	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-array ci-flow operand-bus-check
+	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-array ci-flow operand-bus-check operand-bus-proof
 	$(MAKE) --no-print-directory -j 2 ci-early-tile ci-early-array
 	@echo "ci: pass"
 
@@ -209,8 +234,9 @@ ci-early-array: $(BUILD)/sumcheck_tile/stamps/place.done strip-liberty
 	signoff run signoff/sumcheck_array.toml --early $(CI_ARRAY_NETLIST) -D tile_views=$(CI_VIEWS) \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/array_early
 
-# Own sign-off scripts
+# Own sign-off scripts and the formal proof
 include $(ROOT)/scripts/scripts.mk
+include $(ROOT)/formal/formal.mk
 
 # Sign-off of every level from the committed files
 # The tile is built through its ECO and views, then signed off, then the array is built on those

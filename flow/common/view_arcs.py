@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+"""Derated input arcs of a timing view"""
+
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+# write_timing_model's constraint arcs are scalars, to within its five decimals
+TOLERANCE_PS = 0.01
+
+PIN = re.compile(r'^(\s*)pin\("([^"]+)"\) \{\n\s*direction : input;\n', re.M)
+ARC = re.compile(
+    r'(timing_type : (setup|hold)_rising;\s*'
+    r'rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)("\);\s*\}\s*'
+    r'fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)("\);)'
+)
+
+
+def fail(message):
+    print(f"view arcs: {message}")
+    sys.exit(1)
+
+
+def read_table(path):
+    values = {}
+    try:
+        with open(path) as table:
+            for row in csv.DictReader(table, delimiter="\t"):
+                key = (row["pin"], row["check"], row["edge"])
+                values[key] = (float(row["nominal_ps"]), float(row["derated_ps"]))
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not values:
+        fail(f"{path} holds no constraints")
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("liberty", type=Path)
+    parser.add_argument("table", type=Path)
+    parser.add_argument("--max-transition", type=float, required=True)
+    args = parser.parse_args()
+
+    constraints = read_table(args.table)
+    text = args.liberty.read_text()
+    starts = list(PIN.finditer(text))
+    if not starts:
+        fail(f"{args.liberty} has no input pins")
+
+    # Rewrite pin by pin, each up to the next pin group
+    pieces = [text[:starts[0].start()]]
+    replaced = 0
+    limited = 0
+    worst = (0.0, "")
+    for index, start in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+        indent, pin = start.group(1), start.group(2)
+        block = text[start.start():end]
+        if pin == "clk":
+            pieces.append(block)
+            continue
+
+        # Cap the input edge that the constraints assume
+        header = start.group(0)
+        block = header + f"{indent}  max_transition : {args.max_transition:g};\n" + block[len(header):]
+        limited += 1
+
+        def derate(match):
+            nonlocal replaced, worst
+            check = match.group(2)
+            values = []
+            for edge, value in (("rise", match.group(3)), ("fall", match.group(5))):
+                key = (pin, check, edge)
+                if key not in constraints:
+                    fail(f"no {check} constraint for {pin} ({edge}) in {args.table}")
+                nominal, derated = constraints[key]
+                if abs(nominal - float(value)) > TOLERANCE_PS:
+                    fail(f"{pin} {check} {edge}: the view has {value} ps, the timer {nominal:.5f} ps without derates")
+                if abs(derated - nominal) > abs(worst[0]):
+                    worst = (derated - nominal, f"{pin} {check} {edge}")
+                values.append(f"{derated:.5f}")
+                replaced += 1
+            return match.group(1) + values[0] + match.group(4) + values[1] + match.group(6)
+
+        pieces.append(ARC.sub(derate, block))
+
+    if not replaced:
+        fail(f"{args.liberty} has no setup or hold arcs on its inputs")
+    args.liberty.write_text("".join(pieces))
+    print(f"view arcs: {args.liberty}: {replaced} constraints derated on {limited} inputs, "
+          f"max_transition {args.max_transition:g} ps; largest change {worst[0]:+.1f} ps ({worst[1]})")
+
+
+if __name__ == "__main__":
+    main()
