@@ -49,6 +49,8 @@ fi
 expect_failure operand_bus "took a bus beat in the first cycle of bus_index" \
   env OPERAND_BUS_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
   OPERAND_BUS_WORK="$BAD/operand_bus" scripts/operand_bus_check.sh
+expect_failure power_windows "prints no FIGURE idle_window_start_ns" \
+  env POWER_WINDOWS="fold idle" POWER_WINDOWS_WORK="$BAD/power_windows" scripts/power_windows.sh
 expect_failure operand_bus_proof "failed assertion .*beat_after_steady_index" \
   env OPERAND_BUS_PROOF_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
   OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof" scripts/operand_bus_proof.sh
