@@ -238,6 +238,7 @@ ci-early-array: $(BUILD)/sumcheck_tile/stamps/place.done strip-liberty
 include $(ROOT)/scripts/scripts.mk
 include $(ROOT)/formal/formal.mk
 include $(ROOT)/scripts/power.mk
+include $(ROOT)/scripts/ir.mk
 
 # Sign-off of every level from the committed files
 # The tile is built through its ECO and views, then signed off, then the array is built on those

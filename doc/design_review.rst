@@ -111,5 +111,45 @@ These cases were found by reading the plan and the requirements.
    * - R4
      - Adding the top's drop at each tile to the tile's own drop assumes the tile's current is spread evenly, but the lanes and tables draw most of it in about half the tile, so the top's drop there can be 1.4 times higher.
      - serious
-     - The top's IR run must apply each tile's current by location, taken from the tile's own run, at its M7 pins, or the 3% limit must be checked on a flat grid.
-     - Not built yet. The per-instance IR script is part of the first full pass.
+     - The 3% limit is checked on a flat grid of the top with every tile's grid and cells.
+     - make ir-instances solves the top and the eight tiles as one flat grid, every cell at its own virus power, and replaces the sum, which read 0.09 points low on u_tile_0's VDD and up to 0.8 points high on VSS (runs/ir_instances.rst).
+
+Closure review
+--------------
+
+These cases were found by reading the sign-off results of both levels as a block owner reads a hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The top passed sign-off at +5.4 ps of setup and +1.3 ps of hold through the tile's views, while flat timing of the same databases gave -26.6 ps and -5.2 ps on paths across the tile boundary.
+     - serious
+     - The views' input constraints are timed again with the derates and an 80 ps input edge, which becomes each input's max_transition, and the top's flow gives the registers that capture tile outputs 8 ps more hold uncertainty (Shandur-SC sumcheck prover array, Tile views).
+     - runs/boundary_timing.rst accounts for the whole gap on both worst paths. The new top's flat timing closes it or not (runs/array_reflow.rst).
+   * - C2
+     - Flat timing counted 1,617 drivers without parasitics and took its figure as partial.
+     - minor
+     - All 1,617 drive nothing (1,605 dummy clock loads and 12 unused input bits). The check now sets such drivers apart and fails on any driver with loads that has no parasitics.
+     - The flat timing check's annotation list, and its run on an empty top SPEF in make scripts-fail.
+   * - C3
+     - The top's base flow reached sign-off at -74 ps of setup and -23.7 ps of hold, and five ECO stages fixed the rest by hand (branch buffers moved and sized, 1,797 BUFx2 of digest hold padding, scan_mode left unbuffered, rst_n's shift-mode hold, the operand bus multicycle path read only at the end).
+     - serious
+     - Each cause is folded into the stage that owns it: the multicycle path in every stage's constraints, a BUFx12f-only register tree with far registers moved to the nearest leaf and slow branches centred, BUFx16f flank leaves, delay cells for hold repair, scan_mode free while the scan wires are buffered, rst_n timed for hold before repair, and repair margins of 10 ps setup, 15 ps hold, 20% slew and 10% capacitance.
+     - The top's run from synthesis on the frozen RTL (runs/array_reflow.rst).
+   * - C4
+     - The operand bus multicycle path rested on a simulation assertion over the bench's eleven runs.
+     - minor
+     - The property is proven for all time by PDR and by k-induction.
+     - make operand-bus-proof, in CI, and its failure on the early-valid bank controller.
+   * - C5
+     - The tile's ECO and views reran on a new checkout because their rules compared file dates.
+     - minor
+     - Both rules compare the content of their scripts and settings.
+     - The tile views' rebuild of this closure, which ran the views alone.

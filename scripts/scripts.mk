@@ -1,6 +1,6 @@
 # Own sign-off checks
 
-OWN_CHECKS := strip-liberty xcheck operand-bus-check operand-bus-proof flat-timing ir-per-instance check-targets scan-shift
+OWN_CHECKS := strip-liberty xcheck operand-bus-check operand-bus-proof flat-timing ir-instances check-targets scan-shift
 
 .PHONY: own-checks $(OWN_CHECKS) scripts-fail
 
@@ -29,9 +29,6 @@ flat-timing:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL: $$failed of 4 sessions"; exit 1; fi; \
 	echo "FLAT TIMING PASS: 4 sessions"
-
-ir-per-instance:
-	python3 $(ROOT)/scripts/ir_per_instance.py
 
 check-targets:
 	python3 $(ROOT)/scripts/check_targets.py

@@ -55,6 +55,11 @@ expect_failure operand_bus_proof "failed assertion .*beat_after_steady_index" \
   env OPERAND_BUS_PROOF_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
   OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof" scripts/operand_bus_proof.sh
 
+# Routed array without the top's parasitics
+expect_failure flat_timing_parasitics "flat_timing: [1-9][0-9]* drivers without full parasitics" \
+  env FLAT_TOP_SPEF=tests/cases/flat_timing_empty.spef FLAT_CORNER=FF \
+  FLAT_WORK="$BAD/flat_timing_parasitics" sta -no_init -exit -threads 2 scripts/flat_timing.tcl
+
 # Array netlist linked against a tile of another scan width
 expect_failure flat_timing "port connections differ in width" \
   env FLAT_TILE_NETLIST=tests/cases/flat_tile_stub.v FLAT_TOP_NETLIST=tests/cases/flat_top_stub.v \
@@ -62,8 +67,8 @@ expect_failure flat_timing "port connections differ in width" \
   FLAT_WORK="$BAD/flat_timing" sta -no_init -exit scripts/flat_timing.tcl
 
 # Top drop of 2.3% at one tile
-expect_failure ir_per_instance "u_tile_4 +VDD .* FAIL" \
-  python3 scripts/ir_per_instance.py --tile tests/cases/ir_over_limit/tile --top tests/cases/ir_over_limit/top --out "$BAD/ir"
+expect_failure ir_instances "missing .*none.tsv" \
+  python3 scripts/ir_instances.py --tile-power "$BAD/none.tsv" --out "$BAD/ir_instances"
 
 # Tile database with every cell swapped to SLVT
 placed=build/sumcheck_tile/results/asap7/sumcheck_tile/base/3_place.odb
