@@ -1,16 +1,15 @@
 # Sumcheck array, functional mode: multicycle path of the operand bus
 #
-# Read after sumcheck_array_func.sdc at sign-off, by the own flat timing check and by the closing
-# ECO stage. The flow's stages and its earlier ECO stages were run without it, under the stricter
-# single-cycle check.
+# Read after sumcheck_array_func.sdc at sign-off, by the flat timing check and by every stage of
+# the array's flow (flow/sumcheck_array/flow.sdc).
 #
 # array_control's bus_index selects the configuration or point beat that every bank controller
 # offers its tile while the tile still needs bus beats. A bank controller raises opnd_in_valid for
 # a bus beat only from a register that compares its beat count with bus_index, so the beat is
 # offered one cycle after bus_index takes its value, and taken at the earliest at the second
 # clock edge after bus_index changed (Shandur-SC sumcheck prover array, Operand bus multicycle
-# path). The operand bus check asserts this at every beat of the bench's runs
-# (make operand-bus-check).
+# path). make operand-bus-proof proves it for all time, and make operand-bus-check asserts it at
+# every beat of the bench's runs.
 
 # Operand inputs of the tiles that the bus reaches. Bit 31 of each 32-bit value is not read by
 # the tile and has no timing check there.

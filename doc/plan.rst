@@ -148,13 +148,31 @@ bus_index steps only once every active tile has taken the current beat, and is s
 A tile therefore takes a bus beat at the earliest at the second clock edge after bus_index changed, and the path from bus_index to the tiles' operand and kind inputs has two core cycles for setup, with its hold check at the launch edge.
 Paths into the same inputs from the SRAMs, the bank controllers' mode registers and the beat count keep one cycle.
 
-The functional constraints state this in a file of their own, read after the functional SDC at sign-off, by the flat timing check and by the closing ECO stage.
-The flow's placement, clock tree and routing, and its earlier ECO stages, were run without it, under the single-cycle check, which is stricter.
-The operand bus check (make operand-bus-check) binds an assertion into every bank controller and runs the bench's eleven runs with it: at each beat that a tile takes from the bus, bus_index must equal its value of the cycle before.
-It is seen to fail on a bank controller that offers the beat without waiting for bus_index (make scripts-fail).
-The assertion covers the bench's runs; no formal proof over all inputs was run.
+The functional constraints state this in a file of their own, read after the functional SDC at sign-off, by the flat timing check and by every stage of the top's flow from floorplan on.
+The property is proven for all time by SymbiYosys (make operand-bus-proof), by PDR and again by k-induction, in all eight bank controllers of the real top with every other block cut to free outputs (doc/verification.rst, Operand bus proof).
+The operand bus check (make operand-bus-check) also binds it as an assertion into every bank controller over the bench's eleven runs.
+Both fail on a bank controller that offers the beat without waiting for bus_index (make scripts-fail).
 
 Read on the array's placement at the frozen RTL (make array-place-timing), the placed setup WNS at SS is -1.4 ps with the multicycle path, against -96.3 ps without it on the same database, where every violating endpoint was a tile operand input from bus_index.
+
+Tile views
+----------
+
+The top's flow and sign-off time the tiles through their Liberty views, so a view must ask of the top at least what the tile needs.
+Taken apart on the routed databases, the worst boundary paths read 46.9 ps of setup and 6.5 ps of hold better through the old views than in flat timing (runs/boundary_timing.rst).
+write_timing_model leaves out the constraints' derates, and it times each input from an ideal edge, where the top drove a 160 ps edge into some tile pins.
+
+Each view is therefore written in two steps at its corner.
+write_timing_model writes the model, and a second session times every input's setup and hold constraint again from the clock edge at the pins, with the derates and, for setup, an 80 ps input edge.
+Those values replace the model's, which the same session first reproduces to within 0.01 ps without derates, and every input takes 80 ps as its max_transition.
+The top's repair must then drive each tile pin with an edge of 80 ps or less, and sign-off holds it to that as a Liberty limit.
+At SS the new values ask about 40 ps more setup at the operand inputs than the old ones, and 13 ps more hold.
+
+The clock pin keeps an ideal edge in the view.
+The top's 79 ps clock edge at the tile pin makes the tile's insertion about 10 ps later, which helps input setup, so the view stays about 10 ps harder than flat timing there.
+An output arc drives a lumped load in the view, which reads up to 6.6 ps later than the distributed load of flat timing, and a view cannot carry both.
+Every stage of the top's flow therefore gives the registers that capture tile outputs (the bank controllers' capture registers and the digest output registers) 8 ps more hold uncertainty, 16 ps in all.
+Sign-off reads the plain constraints, and flat timing is the check of that margin.
 
 Floorplan
 ---------
@@ -190,8 +208,7 @@ Static drop is linear in current, so 3% at 1.25 times the virus power equals 2.4
 The 2.4% is shared as 0.4% inside the tile, fed at its pins, and 2.0% at the top, from the bumps to every tile's pins.
 The tile's Liberty carries no internal power, so that the top counts each tile with its own run's power.
 Each SRAM counts as exactly 5 mW, so the SRAM Liberty given to sign-off is a run-time copy of the kit's without its power groups.
-A script adds the two levels' drops for each tile instance, scales them by 1.25 and draws the maps.
-That sum assumes that the tile's current is spread evenly over its pins, which the second review (case R4) shows can understate the drop over the lane and tables.
+Each tile instance is checked on one flat grid of the top and the eight tiles, every cell at 1.25 times its own virus power (IR drop per tile instance, below).
 
 RTL freeze
 ----------
@@ -199,3 +216,42 @@ RTL freeze
 The RTL of commit 0e606c2 is frozen at both levels.
 The tile's outline is a die of 64.7 x 102.3 um around a core of 62.5 x 100.2 um, which its scan netlist fills to 58%, and the top's die is 609.3 x 218.7 um with the eight tiles in one row.
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+
+IR drop per tile instance
+-------------------------
+
+The specification's limit applies to each tile instance where it stands in the array: 3% of 0.7 V (21 mV) at 1.25 times the virus power, on VDD and on VSS.
+The tile's grid meets the top's only at its M7 pins, so the drop at a tile cell depends on the top's voltage at each pin and on how the tile's own current divides among its pins.
+The lanes and the equality tables draw most of the tile's current in part of its area, and the sum of the two levels' worst drops cannot see where that current enters the top's grid.
+
+Two methods were weighed.
+In the first, the top and the eight tiles are solved as one flat grid, with every cell at its own power.
+In the second, the tile is solved with ideal M7 pins to find each pin's current, the top is solved with those currents injected at each instance's pins, and the tile is solved again with each pin held at the top's voltage there.
+Both solve the same linear network, since the levels share only the M7 pins, and the second is exact only if its steps are repeated until the pin currents stop changing.
+PSM cannot do the second method's steps as they stand.
+It feeds a net at one voltage, the net's, over all its sources, so a pin cannot be held at a voltage of its own, and it draws a macro's power at a single node near the macro's centre, which is how the top's sign-off run loads each tile.
+Holding the pins at the top's voltages would need a second solver for the difference from ideal pins, and no sparse solver is installed besides PSM.
+
+The flat grid is tractable in PSM.
+The top's grid has 1.48 million resistors per rail and each tile's 0.23 million, 3.3 million in all, which PSM solves in about four minutes per rail on two threads with a peak of 5.3 GB.
+So the check (make ir-instances) solves the flat grid.
+It takes the sign-off databases of both levels and replaces each tile macro by the tile's VDD and VSS grid (M1 to M7 with its vias) and by every tile cell with non-zero virus power, at the instance's place.
+Fillers, tap cells and decaps draw no static current and are left out.
+Every cell takes its own power from the sign-off's power check on the fold window of the virus vector, the tile's cells from the tile's run and the top's from the top's run, and each SRAM takes its 5 mW budget plus its pin power.
+All of it is scaled by 1.25, so the drops are read against 3% directly.
+Each rail is fed at the top's bump feed points, on a 1.6 um square of M9 at each point.
+The kit gives M8 and M9 no resistance, so they take M7's 0.401 ohm a square, as in the top's sign-off run, which is pessimistic for the thicker top metals.
+
+An instance's figure is the largest drop at any of its cells, with the cell and its location.
+The check fails if any instance is over 3% on either rail, and also if it cannot run, for example when an input is missing, a power entry has no cell, the solver draws other than the power applied, or a tile has no node in the solution.
+The same script with the tile drawn as one load at its macro (--mode lumped --scale 1.0) reproduces the top's sign-off solution to within 0.003 mV at every one of its 194,359 nodes, which checks the resistances, the feed points and the power.
+
+The flat solution and the sum differ in both directions.
+The sum takes the top's drop at the one node where the top's sign-off run loads the tile, near its centre, and adds the tile's worst drop from ideal pins.
+That single load (28 mA at 1.25 times the virus power) overstates the top's drop at most tiles, so on VSS the sum reads up to 1.88% where the flat grid gives at most 1.38%.
+On VDD the worst cells of u_tile_0 lie in its north-west corner, at the weakest part of the top's grid, and the flat grid gives 1.66% where the sum gives 1.57%.
+The sum is therefore not a bound, and the flat check replaces it.
+The split of the budget into 0.4% for the tile and 2.0% for the top still holds for each level's own sign-off.
+
+Every instance uses the tile's own virus run, so the eight tiles draw the same power in the same pattern.
+A tile whose activity in the array differs from the tile's bench is not covered.

@@ -191,7 +191,24 @@ The functional constraints give the path from array_control's bus_index to the t
 ``make operand-bus-check`` (``scripts/operand_bus_check.sh``) binds it into every bank controller, builds the array bench with Verilator's assertions on, and runs the eleven runs of the design file; it fails on any assertion, on a run without ``BENCH PASS``, or when no run takes a bus beat.
 The bench itself cannot reach inside the design, so the assertion sits in this check and not in the bench.
 ``make scripts-fail`` runs it on a bank controller whose valid register offers the bus beat without waiting for bus_index, and every run stops on the assertion.
-CI runs the check; it covers the bench's runs and is no proof over all inputs.
+CI runs the check over the bench's runs, and the proof below covers every input.
+
+Operand bus proof
+-----------------
+
+``make operand-bus-proof`` (``scripts/operand_bus_proof.sh``, ``formal/``) proves the same property for all time in all eight bank controllers with SymbiYosys.
+At every clock edge where a tile takes a bus beat (core reset high, ``opnd_in_valid && opnd_in_ready && need_bus``), bus_index equals its value in the cycle before.
+
+The model is the real top, read from the design's own sources with read_slang.
+Only array_control, the bank controllers and their bank_ram wrappers are kept.
+The tiles, the SRAM macros, the register port, the command crossing, the load and unload streams, the round sum tree, the digest registers and the core reset synchronizer are black boxes whose outputs are cut free in every cycle.
+A cut only makes inputs freer, so the proof holds for any tile behaviour, any SRAM read data and any command sequence.
+The only assumption is that the core reset is low in the first cycle; it is free after that, so a reset of any length at any time is covered, and flops without a reset start from any value.
+
+The property is proven by PDR (abc pdr) and again by k-induction (smtbmc with z3, depth 8), whose eleven strengthening invariants are proven with it, never assumed.
+A cover task shows every tile taking the last point beat of a load, so the proof is not vacuous.
+The three tasks take about 35 seconds, and CI runs them.
+On the bank controller that offers the next beat without comparing bus_index, the proof fails with a five-cycle counterexample (``make scripts-fail``).
 
 Not covered
 -----------

@@ -10,7 +10,7 @@ export LEVEL_DIR = $(PROJECT_ROOT)/flow/sumcheck_array
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/sumcheck_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/sumcheck_array_func.sdc
+export SDC_FILE = $(LEVEL_DIR)/flow.sdc
 export LEVEL_SDC_FILE = $(SDC_FILE)
 
 # Tile and SRAM views
@@ -55,9 +55,16 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export MIN_CLK_ROUTING_LAYER = M4
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# BUFx12f only: a BUFx8 branch drove 13 leaves 50 to 80 um away with a 240 ps edge
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # The clock spines and their settings are in pre_cts.tcl and post_cts.tcl, so that a change
 # to them reruns the clock tree stage only
+
+# Repair margins, which the top's sign-off margins of a few ps called for
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -202,6 +202,5 @@ $(ARRAY_BUILD)/stamps/eco_flat_vt.done: $(ARRAY_BUILD)/stamps/eco_flat.done $(AR
 .PHONY: array-place-timing
 array-place-timing: $(ARRAY_BUILD)/stamps/place.done
 	$(array_flow) run RUN_SCRIPT=$(ROOT)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=3_place_timing \
-	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc \
-	  REPORT_EXTRA_SDC=$(ARRAY_MULTICYCLE_SDC) NUM_CORES=2
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc NUM_CORES=2
 	@grep -E "^report: |^worst slack|^tns" $(ARRAY_BUILD)/logs/asap7/sumcheck_array/base/3_place_timing.log

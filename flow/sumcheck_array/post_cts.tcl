@@ -189,6 +189,75 @@ proc delay_registers {registers late_target early_target x y} {
   return [list $count $late $early]
 }
 
+# Hang each register that lies over 30 um from its leaf buffer on the nearest leaf. One command
+# register sat 55 um from its leaf and saw a 135 ps clock edge.
+proc micron_distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {hypot($ax - $bx, $ay - $by) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> clock]} {
+    dict lappend leaves $clock $inst
+  }
+}
+set moved 0
+dict for {clock group} $leaves {
+  foreach leaf $group {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set best [micron_distance [$inst getLocation] [$leaf getLocation]]
+      if {$best <= 30} {
+        continue
+      }
+      set nearest $leaf
+      foreach other $group {
+        set distance [micron_distance [$inst getLocation] [$other getLocation]]
+        if {$distance < $best} {
+          set nearest $other
+          set best $distance
+        }
+      }
+      if {$nearest ne $leaf} {
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr moved
+      }
+    }
+  }
+}
+puts "Clock tree: $moved registers moved to a nearer leaf"
+
+# Put each branch buffer whose loads see a slow edge at the middle of its loads. A branch left
+# where the tree builder put it drove its leaves with a 295 ps edge once routed.
+estimate_parasitics -placement
+set centred 0
+foreach inst [get_cells clkbuf_*] {
+  set name [get_full_name $inst]
+  if {[string match clkbuf_leaf_* $name]} {
+    continue
+  }
+  set worst 0
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {$worst > 100 && [llength $xs] > 0} {
+    [$block findInst $name] setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr centred
+  }
+}
+puts "Clock tree: $centred branch buffers put at the middle of their loads"
+
 # Build the tile spine 4 um under the tiles, and the SRAM spine with its trunk 3 um below that
 set tile_pins [macro_clock_pins $::env(ARRAY_TILE_MASTER)]
 set tile_sinks {}
@@ -334,6 +403,15 @@ report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
 # the shift paths get hold repair, and sign-off holds it constant in both modes. At 0 ps, hold
 # repair stalled on the scan enable tree and left the stream and digest inputs unrepaired.
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
+
+# Time rst_n for hold as the shift mode does. The tester drives it there as data into the core
+# reset synchronizer, which missed hold by 70 ps at SS when only sign-off timed it.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+
+# Let hold repair use the delay cells, which the platform bars with every *xp* cell. Chains of
+# BUFx2 on the digest input's 257 bits drew 1.6 mW in the die corner farthest from a bump.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 # Repair against the budgets of the built tree
 repair_timing_helper

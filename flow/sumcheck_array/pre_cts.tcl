@@ -7,8 +7,9 @@ set ::flank_prefixes {u_digest_in. u_digest_out.}
 # Leaf buffers in each flank, a power of two so that the branches pair up as mirror images.
 # Sixteen BUFx4 leaves made the branch about 100 ps slower than the register tree; four BUFx12f
 # leaves, each with about 64 registers over a quarter of the flank, take two levels off.
+# BUFx12f leaves left the registers over 60 ps of clock slew at SS, about 53 ps at TT.
 set ::flank_leaves 4
-set ::flank_leaf_buffer BUFx12f_ASAP7_75t_L
+set ::flank_leaf_buffer BUFx16f_ASAP7_75t_L
 # Buffer of the spines and their delay chains
 set ::spine_buffer BUFx12f_ASAP7_75t_L
 # Clock the SRAMs this many ps ahead of their registers at the fast corner, which covers the
@@ -23,8 +24,12 @@ source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 # Buffer the new chain wires. The hops between the scan pins at the middle of the south edge and
 # the ends of the chains run up to about 450 um, which a port buffer alone drives far too slowly
 # for timing repair to mend.
+# Free scan_mode for this repair. The flow holds it low, so that repair_design would skip its
+# net from the port to the eight tiles and the reset bypasses, which reached 0.83 ns routed.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_connect
 
