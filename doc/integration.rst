@@ -1,72 +1,213 @@
-Integration notes
+Integration guide
 =================
 
-The array is delivered as one hardened block, sumcheck_array, with its eight sumcheck_tile instances and sixteen SRAMs inside.
-This page lists what you need to place it in a chip.
-The ports, registers and protocol are in the interface description.
+The array is delivered as one hardened block, sumcheck_array, which contains the eight sumcheck_tile instances (u_tile_0 to u_tile_7), the sixteen fakeram_256x128 SRAMs and the top's own logic.
+You place it as a macro, feed its supplies from bumps over its whole area and connect its ports at its west, south and east edges.
+The ports, registers and protocol are described in the Interface document, and the inner sizes and grid in the Sumcheck array floorplan and power grid document.
 
-Clocks
-------
+Outline and placement
+---------------------
 
-=======  ==========  ==============  ========================================================
-Clock    Period      Shift period    Notes
-=======  ==========  ==============  ========================================================
-clk      893 ps      10 ns           Core, tiles, SRAMs, stream, digest and scan ports
-hclk     2.0 ns      10 ns           AHB-Lite port only, asynchronous to clk
-=======  ==========  ==============  ========================================================
+The block is 609.336 x 218.700 um.
+Its views describe it in R0, with the eight tiles in one row along the north edge (u_tile_0 at the west end), a pair of SRAMs under each tile, and the stream and register logic in a strip along the south edge.
 
-Both clocks must run while either reset is asserted.
-The constraints in constraints/ bound every path between the two clocks to one core period with set_max_delay and skip their hold checks, so your top-level constraints must not time them as related.
+Place the block in R0.
+The bump map and the IR results below hold for that orientation only, because the VDD and VSS bumps form a checkerboard and the straps are not symmetric about the centre, so a mirrored placement needs new feed points and a new IR check.
+A rotation by 90 degrees is not possible, since the pins and straps follow the kit's preferred layer directions.
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry power only.
+The abstract blocks every layer from M1 to M9 over the whole outline, so your signals must be routed around the block.
+The block's rows stop 1.08 um inside its edge, so give it the halo that your chip uses for any hard macro.
+Keep other macros out of the area south of the pin span (x = 172.9 to 436.4 um), where 916 pins leave on M5, and keep the west and east edges clear between y = 190.8 and 215.5 um for the digest wires.
+
+Supplies
+--------
+
+The block has no supply ring, and its M9 straps are its VDD and VSS pins, fed from bumps straight above them.
+M8 (horizontal) and M9 (vertical) cover the whole die with 1.6 um straps at a pitch of 6.0 um for each net, VDD and VSS alternating 3 um apart, and M8 lands on the tiles' M7 supply pins.
+The layers below are given in the floorplan document, section Power grid.
+
+The sign-off assumes a 50 um bump array centred on the block, 12 columns by 4 rows with 16 um pads, alternating VDD and VSS.
+Bump (c, r), counted from the south-west, is centred at x = 29.668 + 50c um and y = 34.35 + 50r um from the block's origin, and is VDD when c + r is even.
+Each bump feeds every M9 strap of its own rail that passes under its pad, at four points along the strap.
+signoff/sumcheck_array.bumps.toml lists these feed points, 256 for each rail from 24 bumps each, and is written from the floorplan by ``make array-bumps``.
+Your bumps must land at these positions, or the results below no longer apply.
+
+The specification's limit is a static drop of 3% of 0.7 V (21 mV) on each rail at every cell of each tile instance, at 1.25 times the power of the virus vector.
+Drop is linear in current, so that limit is 2.4% at the virus power, which each level's own sign-off shares as 2.0% at the top and 0.4% inside the tile.
+
+=======================  =============  =======  ==================================
+Check                    Power          Limit    Result
+=======================  =============  =======  ==================================
+Top's own sign-off       Virus          2.0%     1.658% VDD, 1.749% VSS
+Tile's own sign-off      Virus          0.4%     0.339% VDD, 0.331% VSS
+Each tile instance       1.25 x virus   3%       1.661% worst (VDD, u_tile_0)
+=======================  =============  =======  ==================================
+
+The block draws 235.5 mW on the fold window of the virus vector, with each SRAM counted at 5 mW and each tile at its own run's 15.66 mW.
+The Liberty views carry no power.
+
+Pins
+----
+
+=====================================  ======  ===========  =====================================================
+Port group                             Edge    Layer        Order
+=====================================  ======  ===========  =====================================================
+scan_in                                South   M5           Bit 0 at the west end of the south group
+s_axis_tdata, tvalid, tready, tlast    South   M5           tdata in bit order, then tvalid, tready and tlast
+clk, rst_n, scan_en, scan_mode,        South   M5           In that order, clk at x = 292.140 um
+hclk, hresetn
+hsel, haddr, htrans, hwrite, hsize,    South   M5           In that order, each bus in bit order
+hwdata, hready, hreadyout, hresp,
+hrdata
+m_axis_tdata, tvalid, tready, tlast    South   M5           tdata in bit order, then tvalid, tready and tlast
+scan_out                               South   M5           Bit order, at the east end of the south group
+digest_in_data, digest_in_valid        West    M4 and M6    Bit 0 at y = 190.860 um to bit 255 at 215.312 um,
+                                                            even bits on M4 and odd bits on M6, valid on M4
+                                                            at 215.436 um
+digest_out_data, digest_out_valid      East    M4 and M6    At the same heights and layers as digest_in
+VDD, VSS                               Top     M9           Straps over the whole die (Supplies)
+=====================================  ======  ===========  =====================================================
+
+The 916 south pins are 0.48 um long, at a pitch of 0.288 um (six M5 tracks), centred on the die.
+The digest pins lie at the heights of the first and last tiles' own digest pins, so a neighbour with pins at the same heights connects with straight wires.
+digest_in reaches digest_out in bit order exactly ten clk cycles later, without stalls.
+That latency is part of the commitment engine's budget of eleven cycles, so do not add a register between the block and the engine on either side.
+
+Clocks and port budgets
+-----------------------
+
+=======  ==========  ==============  ==========================================================
+Clock    Period      Shift period    Use
+=======  ==========  ==============  ==========================================================
+clk      893 ps      10 ns           Core, tiles, SRAMs, stream, digest and most scan ports
+hclk     2.0 ns      10 ns           AHB-Lite port and the top's last three scan chains
+=======  ==========  ==============  ==========================================================
+
+The clocks are unrelated.
+The constraints in constraints/ bound every path between them to one core period with set_max_delay and drop their hold checks, so your constraints must not time them as related.
+
+===========================  ==================================  ===============  ==========
+Ports                        Clock                               Functional (ps)  Shift (ps)
+===========================  ==================================  ===============  ==========
+s_axis_*, m_axis_*           clk                                 447              3,000
+digest_in_*, digest_out_*    clk                                 402              3,000
+AHB-Lite ports, hresetn      hclk                                800              3,000
+scan_in, scan_out            clk, and hclk for bits 152 to 154   100              3,000
+rst_n                        clk in shift mode                   Asynchronous     3,000
+===========================  ==================================  ===============  ==========
+
+Each figure is the maximum input delay of the group's inputs and the maximum output delay of its outputs, and every minimum delay is 0 ps.
+Inputs are taken as driven by a BUFx4 and outputs as loaded with 10 fF.
+scan_en and scan_mode have no budget, because they are held at 0 in functional mode and at 1 in shift mode.
+
+The budgets count from the mean clock arrival at the block's own registers, not from the edge at the clock pin.
+The constraints take as reference the register whose clock arrival lies nearest that mean at each corner (at_mean_arrival), and the tiles and SRAMs are left out of the mean.
+An input with 447 ps must therefore be valid by 447 ps after the clock reaches the block's registers, and must not change before the clock reaches them.
+An output with 447 ps leaves your logic 447 ps before the next edge at the block's registers.
+The top's sign-off run on the RVT stage's database (configuration of commit 6dc1477) reports these mean arrivals from the clock pins:
+
+=======  ===========  ===========  ===========
+Clock    SS (ps)      TT (ps)      FF (ps)
+=======  ===========  ===========  ===========
+clk      469.8        354.8        290.6
+hclk     133.0        97.4         78.3
+=======  ===========  ===========  ===========
+
+Balance your clock tree so that the block's clk pin receives its edge earlier than your own registers by this insertion delay, and the budgets then apply as written.
+If clk reaches the block at the same time as your registers, every input must hold for about 470 ps at SS and 290 ps at FF after your edge, and every output arrives that much later.
+
+The hand-off constraints in build/views_handoff/ (sumcheck_array_func_slow.sdc and the five like it) give the figure for the final layout.
+They write each port delay as a plain number from the ideal edge at the clock pin, with the reference register's arrival at that corner added, late for -max and early for -min.
+Subtract the budget from an input's -max delay (for s_axis_tvalid, 447 ps) to get the late arrival, and read the -min delay as the early arrival.
+An output's -max delay is its budget less the late arrival.
+Each file holds for its own corner only.
+The Liberty views time every port from its clock pin with the block's clock tree inside the arcs, so no extra insertion delay is needed when you time the block by its Liberty.
 
 Resets
 ------
 
-rst_n is asynchronous and is synchronized inside.
+rst_n is asynchronous and passes through a two-stage synchronizer into each clock domain.
 Hold it low for at least 16 clk cycles and 8 hclk cycles.
-hresetn must be deasserted synchronously to hclk, as AMBA requires, and held low for at least 4 hclk cycles.
-In scan mode both resets act straight from their pins.
+Its spread inside the block is bounded to one core period and it has no hold check, so you can drive it asynchronously.
+hresetn is synchronous to hclk and must be deasserted synchronously to hclk, as AMBA requires.
+Hold it low for at least 4 hclk cycles.
+Both clocks must run while either reset is asserted.
+The effect of each reset is given in the Interface document, section Clock domains and resets.
 
-Port budgets
-------------
+With scan_mode high, both resets act straight from their pins, without the synchronizers or the tile's reset register, so that the tester controls them.
+rst_n is then timed as a clk input with the 3,000 ps shift budget, so move it well away from the clk edges.
+Enter and leave scan mode with both resets asserted, as the testbench does, to avoid glitches on the reset paths.
 
-Budgets count from the mean clock arrival at the block's registers, in the functional mode.
+Scan and test modes
+-------------------
 
-===========================================  ===========  ===========  ========
-Ports                                        Input (ps)   Output (ps)  Clock
-===========================================  ===========  ===========  ========
-s_axis_*, m_axis_*                           447          447          clk
-digest_in_*, digest_out_*                    402          402          clk
-AHB-Lite ports and hresetn                   800          800          hclk
-scan_in, scan_out, scan_en, scan_mode 3,000  3,000        clk (shift)
-===========================================  ===========  ===========  ========
+The block has full scan with 155 chains of at most 250 flops, each on one clock.
 
-Minimum delays are 0 ps.
-Inputs are taken as driven by a BUFx4 and outputs as loaded with 10 fF.
+=========================  ===================================  ==========
+scan_in and scan_out bits  Chains                               Clock
+=========================  ===================================  ==========
+16k to 16k + 15            The 16 chains of u_tile_k            clk
+128 to 151                 The top's own 24 chains              clk
+152 to 154                 The top's own 3 chains               hclk
+=========================  ===================================  ==========
 
-Digest bus
+Hold scan_en and scan_mode high to shift, with both clocks at 10 ns, and hold both low in functional mode.
+scan_en is also the test enable of the tiles' lane clock gates, which it opens during shift.
+Note that only these two modes are timed, so a capture cycle with scan_mode high and scan_en low has no timing check of its own.
+
+The scan flops invert from SI to QN, so a bit is stored inverted at every odd position of a chain, and a chain of odd length delivers its data inverted.
+The chain lists sumcheck_array_scan_chains.tsv (the top's own chains) and sumcheck_tile_scan_chains.tsv (one tile, the same for every instance) in build/views_handoff/ give every flop in shift order with its inversion, checked against the hand-off netlists.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into build/views_handoff/, one folder for each level, and lists them in its README.txt.
+For sumcheck_array they are the layout sumcheck_array.gds (with the tile's layout merged in), the abstract sumcheck_array.lef, the netlist sumcheck_array.v (with the tiles and SRAMs as macros), the scan chain list, and for each of the slow, typical and fast corners a timing model (sumcheck_array_slow.lib), parasitics (sumcheck_array_slow.spef) and the constraints of both modes (sumcheck_array_func_slow.sdc, sumcheck_array_shift_slow.sdc).
+The tile's views are named alike.
+
+What rests on estimates
+-----------------------
+
+The fakeram_256x128 has a typical view only.
+Sign-off derates it by 10% each way, so its slow and fast timing are estimates, and its 50 ps hold time is the same at every corner.
+Each SRAM counts as 5 mW, 80 mW of the block's power.
+
+The top is timed through the tile's Liberty views, not its netlist.
+Each view times every input's setup and hold again with the 5% derates and, for setup, an 80 ps input edge, and every tile input carries a max_transition of 80 ps (Shandur-SC sumcheck prover array, section Tile views).
+The clock pin keeps an ideal edge, which leaves the view about 10 ps harder than flat timing on input setup.
+Each output arc drives a lumped load and reads up to 6.6 ps later than the distributed load of flat timing, so the top's flow gives the registers that capture tile outputs 8 ps more hold uncertainty.
+Sign-off reads the plain constraints, and flat timing is the check of that margin.
+Note that the top's recorded sign-off was made with the earlier views, which had neither derates nor the input edge.
+Read with the present slow view, the same layout gave -36.2 ps of setup at SS and 448 tile inputs over the 80 ps edge (Tile boundary timing: views against flat timing, section Fix).
+
+Open items
 ----------
 
-The digest feedthrough enters on the west edge and leaves on the east edge in bit order, ten clk cycles later, with no stall.
-Its latency across the row is part of the commitment engine's budget of eleven cycles, so do not add a register between the block and the engine on either side.
+The block is not signed off.
+The items below stand as recorded in the README, section Status, and in signoff/pending, and each row can be updated on its own.
 
-Scan
-----
-
-The block has full scan with chains of at most 250 flops and one clock domain each.
-scan_in and scan_out are sumcheck_pkg::ARRAY_SCAN_CHAINS bits wide: 16 chains for each tile (tile k uses bits 16k to 16k + 15), then 24 chains on clk and 3 on hclk for the top's own flops.
-Hold scan_en and scan_mode high to shift at 10 ns, and hold both low in functional mode.
-
-Power
------
-
-The block is fed by a bump array at 50 um pitch, alternating VDD and VSS, over its whole area.
-M8 and M9 carry power only, and signals use M1 to M7.
-The static IR limit is 3% per rail at 1.25 times the virus vector's power in every tile instance, shared as 2.0% at the top and 0.4% in each tile at the virus power.
-Each SRAM is counted as 5 mW.
-
-Views
------
-
-``make signoff`` builds every level from the committed files and writes the hand-off views under build/: GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode.
-The tile's Liberty carries no internal power, so the top counts each tile by its own run's power.
-The SRAM Liberty has a typical view only, so its timing at the slow and fast corners rests on a 10% derate and is an estimate.
+=====================================  ==============================================  ============================
+Item                                   Figure                                          Recorded in
+=====================================  ==============================================  ============================
+Flat timing of both levels             Func setup -26.6 ps at SS, hold -5.2 ps at SS   README, Status;
+                                       and -1.5 ps at FF in both modes, on paths       signoff/pending
+                                       across the tile boundary, with 1,617 drivers
+                                       without full parasitics
+Flat-timing closing stage              +4.9 ps setup and +10.0 ps hold in its          README, Status; Operand
+(``make array-eco-flat``)              session, then DRT-1231 in detailed routing      bus multicycle path and
+                                                                                       closing ECO, Not done
+End-to-end ``make signoff``            Not run from a clean checkout                   README, Status
+Top's sign-off margins                 Setup +5.4 ps, hold +1.3 ps, port register      README, Status
+                                       skew 42.5 of 44.65 ps, slew 0.319 of 0.32 ns
+Operand bus multicycle path            Assertion over the bench's runs only, no        README, Status
+                                       formal proof
+Per-instance IR                        1.884% worst, with the tile's current taken as  README, Status
+                                       spread evenly over its pins
+SRAM timing views                      Typical only, 10% derate at SS and FF           README, Status
+Repeated code                          Eight tile and bank controller instances,       README, Status
+                                       ECO steps, check scripts
+Scan ports in the top's flow           scan_mode held low and scan_en given 200 ps     README, Status
+                                       of hold outside the die, where sign-off holds
+                                       both constant
+=====================================  ==============================================  ============================
