@@ -244,7 +244,7 @@ include $(ROOT)/scripts/ir.mk
 # The tile is built through its ECO and views, then signed off, then the array is built on those
 # views and signed off, and the project's own scripts run last. The run goes on past a failing
 # level so that every report is written, and fails at the end.
-.PHONY: signoff signoff-tile signoff-array views
+.PHONY: signoff signoff-tile signoff-array
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-tile || failed="$$failed tile"; \
@@ -259,7 +259,5 @@ signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
 signoff-array: $(BUILD)/sumcheck_array/stamps/eco_vt.done strip-liberty
 	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES)
 
-# Hand-off views of the tile (GDS, LEF, Liberty by corner, netlist, SPEF, SDC)
-views: $(BUILD)/sumcheck_tile/stamps/views.done
-	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_VIEWS)/sumcheck_tile.gds
-	@echo "views: $(TILE_VIEWS)"
+# Hand-off views of both levels
+include $(ROOT)/flow/views.mk

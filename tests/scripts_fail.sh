@@ -55,6 +55,11 @@ expect_failure operand_bus_proof "failed assertion .*beat_after_steady_index" \
   env OPERAND_BUS_PROOF_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
   OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof" scripts/operand_bus_proof.sh
 
+# Top's hand-off Liberty without the SRAM view
+expect_failure views "Missing or empty input /dev/null" \
+  make --no-print-directory HANDOFF="$PWD/$BAD/views" HANDOFF_SRAM_LIB=/dev/null \
+  "$PWD/$BAD/views/sumcheck_array/sumcheck_array_fast.lib"
+
 # Routed array without the top's parasitics
 expect_failure flat_timing_parasitics "flat_timing: [1-9][0-9]* drivers without full parasitics" \
   env FLAT_TOP_SPEF=tests/cases/flat_timing_empty.spef FLAT_CORNER=FF \

@@ -11,11 +11,11 @@ array_flow = $(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,fl
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,sumcheck_array,array,$(stage))))
 
 # Wait for the tile's own views, unless others are named on the command line. The digest of
-# each stage covers the views' content, so new views rerun the stages that read them.
+# each stage covers the views' content, so only views that differ rerun the stages that read them.
 ifeq ($(origin ARRAY_TILE_LEF),command line)
-$(ARRAY_BUILD)/stamps/synth.done: $(ARRAY_TILE_LEF) $(ARRAY_TILE_SLOW_LIB) $(ARRAY_TILE_FAST_LIB)
+$(ARRAY_BUILD)/stamps/synth.done: | $(ARRAY_TILE_LEF) $(ARRAY_TILE_SLOW_LIB) $(ARRAY_TILE_FAST_LIB)
 else
-$(ARRAY_BUILD)/stamps/synth.done: $(BUILD)/sumcheck_tile/stamps/views.done
+$(ARRAY_BUILD)/stamps/synth.done: | $(BUILD)/sumcheck_tile/stamps/views.done
 endif
 
 # Size the die from the synthesized netlist before the floorplan's digest is taken,
