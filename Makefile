@@ -239,6 +239,7 @@ include $(ROOT)/scripts/scripts.mk
 include $(ROOT)/formal/formal.mk
 include $(ROOT)/scripts/power.mk
 include $(ROOT)/scripts/ir.mk
+include $(ROOT)/scripts/reports.mk
 
 # Sign-off of every level from the committed files
 # The tile is built through its ECO and views, then signed off, then the array is built on those

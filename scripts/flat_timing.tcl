@@ -1,17 +1,23 @@
-# Flat timing of the array with its tiles
+# Timing of the array, flat or by level
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build $root/build
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "SS"}]
 set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+set level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "flat"}]
+set verdict [expr {[info exists ::env(FLAT_VERDICT)] ? $::env(FLAT_VERDICT) : 1}]
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "$build/own_checks/flat_timing"}]/$mode/$corner
 file mkdir $work
 
 proc fail {message} {
-  global mode corner
+  global mode corner level verdict
   puts "flat_timing: $message"
-  puts "FLAT TIMING FAIL ($mode, $corner)"
+  if {$verdict eq "0"} {
+    puts "TIMING REPORT FAIL ($level, $mode, $corner)"
+  } else {
+    puts "FLAT TIMING FAIL ($mode, $corner)"
+  }
   exit 1
 }
 
@@ -22,6 +28,9 @@ proc pick {variable candidates} {
   }
   foreach path $candidates {
     if {[file isfile $path]} {
+      if {$path ne [lindex $candidates 0]} {
+        puts "flat_timing: [lindex $candidates 0] missing, taking $path"
+      }
       return $path
     }
   }
@@ -30,7 +39,14 @@ proc pick {variable candidates} {
 }
 
 puts "flat_timing: $mode mode at $corner"
-if {$corner ni {SS FF} || $mode ni {func shift}} {
+if {$verdict eq "0"} {
+  puts "flat_timing: $level level, reports only"
+  if {$level ni {tile array flat} || $corner ni {SS TT FF} || $mode ni {func shift}} {
+    fail "FLAT_LEVEL must be tile, array or flat, FLAT_CORNER SS, TT or FF and FLAT_MODE func or shift"
+  }
+} elseif {$verdict ne "1" || $level ne "flat"} {
+  fail "the pass or fail verdict needs FLAT_LEVEL=flat, or FLAT_VERDICT=0 for reports only"
+} elseif {$corner ni {SS FF} || $mode ni {func shift}} {
   fail "FLAT_CORNER must be SS or FF and FLAT_MODE func or shift"
 }
 
@@ -38,13 +54,33 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 set flow_tile $build/sumcheck_tile/results/asap7/sumcheck_tile/eco
 set flow_top $build/sumcheck_array/results/asap7/sumcheck_array/eco_vt
-set tile_netlist [pick FLAT_TILE_NETLIST [list $build/signoff/sumcheck_tile/layout/final.v $flow_tile/6_final.v]]
-set top_netlist [pick FLAT_TOP_NETLIST [list $build/signoff/sumcheck_array/layout/final.v $flow_top/6_final.v]]
-set tile_spef [pick FLAT_TILE_SPEF [list $build/signoff/sumcheck_tile/parasitics/$corner.spef $flow_tile/6_final.spef]]
-set top_spef [pick FLAT_TOP_SPEF [list $build/signoff/sumcheck_array/parasitics/$corner.spef $flow_top/6_final.spef]]
+set needed {}
+if {$level ne "array"} {
+  set tile_netlist [pick FLAT_TILE_NETLIST [list $build/signoff/sumcheck_tile/layout/final.v $flow_tile/6_final.v]]
+  lappend needed $tile_netlist
+}
+if {$level ne "tile"} {
+  set top_netlist [pick FLAT_TOP_NETLIST [list $build/signoff/sumcheck_array/layout/final.v $flow_top/6_final.v]]
+  lappend needed $top_netlist
+}
+if {$level ne "array"} {
+  set tile_spef [pick FLAT_TILE_SPEF [list $build/signoff/sumcheck_tile/parasitics/$corner.spef $flow_tile/6_final.spef]]
+  lappend needed $tile_spef
+}
+if {$level ne "tile"} {
+  set top_spef [pick FLAT_TOP_SPEF [list $build/signoff/sumcheck_array/parasitics/$corner.spef $flow_top/6_final.spef]]
+  lappend needed $top_spef
+}
+# Take the tile's Liberty view of the corner at the array level
+if {$level eq "array"} {
+  set view [dict get {SS slow TT typical FF fast} $corner]
+  set tile_view [pick FLAT_TILE_VIEW [list $build/sumcheck_tile/views/sumcheck_tile_$view.lib]]
+  lappend needed $tile_view
+}
 # The mode's constraints as sign-off reads them, with the operand bus multicycle path in func mode
-set sdcs [list $root/constraints/sumcheck_array_$mode.sdc]
-if {$mode eq "func"} {
+set design [expr {$level eq "tile" ? "sumcheck_tile" : "sumcheck_array"}]
+set sdcs [list $root/constraints/${design}_$mode.sdc]
+if {$mode eq "func" && $design eq "sumcheck_array"} {
   lappend sdcs $root/constraints/sumcheck_array_func_multicycle.sdc
 }
 set sdc [join $sdcs]
@@ -54,8 +90,11 @@ foreach file $sdcs {
     set sdc ""
   }
 }
-if {"" in [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc]} {
-  fail "cannot run without routed netlists and parasitics of both levels"
+if {"" in [concat $needed [list $sdc]]} {
+  if {$level eq "flat"} {
+    fail "cannot run without routed netlists and parasitics of both levels"
+  }
+  fail "cannot run without the routed netlist, parasitics and views of the $level level"
 }
 
 # Copy the sequential views without the clock gates' when conditions. With ENA or SE held
@@ -82,22 +121,35 @@ foreach vt {RVT LVT SLVT} {
   lappend libraries $copy
 }
 lappend libraries $lib_dir/fakeram_256x128.lib
+if {$level eq "array"} {
+  lappend libraries $tile_view
+}
 
 # Stop with a verdict on any error from here to the reports
 if {[catch {
-  # Read the views and both netlists, keeping a log to scan for link warnings
+  # Read the views and the level's netlists, keeping a log to scan for link warnings
   foreach library $libraries {
     if {![file isfile $library]} {
       fail "missing $library"
     }
     read_liberty $library
   }
-  puts "flat_timing: tile netlist $tile_netlist"
+  if {$verdict eq "0"} {
+    puts "flat_timing: SRAM view $lib_dir/fakeram_256x128.lib"
+  }
+  if {$level eq "array"} {
+    puts "flat_timing: tile view $tile_view"
+  }
   log_begin $work/link.log
-  read_verilog $tile_netlist
-  puts "flat_timing: top netlist $top_netlist"
-  read_verilog $top_netlist
-  link_design sumcheck_array
+  if {$level ne "array"} {
+    puts "flat_timing: tile netlist $tile_netlist"
+    read_verilog $tile_netlist
+  }
+  if {$level ne "tile"} {
+    puts "flat_timing: top netlist $top_netlist"
+    read_verilog $top_netlist
+  }
+  link_design $design
   log_end
   set input [open $work/link.log]
   set mismatches [regexp -all -line {^Warning 200: .*} [read $input]]
@@ -106,22 +158,41 @@ if {[catch {
     fail "$mismatches port connections differ in width between the netlists, see $work/link.log"
   }
 
-  # Check that every tile instance is linked to the tile netlist
-  foreach tile $tiles {
-    set instance [get_cells -quiet $tile]
-    if {$instance eq "" || [get_property $instance ref_name] ne "sumcheck_tile" || [get_cells -quiet $tile/*] eq ""} {
-      fail "$tile is not a linked instance of the tile netlist"
+  # Check that every tile instance is linked to the tile netlist, or to its view at the array level
+  if {$level eq "flat"} {
+    foreach tile $tiles {
+      set instance [get_cells -quiet $tile]
+      if {$instance eq "" || [get_property $instance ref_name] ne "sumcheck_tile" || [get_cells -quiet $tile/*] eq ""} {
+        fail "$tile is not a linked instance of the tile netlist"
+      }
+    }
+  } elseif {$level eq "array"} {
+    foreach tile $tiles {
+      set instance [get_cells -quiet $tile]
+      if {$instance eq "" || [get_property $instance ref_name] ne "sumcheck_tile" || [get_cells -quiet $tile/*] ne ""} {
+        fail "$tile is not an instance of the tile's Liberty view"
+      }
     }
   }
   puts "flat_timing: [llength [get_cells -hierarchical *]] instances across the hierarchy"
 
-  # Read the parasitics of the top and of each tile instance, each with its own hierarchy divider
-  foreach {path spef} [concat [list "" $top_spef] [join [lmap tile $tiles {list $tile $tile_spef}]]] {
+  # Read the level's parasitics, flat with those of each tile instance, each with its own hierarchy divider
+  if {$level eq "tile"} {
+    set parasitics [list tile "" $tile_spef]
+  } else {
+    set parasitics [list top "" $top_spef]
+  }
+  if {$level eq "flat"} {
+    foreach tile $tiles {
+      lappend parasitics $tile $tile $tile_spef
+    }
+  }
+  foreach {label path spef} $parasitics {
     set divider /
     set input [open $spef]
     regexp -line {^\*DIVIDER\s+(\S)} [read $input 4096] -> divider
     close $input
-    puts "flat_timing: [expr {$path eq "" ? "top" : $path}] parasitics $spef"
+    puts "flat_timing: $label parasitics $spef"
     sta::set_path_divider $divider
     if {$path eq ""} {
       read_spef $spef
@@ -134,7 +205,7 @@ if {[catch {
   # Read the mode's constraints as sign-off does, with the tree built
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SIGNOFF_CORNER) $corner
-  set ::env(SIGNOFF_ROLE) [expr {$corner eq "SS" ? "slow" : "fast"}]
+  set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
   set ::clock_tree_built 1
   foreach file $sdcs {
     puts "flat_timing: constraints $file"
@@ -152,14 +223,61 @@ if {[catch {
   set input [open $annotation]
   set text [read $input]
   close $input
-  set unannotated 0
+  set listed 0
   foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $text] {
-    incr unannotated $count
+    incr listed $count
   }
   if {![regexp {Found \d+ unannotated drivers} $text]} {
     fail "no annotation count in $annotation"
   }
-  puts "flat_timing: $unannotated drivers without full parasitics"
+
+  # Set apart the listed drivers that drive nothing (dummy clock loads, unused input bits), which
+  # have no net to annotate. Every other listed driver fails the check.
+  set names [regexp -all -inline -line {^ \S+$} $text]
+  if {[llength $names] != $listed} {
+    fail "$annotation lists [llength $names] drivers against its count of $listed"
+  }
+  set unannotated 0
+  set unloaded 0
+  set output [open $work/unannotated.txt w]
+  foreach name $names {
+    set name [string trim $name]
+    set driver [get_ports -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_pins -quiet $name]
+    }
+    if {$driver eq ""} {
+      close $output
+      fail "cannot find the listed driver $name"
+    }
+    set loads 0
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
+    if {$net ne ""} {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+          incr loads
+        }
+      }
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      foreach pin [get_pins -quiet -of_objects $net -filter "is_hierarchical == 1"] {
+        incr loads
+      }
+    }
+    if {$loads} {
+      incr unannotated
+      puts $output "$name without parasitics, $loads loads"
+    } else {
+      incr unloaded
+      puts $output "$name drives nothing"
+    }
+  }
+  close $output
+  puts "flat_timing: $listed drivers listed without parasitics, $unloaded of them drive nothing"
+  puts "flat_timing: $unannotated drivers with loads and without full parasitics (see $work/unannotated.txt)"
 
   # Report the worst paths
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $work/setup.rpt
@@ -170,9 +288,23 @@ if {[catch {
   set hold_total [expr {[sta::total_negative_slack_cmd min] * 1e12}]
   puts [format "flat_timing: setup WNS %.1f ps, TNS %.1f ps" $setup $setup_total]
   puts [format "flat_timing: hold WNS %.1f ps, TNS %.1f ps" $hold $hold_total]
+
+  # Write the figures with the number of paths in each report, so that a cut report shows
+  set output [open $work/slack.rpt w]
+  foreach {check delay worst total} [list setup max $setup $setup_total hold min $hold $hold_total] {
+    puts $output [format "%s worst slack %.1f ps" $check $worst]
+    puts $output [format "%s total negative slack %.1f ps" $check $total]
+    puts $output "$check paths [llength [find_timing_paths -path_delay $delay -group_path_count 5]]"
+  }
+  close $output
   puts "flat_timing: paths in $work"
 } message]} {
   fail "stopped: $message"
+}
+
+if {$verdict eq "0"} {
+  puts "TIMING REPORTS WRITTEN ($level, $mode, $corner)"
+  exit 0
 }
 
 # Judge

@@ -55,6 +55,15 @@ expect_failure operand_bus_proof "failed assertion .*beat_after_steady_index" \
   env OPERAND_BUS_PROOF_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
   OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof" scripts/operand_bus_proof.sh
 
+# Timing summary on a report cut short, copied from the last make timing-reports
+for file in build/timing_reports/*/*/*/{session.log,setup.rpt,hold.rpt,slack.rpt}; do
+  copy="$BAD/timing_reports/${file#build/timing_reports/}"
+  mkdir -p "$(dirname "$copy")" && cp "$file" "$copy"
+done
+head -n 30 build/timing_reports/tile/func/SS/setup.rpt > "$BAD/timing_reports/tile/func/SS/setup.rpt"
+expect_failure timing_summary "path 1 is cut short or unparsed" \
+  python3 scripts/timing_summary.py --reports "$BAD/timing_reports" --out "$BAD/timing_summary.rst"
+
 # Top's hand-off Liberty without the SRAM view
 expect_failure views "Missing or empty input /dev/null" \
   make --no-print-directory HANDOFF="$PWD/$BAD/views" HANDOFF_SRAM_LIB=/dev/null \
