@@ -257,7 +257,7 @@ signoff:
 signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
 	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES)
 
-signoff-array: $(BUILD)/sumcheck_array/stamps/eco_vt.done strip-liberty
+signoff-array: $(BUILD)/sumcheck_array/stamps/eco_close.done strip-liberty
 	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of both levels

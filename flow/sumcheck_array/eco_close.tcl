@@ -1,10 +1,10 @@
-# Closing ECO on the routed array: slew, setup and hold repair with the operand bus multicycle path
+# Closing ECO on the routed array
 
 proc progress {message} {
   puts "eco_close: [clock format [clock seconds] -format %T] $message"
 }
 
-# Load the routing ECO's database with its extracted parasitics. The parasitics are read before
+# Load the routed database with its extracted parasitics. The parasitics are read before
 # the constraints, so that the port budgets count from the registers' extracted clock arrival.
 progress "reading $::env(ECO_SOURCE)/6_final.odb"
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -15,12 +15,11 @@ set_wire_rc -clock -layer M5
 read_spef $::env(ECO_SOURCE)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
-source $::env(ARRAY_MULTICYCLE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Estimate the nets that the repair changes from their placement. Global route is not started
-# here: on this database it stops with GRT-0703, since earlier stages moved pins under routes.
+# Estimate the nets that the repair changes from their placement. Global route is started only
+# after the repair, since repair_timing stopped with GRT-0703 while it ran incrementally.
 est::set_parasitics_src placement
 
 # Keep the hold budgets of the earlier stages: scan_en from 200 ps after the clock, and rst_n
@@ -54,6 +53,9 @@ foreach net [$block getNets] {
     dict set net_pins_before [$net getName] [net_pins $net]
   }
 }
+
+# Let hold repair use the delay cells, as the tree stage does
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 # Repair slew, then setup and hold
 repair_design -slew_margin 20 -cap_margin 10 -verbose
@@ -157,14 +159,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Save the database for the final report of this variant, which extracts it again. Its
-# constraints are the source's with the operand bus multicycle path.
+# Save the database for the final report of this variant, which extracts it again
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
-puts $sdc [read [set source [open $::env(ECO_SOURCE)/6_1_fill.sdc]]]
-close $source
-puts $sdc "# Operand bus multicycle path, from $::env(ARRAY_MULTICYCLE_SDC)"
-puts $sdc [read [set source [open $::env(ARRAY_MULTICYCLE_SDC)]]]
-close $source
-close $sdc
+file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
