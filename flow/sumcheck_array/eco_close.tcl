@@ -22,6 +22,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # after the repair, since repair_timing stopped with GRT-0703 while it ran incrementally.
 est::set_parasitics_src placement
 
+# Take scan_en's setup paths out of the repair. Sign-off holds scan_en constant in both modes, and
+# at global route its paths into the tiles and the register port read -38 to -66 ps and took
+# most of the repair's passes.
+set_false_path -setup -from [get_ports scan_en]
+
 # Keep the hold budgets of the earlier stages: scan_en from 200 ps after the clock, and rst_n
 # timed for hold as in shift mode, where the tester drives it as data
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
@@ -59,8 +64,8 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 
 # Repair slew, then setup and hold
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 report_check_types -max_slew -max_capacitance -violators -digits 3
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
