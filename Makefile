@@ -242,15 +242,17 @@ include $(ROOT)/scripts/ir.mk
 include $(ROOT)/scripts/reports.mk
 
 # Sign-off of every level from the committed files
-# The tile is built through its ECO and views, then signed off, then the array is built on those
-# views and signed off, and the project's own scripts run last. The run goes on past a failing
-# level so that every report is written, and fails at the end.
+# The tile is built through its ECO and views, and its sign-off runs beside the top's flow on
+# those views. The top is then signed off, and the project's own scripts, the hand-off views and
+# the timing reports follow. The run goes
+# on past a failing part so that every report is written, and fails at the end.
 .PHONY: signoff signoff-tile signoff-array
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-tile || failed="$$failed tile"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile array-eco-close || failed="$$failed tile-or-top-flow"; \
 	$(MAKE) --no-print-directory signoff-array || failed="$$failed array"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory views timing-reports || failed="$$failed hand-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 

@@ -74,16 +74,20 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the operand bus check, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
-| `make signoff` | Every level from the committed files to GDS, the tile's ECO and the top's five ECO stages included, then `signoff` on each level and the project's own scripts |
-| `make views` | The tile's hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/sumcheck_tile/views` |
+| `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the operand bus check and proof, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
+| `make signoff` | Every level from the committed files to GDS, the top's closing ECO included, then `signoff` on each level and the project's own scripts |
 | `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
-| `make array-eco-vt` | The top's ECO stages on the routed top, each a flow variant: `array-eco` (clock tree, digest hold padding, repair), `array-eco-timing` (repair on the first one's extraction), `array-eco-route` (nets left without wires), `array-eco-close` (slew, setup and hold repair with the operand bus multicycle path) and `array-eco-vt` (RVT scan input buffers for shift-mode hold), whose database sign-off reads |
-| `make array-eco-flat` | The flat-timing closing stage on the routing ECO's database, and `array-eco-flat-vt` after it; outside `make signoff`, since its detailed route stopped with DRT-1231 |
-| `make array-place-timing` | The top's placed timing at SS with the operand bus multicycle path |
+| `make array-eco-close` | The closing ECO on the routed top (slew, setup and hold repair on the extracted parasitics, then detailed route of the changed nets), whose database sign-off reads |
+| `make array-place-timing` | The top's placed timing at SS |
 | `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
-| `make own-checks` | The project's own scripts: four-state simulation, the operand bus check, flat timing, per-instance IR, targets, scan shift |
+| `make tile-views` | The tile's Liberty views at three corners, with derated input arcs, and its abstract, which the top is built on |
+| `make views` | The hand-off views of both levels under `build/views_handoff` (GDS, abstract, Liberty and SPEF at three corners, netlist, SDC by mode and corner with plain port delays, scan chain lists), listed in its README.txt; `make views-arcs` compares the top's Liberty arcs with its own timing |
+| `make timing-reports` | Setup and hold reports of func and shift mode at SS, TT and FF for the tile, the top and both flat, summarised in `runs/timing_summary.rst` |
+| `make own-checks` | The project's own scripts: four-state simulation, the operand bus check and proof, flat timing, IR per tile instance on the flat grid, targets, scan shift |
+| `make operand-bus-proof` | The formal proof of the operand bus multicycle path (SymbiYosys, about 35 seconds) |
+| `make ir-instances` | Static IR drop of every tile instance on one flat grid of the top and the eight tiles, with maps |
+| `make power-windows` | Power of both levels over the virus run's evaluation and fold windows |
 | `make scripts-fail` | Each own script on a bad input, which it must fail |
 
 The tile's flow runs with four threads and the top's with eight, since results repeat exactly only at a fixed count.
