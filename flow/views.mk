@@ -101,7 +101,8 @@ $(HANDOFF)/sumcheck_tile/sumcheck_tile_scan_chains.tsv: $(HANDOFF)/sumcheck_arra
 
 # Top timing models and abstract
 # Each corner is written in a session of its own, from the functional constraints without their
-# driving cell, which write_timing_model would add to every arc of a clock port.
+# driving cell, which write_timing_model would add to every arc of a clock port. Its input arcs
+# are then timed again with the derates and an 80 ps input edge, as the tile's are.
 $(HANDOFF_WORK)/sumcheck_array_views.sdc: $(ROOT)/constraints/sumcheck_array_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
@@ -110,7 +111,8 @@ define handoff_model
 $(HANDOFF)/sumcheck_array/sumcheck_array_$(1).lib: $(HANDOFF_ARRAY_FINAL)/6_final.odb \
   $(HANDOFF)/sumcheck_array/sumcheck_array_$(1).spef $(HANDOFF_WORK)/sumcheck_array_views.sdc \
   $(ROOT)/constraints/sumcheck_array_func_multicycle.sdc $(HANDOFF_TILE_VIEWS)/sumcheck_tile_$(1).lib \
-  $(HANDOFF_SRAM_LIB) $(ROOT)/flow/common/write_views.tcl
+  $(HANDOFF_SRAM_LIB) $(ROOT)/flow/common/write_views.tcl $(ROOT)/flow/common/view_arcs.tcl \
+  $(ROOT)/flow/common/view_arcs.py
 	@echo "views: sumcheck_array $(1) Liberty and abstract"
 	@$$(call handoff_run,sumcheck_array,write_views.tcl,views_$(1)) \
 	  VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF)/sumcheck_array VIEW_ODB=$(HANDOFF_ARRAY_FINAL)/6_final.odb \
@@ -120,6 +122,15 @@ $(HANDOFF)/sumcheck_array/sumcheck_array_$(1).lib: $(HANDOFF_ARRAY_FINAL)/6_fina
 	  grep -q "^views: .* no power data" $(call handoff_log,sumcheck_array,views_$(1)) || \
 	  { rm -f $$@; echo "views: sumcheck_array $(1) failed, see $(call handoff_log,sumcheck_array,views_$(1))"; \
 	    grep -E "^\[ERROR|^Error" $(call handoff_log,sumcheck_array,views_$(1)); exit 1; }
+	@echo "views: sumcheck_array $(1) input arcs"
+	@$$(call handoff_run,sumcheck_array,view_arcs.tcl,view_arcs_$(1)) \
+	  VIEW_CORNER=$(1) VIEW_ODB=$(HANDOFF_ARRAY_FINAL)/6_final.odb VIEW_INPUT_SLEW=$(TILE_VIEW_INPUT_SLEW) \
+	  'VIEW_SDC=$(HANDOFF_WORK)/sumcheck_array_views.sdc $(ROOT)/constraints/sumcheck_array_func_multicycle.sdc' \
+	  VIEW_SPEF=$(HANDOFF)/sumcheck_array/sumcheck_array_$(1).spef VIEW_ARCS=$(HANDOFF_WORK)/sumcheck_array_$(1)_arcs.tsv \
+	  'VIEW_LIBS=$$(call handoff_libs,sumcheck_array,$(1))' > /dev/null 2>&1 || \
+	  { rm -f $$@; echo "views: sumcheck_array $(1) arcs failed, see $(call handoff_log,sumcheck_array,view_arcs_$(1))"; exit 1; }
+	@python3 $(ROOT)/flow/common/view_arcs.py $$@ $(HANDOFF_WORK)/sumcheck_array_$(1)_arcs.tsv \
+	  --max-transition $(TILE_VIEW_INPUT_SLEW) || { rm -f $$@; exit 1; }
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 

@@ -12,7 +12,7 @@ TOLERANCE_PS = 0.01
 
 PIN = re.compile(r'^(\s*)pin\("([^"]+)"\) \{\n\s*direction : input;\n', re.M)
 ARC = re.compile(
-    r'(timing_type : (setup|hold)_rising;\s*'
+    r'(related_pin : "(\w+)";\s*timing_type : (setup|hold)_rising;\s*'
     r'rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)("\);\s*\}\s*'
     r'fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)("\);)'
 )
@@ -28,7 +28,7 @@ def read_table(path):
     try:
         with open(path) as table:
             for row in csv.DictReader(table, delimiter="\t"):
-                key = (row["pin"], row["check"], row["edge"])
+                key = (row["pin"], row["clock"], row["check"], row["edge"])
                 values[key] = (float(row["nominal_ps"]), float(row["derated_ps"]))
     except (OSError, KeyError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
@@ -45,6 +45,7 @@ def main():
     args = parser.parse_args()
 
     constraints = read_table(args.table)
+    clocks = {key[1] for key in constraints}
     text = args.liberty.read_text()
     starts = list(PIN.finditer(text))
     if not starts:
@@ -59,7 +60,7 @@ def main():
         end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
         indent, pin = start.group(1), start.group(2)
         block = text[start.start():end]
-        if pin == "clk":
+        if pin in clocks:
             pieces.append(block)
             continue
 
@@ -70,12 +71,12 @@ def main():
 
         def derate(match):
             nonlocal replaced, worst
-            check = match.group(2)
+            clock, check = match.group(2), match.group(3)
             values = []
-            for edge, value in (("rise", match.group(3)), ("fall", match.group(5))):
-                key = (pin, check, edge)
+            for edge, value in (("rise", match.group(4)), ("fall", match.group(6))):
+                key = (pin, clock, check, edge)
                 if key not in constraints:
-                    fail(f"no {check} constraint for {pin} ({edge}) in {args.table}")
+                    fail(f"no {check} constraint for {pin} ({edge}, {clock}) in {args.table}")
                 nominal, derated = constraints[key]
                 if abs(nominal - float(value)) > TOLERANCE_PS:
                     fail(f"{pin} {check} {edge}: the view has {value} ps, the timer {nominal:.5f} ps without derates")
@@ -83,7 +84,7 @@ def main():
                     worst = (derated - nominal, f"{pin} {check} {edge}")
                 values.append(f"{derated:.5f}")
                 replaced += 1
-            return match.group(1) + values[0] + match.group(4) + values[1] + match.group(6)
+            return match.group(1) + values[0] + match.group(5) + values[1] + match.group(7)
 
         pieces.append(ARC.sub(derate, block))
 

@@ -7,48 +7,70 @@ proc progress {message} {
 # Read one corner only, as the view itself was written
 set corner $::env(VIEW_CORNER)
 set library_lists {slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES}
+if {[info exists ::env(VIEW_LIBS)]} {
+  set libraries $::env(VIEW_LIBS)
+} else {
+  set libraries $::env([dict get $library_lists $corner])
+}
 progress "reading the $corner Liberty"
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach library $::env([dict get $library_lists $corner]) {
+foreach library $libraries {
   read_liberty $library
 }
 
-# Load the tile as the view was written from it
+# Load the level as the view was written from it
 progress "reading $::env(VIEW_ODB)"
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+foreach sdc $::env(VIEW_SDC) {
+  read_sdc $sdc
+}
 read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Time every data input from the clock edge at the pins, with no uncertainty, so that a path's
-# slack gives its constraint: setup is the period less the setup slack, hold is the negated
-# hold slack. write_timing_model takes the same constraints without the derates and with an
-# ideal edge at the input.
-set clock_port [get_ports clk]
+# Time every data input from the edge of each clock at its port, with no uncertainty, so that a
+# path's slack gives its constraint: setup is the period less the setup slack, hold is the
+# negated hold slack. write_timing_model takes the same constraints without the derates and
+# with an ideal edge at the input.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports [get_property $clock name]
+}
 set inputs {}
 foreach port [all_inputs] {
-  if {[get_property $port name] ne "clk"} {
+  if {[get_property $port name] ni $clock_ports} {
     lappend inputs $port
   }
 }
 set_clock_uncertainty 0 [all_clocks]
-set_input_delay -clock clk 0 $inputs
-set period [get_property [get_clocks clk] period]
 
-proc constraints {inputs period} {
+# Take each constraint from the paths that one clock launches at the pin and captures. The other
+# clocks' delays are moved out of reach, since a delay with a reference pin cannot be removed.
+proc constraints {inputs} {
   set values {}
-  foreach port $inputs {
-    foreach edge {rise fall} {
-      foreach {check delay} {setup max hold min} {
-        set ends [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
-          continue
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    set period [get_property $clock period]
+    foreach other [all_clocks] {
+      if {$other ne $clock} {
+        set_input_delay -clock $other -max -1e5 $inputs
+        set_input_delay -clock $other -min 1e5 $inputs
+      }
+    }
+    set_input_delay -clock $clock 0 $inputs
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        foreach {check delay} {setup max hold min} {
+          set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
+            -group_path_count 1 -endpoint_path_count 1]
+          if {![llength $ends]} {
+            continue
+          }
+          set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+          set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
+          dict set values "[get_property $port name] $name $check $edge" $value
         }
-        set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
-        set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
-        dict set values "[get_property $port name] $check $edge" $value
       }
     }
   }
@@ -60,21 +82,21 @@ set slew $::env(VIEW_INPUT_SLEW)
 progress "timing [llength $inputs] inputs with the derates and a $slew ps input edge for setup"
 set_input_transition -max $slew $inputs
 set_input_transition -min 0 $inputs
-set derated [constraints $inputs $period]
+set derated [constraints $inputs]
 
 # Take them again as write_timing_model did, to check the method against the view
 progress "timing them without derates and with ideal edges"
 set_input_transition 0 $inputs
 unset_timing_derate
-set nominal [constraints $inputs $period]
+set nominal [constraints $inputs]
 
 # Write both for the Liberty rewrite
 set table $::env(VIEW_ARCS)
 set output [open $table w]
-puts $output "pin\tcheck\tedge\tnominal_ps\tderated_ps"
+puts $output "pin\tclock\tcheck\tedge\tnominal_ps\tderated_ps"
 dict for {key value} $nominal {
-  lassign $key pin check edge
-  puts $output [format "%s\t%s\t%s\t%.5f\t%.5f" $pin $check $edge $value [dict get $derated $key]]
+  lassign $key pin clock check edge
+  puts $output [format "%s\t%s\t%s\t%s\t%.5f\t%.5f" $pin $clock $check $edge $value [dict get $derated $key]]
 }
 close $output
 progress "wrote [dict size $nominal] constraints to $table"

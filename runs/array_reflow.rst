@@ -1,0 +1,75 @@
+Top run with the folded flow and the derated tile views
+=======================================================
+
+The top was run again from synthesis on the frozen RTL, at commit 47ca099 for synthesis to global
+route, with two changes against the run of runs/array_route.rst.
+The tile's views now carry the derates and an 80 ps input edge in their input constraints, with
+that edge as each input's max_transition (runs/boundary_timing.rst).
+The causes that the five earlier ECO stages had fixed by hand are folded into the stages that own
+them (doc/design_review.rst, C3):
+
+- the operand bus multicycle path and the tile boundary hold margin are read by every stage from
+  the floorplan on (flow/sumcheck_array/flow.sdc), after the scan swap has created the flops that
+  they name;
+- the register tree is built of BUFx12f only, registers over 30 um from their leaf are moved to
+  the nearest one, and branch buffers whose loads see more than 100 ps are put at the middle of
+  their loads;
+- the flank leaves are BUFx16f;
+- scan_mode is free while the scan wires are buffered, so that its net to the tiles is buffered;
+- rst_n is timed for hold as in shift mode, and hold repair may use the delay cells, before the
+  tree stage's repair;
+- the repairs run with 10 ps of setup margin, 15 ps of hold margin, 20% slew and 10%
+  capacitance margin.
+
+Placement and clock tree
+------------------------
+
+Placed with ideal clocks at SS (make array-place-timing), the top read -62.2 ps of setup WNS and
+-2,154 ps of TNS, with the tile operand inputs worst.
+Under the old views the same netlist had read -1.4 ps, so the corrected views cost about 60 ps
+before any timing repair.
+
+The tree script moved 7 registers to a nearer leaf and centred 16 branch buffers.
+The BUFx12f tree reached the registers at 336 ps (SS), faster than the old tree's 412 ps, so the
+register tree sits behind 12 delay buffers to meet the tiles' pins plus their 187 ps insertion.
+
+==============================================  ============  ============
+Clock figure at the tree stage (estimated)      Old run       This run
+==============================================  ============  ============
+Registers' mean arrival, SS / FF (ps)           472 / 254     479 / 263
+Tile pins, aimed / reached (ps, SS)             285 / 283     292 / 300
+SRAM pins ahead of the registers at FF (ps)     55.5          55.0
+Digest port registers, spread at SS (ps)        5.5           6.1
+Hold buffers inserted by the tree stage         4,468         2,756
+==============================================  ============  ============
+
+After its repair the tree stage read -48.5 ps of setup (every corner and group) and +14.6 ps of
+hold.
+The worst setup endpoints were the register port's scan enable pins, timed from scan_en under the
+crossing bound of one core period, which sign-off never sees because it holds scan_en constant in
+both modes.
+
+Global route
+------------
+
+Global route ended with no overflow on any layer (980,696 um of wire).
+Its repair started from -185.9 ps with global-route parasitics and ended at -65.6 ps over all
+groups with 765 endpoints still violating, and hold at +14.6 ps.
+Read again with the clock wires on M5 (5_1_grt_timing.log), the clk group's worst endpoints were:
+
+==========================================================  ============
+Endpoint (clk group, SS)                                    Slack (ps)
+==========================================================  ============
+``u_tile_7/opnd_in_data[8]``, from u_bank_ctrl_7.fold_mode   -45.8
+``u_tile_0/scan_en`` (held constant at sign-off)             -38.1
+``u_stream_unload.beat_data[17]``                            -37.5
+``u_tile_6/opnd_in_data[41]``                                -31.7
+``u_bank_ctrl_4.u_bank_1.u_ram/addr_in[4]``                  -27.0
+==========================================================  ============
+
+The worst path runs from a bank controller's mode register through a select tree, whose cloned
+BUFx8 drives 13 loads over 24.8 fF in 192 ps, to the mux in front of the tile pin and two buffers
+to the pin, the last of which takes 88 ps.
+Under the old views the same stage had read -23.6 ps.
+Timing was not nearly met, but detailed route was started anyway, so that a routed database could
+be extracted and repaired by the closing ECO within the session.
