@@ -45,21 +45,18 @@ foreach port [all_inputs] {
 }
 set_clock_uncertainty 0 [all_clocks]
 
-# Take each constraint from the paths that one clock launches at the pin and captures. The other
-# clocks' delays are moved out of reach, since a delay with a reference pin cannot be removed.
+# Take each constraint from the paths that one clock launches at the pin and captures. A pin
+# takes the zero delay only from the clock of its own constraints, because a delay with a
+# reference pin can be replaced by one of its clock but not joined by one of another.
 proc constraints {inputs} {
   set values {}
   foreach clock [all_clocks] {
     set name [get_property $clock name]
     set period [get_property $clock period]
-    foreach other [all_clocks] {
-      if {$other ne $clock} {
-        set_input_delay -clock $other -max -1e5 $inputs
-        set_input_delay -clock $other -min 1e5 $inputs
-      }
-    }
-    set_input_delay -clock $clock 0 $inputs
     foreach port $inputs {
+      if {[catch {set_input_delay -clock $clock 0 $port}]} {
+        continue
+      }
       foreach edge {rise fall} {
         foreach {check delay} {setup max hold min} {
           set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
