@@ -46,6 +46,8 @@ def main():
 
     constraints = read_table(args.table)
     clocks = {key[1] for key in constraints}
+    timed = {key[0] for key in constraints}
+    kept = []
     text = args.liberty.read_text()
     starts = list(PIN.finditer(text))
     if not starts:
@@ -76,7 +78,13 @@ def main():
             for edge, value in (("rise", match.group(4)), ("fall", match.group(6))):
                 key = (pin, clock, check, edge)
                 if key not in constraints:
-                    fail(f"no {check} constraint for {pin} ({edge}, {clock}) in {args.table}")
+                    # A pin's arcs to another clock than its own are crossings, which the session
+                    # cannot time from the pin; they keep the model's value
+                    if pin not in timed:
+                        fail(f"no {check} constraint for {pin} ({edge}, {clock}) in {args.table}")
+                    kept.append(f"{pin} {check} {edge} ({clock})")
+                    values.append(value)
+                    continue
                 nominal, derated = constraints[key]
                 if abs(nominal - float(value)) > TOLERANCE_PS:
                     fail(f"{pin} {check} {edge}: the view has {value} ps, the timer {nominal:.5f} ps without derates")
@@ -93,6 +101,9 @@ def main():
     args.liberty.write_text("".join(pieces))
     print(f"view arcs: {args.liberty}: {replaced} constraints derated on {limited} inputs, "
           f"max_transition {args.max_transition:g} ps; largest change {worst[0]:+.1f} ps ({worst[1]})")
+    if kept:
+        print(f"view arcs: {len(kept)} crossing constraints kept as written: {', '.join(kept[:6])}"
+              + (" and more" if len(kept) > 6 else ""))
 
 
 if __name__ == "__main__":
