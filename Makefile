@@ -175,7 +175,7 @@ $(BUILD)/sumcheck_tile/stamps/views.done: $(BUILD)/sumcheck_tile/stamps/eco.done
 	    VIEW_ARCS=$(TILE_VIEWS)/sumcheck_tile_$${corner}_arcs.tsv > /dev/null || \
 	    { echo "tile views: $$corner arcs failed, see $(TILE_ECO_LOGS)/view_arcs_$$corner.log"; exit 1; }; \
 	  python3 $(ROOT)/flow/common/view_arcs.py $(TILE_VIEWS)/sumcheck_tile_$$corner.lib \
-	    $(TILE_VIEWS)/sumcheck_tile_$${corner}_arcs.tsv --max-transition $(TILE_VIEW_INPUT_SLEW) || exit 1; \
+	    $(TILE_VIEWS)/sumcheck_tile_$${corner}_arcs.tsv --max-transition $(TILE_VIEW_INPUT_SLEW) --strict || exit 1; \
 	done
 	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_VIEWS)/sumcheck_tile.v
 	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_VIEWS)/sumcheck_tile.spef

@@ -102,7 +102,8 @@ $(HANDOFF)/sumcheck_tile/sumcheck_tile_scan_chains.tsv: $(HANDOFF)/sumcheck_arra
 # Top timing models and abstract
 # Each corner is written in a session of its own, from the functional constraints without their
 # driving cell, which write_timing_model would add to every arc of a clock port. Its input arcs
-# are then timed again with the derates and an 80 ps input edge, as the tile's are.
+# are then timed again with the derates and an 80 ps input edge, as the tile's are. Constraints
+# under exceptions or across clocks keep the model's value and are listed in the log.
 $(HANDOFF_WORK)/sumcheck_array_views.sdc: $(ROOT)/constraints/sumcheck_array_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@

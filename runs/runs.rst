@@ -27,6 +27,9 @@ array, timing and routing ECOs       ecb4c9e         sign-off          -18.5    
 array, placed, bus multicycle        1392122         detailed place    -1.4       -1.4      n/a       n/a       n/a     n/a                  array_close.rst
 array, closing ECO                   a2eed3b         sign-off          +5.4       0         -1.5      0         0       6,403                array_close.rst
 array, RVT scan buffer, PASS         6dc1477         sign-off          +5.4       0         +1.3      0         0       6,403                array_close.rst
+same, read with derated tile views   05d9406         sign-off          -36.2      -1,985    +1.3      0         0       6,403                boundary_timing.rst
+array, folded flow, derated views    47ca099         detailed place    -62.2      -2,154    n/a       n/a       n/a     n/a                  array_reflow.rst
+array, folded flow, derated views    47ca099         global route      -45.8      n/a       +14.6     0         n/a     n/a                  array_reflow.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

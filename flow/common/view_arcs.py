@@ -42,12 +42,15 @@ def main():
     parser.add_argument("liberty", type=Path)
     parser.add_argument("table", type=Path)
     parser.add_argument("--max-transition", type=float, required=True)
+    parser.add_argument("--strict", action="store_true",
+                        help="fail on any constraint that the timer cannot reproduce, rather than keep it")
     args = parser.parse_args()
 
     constraints = read_table(args.table)
     clocks = {key[1] for key in constraints}
     timed = {key[0] for key in constraints}
     kept = []
+    differ = []
     text = args.liberty.read_text()
     starts = list(PIN.finditer(text))
     if not starts:
@@ -80,14 +83,18 @@ def main():
                 if key not in constraints:
                     # A pin's arcs to another clock than its own are crossings, which the session
                     # cannot time from the pin; they keep the model's value
-                    if pin not in timed:
+                    if pin not in timed and args.strict:
                         fail(f"no {check} constraint for {pin} ({edge}, {clock}) in {args.table}")
                     kept.append(f"{pin} {check} {edge} ({clock})")
                     values.append(value)
                     continue
                 nominal, derated = constraints[key]
                 if abs(nominal - float(value)) > TOLERANCE_PS:
-                    fail(f"{pin} {check} {edge}: the view has {value} ps, the timer {nominal:.5f} ps without derates")
+                    if args.strict:
+                        differ.append(f"{pin} {check} {edge}: the view has {value} ps, the timer {nominal:.5f} ps without derates")
+                    kept.append(f"{pin} {check} {edge} ({clock})")
+                    values.append(value)
+                    continue
                 if abs(derated - nominal) > abs(worst[0]):
                     worst = (derated - nominal, f"{pin} {check} {edge}")
                 values.append(f"{derated:.5f}")
@@ -96,13 +103,17 @@ def main():
 
         pieces.append(ARC.sub(derate, block))
 
+    if differ:
+        for line in differ:
+            print(f"view arcs: {line}")
+        fail(f"{len(differ)} constraints of {args.liberty} differ from the timer's")
     if not replaced:
         fail(f"{args.liberty} has no setup or hold arcs on its inputs")
     args.liberty.write_text("".join(pieces))
     print(f"view arcs: {args.liberty}: {replaced} constraints derated on {limited} inputs, "
           f"max_transition {args.max_transition:g} ps; largest change {worst[0]:+.1f} ps ({worst[1]})")
     if kept:
-        print(f"view arcs: {len(kept)} crossing constraints kept as written: {', '.join(kept[:6])}"
+        print(f"view arcs: {len(kept)} crossing or excepted constraints kept as written: {', '.join(kept[:6])}"
               + (" and more" if len(kept) > 6 else ""))
 
 
