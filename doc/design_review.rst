@@ -132,7 +132,7 @@ These cases were found by reading the sign-off results of both levels as a block
      - The top passed sign-off at +5.4 ps of setup and +1.3 ps of hold through the tile's views, while flat timing of the same databases gave -26.6 ps and -5.2 ps on paths across the tile boundary.
      - serious
      - The views' input constraints are timed again with the derates and an 80 ps input edge, which becomes each input's max_transition, and the top's flow gives the registers that capture tile outputs 8 ps more hold uncertainty (Shandur-SC sumcheck prover array, Tile views).
-     - runs/boundary_timing.rst accounts for the whole gap on both worst paths. The new top's flat timing closes it or not (runs/array_reflow.rst).
+     - runs/boundary_timing.rst accounts for the whole gap on both worst paths. On the new top the sign-off through the new views (-86.6 ps) and flat timing (-85.0 ps) differ by under 2 ps, and every hold path across the boundary is met flat (runs/array_reflow.rst).
    * - C2
      - Flat timing counted 1,617 drivers without parasitics and took its figure as partial.
      - minor
@@ -142,7 +142,7 @@ These cases were found by reading the sign-off results of both levels as a block
      - The top's base flow reached sign-off at -74 ps of setup and -23.7 ps of hold, and five ECO stages fixed the rest by hand (branch buffers moved and sized, 1,797 BUFx2 of digest hold padding, scan_mode left unbuffered, rst_n's shift-mode hold, the operand bus multicycle path read only at the end).
      - serious
      - Each cause is folded into the stage that owns it: the multicycle path in every stage's constraints, a BUFx12f-only register tree with far registers moved to the nearest leaf and slow branches centred, BUFx16f flank leaves, delay cells for hold repair, scan_mode free while the scan wires are buffered, rst_n timed for hold before repair, and repair margins of 10 ps setup, 15 ps hold, 20% slew and 10% capacitance.
-     - The top's run from synthesis on the frozen RTL (runs/array_reflow.rst).
+     - The top's run from synthesis on the frozen RTL (runs/array_reflow.rst): hold is met in func mode at every corner without an ECO, but setup misses by 86.6 ps, 34 pins miss their slew limit and port register skew misses by 0.6 ps. The setup miss comes from a cause that no earlier stage had fixed (C6).
    * - C4
      - The operand bus multicycle path rested on a simulation assertion over the bench's eleven runs.
      - minor
@@ -153,3 +153,8 @@ These cases were found by reading the sign-off results of both levels as a block
      - minor
      - Both rules compare the content of their scripts and settings.
      - The tile views' rebuild of this closure, which ran the views alone.
+   * - C6
+     - Through the derated views, the point and configuration words that the operand bus carries from the command crossing's held registers reach the tiles 87 ps late at SS, across about 400 um at one cycle, through nets whose edges reach 260 ps.
+     - serious
+     - Not fixed. The words are held for the whole command, so the path could take a multicycle constraint like bus_index's, once a proof covers the stability of the held registers while a tile takes a beat, which the present proof cannot, since it cuts the command crossing free. Buffering the slow nets alone read +0.2 ps in the closing ECO's session.
+     - runs/array_reflow.rst. No sign-off run covers a fix yet.

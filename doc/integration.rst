@@ -185,29 +185,19 @@ Open items
 ----------
 
 The block is not signed off.
-The items below stand as recorded in the README, section Status, and in signoff/pending, and each row can be updated on its own.
+The items below stand in the README, section Status, and in signoff/pending.
 
-=====================================  ==============================================  ============================
-Item                                   Figure                                          Recorded in
-=====================================  ==============================================  ============================
-Flat timing of both levels             Func setup -26.6 ps at SS, hold -5.2 ps at SS   README, Status;
-                                       and -1.5 ps at FF in both modes, on paths       signoff/pending
-                                       across the tile boundary, with 1,617 drivers
-                                       without full parasitics
-Flat-timing closing stage              +4.9 ps setup and +10.0 ps hold in its          README, Status; Operand
-(``make array-eco-flat``)              session, then DRT-1231 in detailed routing      bus multicycle path and
-                                                                                       closing ECO, Not done
-End-to-end ``make signoff``            Not run from a clean checkout                   README, Status
-Top's sign-off margins                 Setup +5.4 ps, hold +1.3 ps, port register      README, Status
-                                       skew 42.5 of 44.65 ps, slew 0.319 of 0.32 ns
-Operand bus multicycle path            Assertion over the bench's runs only, no        README, Status
-                                       formal proof
-Per-instance IR                        1.884% worst, with the tile's current taken as  README, Status
-                                       spread evenly over its pins
-SRAM timing views                      Typical only, 10% derate at SS and FF           README, Status
-Repeated code                          Eight tile and bank controller instances,       README, Status
-                                       ECO steps, check scripts
-Scan ports in the top's flow           scan_mode held low and scan_en given 200 ps     README, Status
-                                       of hold outside the die, where sign-off holds
-                                       both constant
-=====================================  ==============================================  ============================
+==================================  ===================================================  =========================
+Item                                Figure                                               Recorded in
+==================================  ===================================================  =========================
+Setup of the operand bus data       -86.6 ps at SS, 221 endpoints, from the command      runs/array_reflow.rst
+                                    crossing's held point registers to the tiles
+Slew                                34 pins over 0.32 ns (0.472 ns worst), tile digest   runs/array_reflow.rst
+                                    inputs up to 0.213 ns against 80 ps
+Port register skew                  45.3 ps against 44.65 ps at SS                       runs/array_reflow.rst
+Shift-mode hold                     -3.9 ps at FF on scan_in[152]                        runs/array_reflow.rst
+Closing ECO                         +0.2 ps of setup in its session, route unfinished    runs/array_reflow.rst
+End-to-end ``make signoff``         Not run from a clean checkout                        README, Status
+SRAM timing views                   Typical only, 10% derate at SS and FF                README, Status
+Hand-off views                      Not written from the latest top database             runs/array_reflow.rst
+==================================  ===================================================  =========================

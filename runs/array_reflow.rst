@@ -71,5 +71,72 @@ The worst path runs from a bank controller's mode register through a select tree
 BUFx8 drives 13 loads over 24.8 fF in 192 ps, to the mux in front of the tile pin and two buffers
 to the pin, the last of which takes 88 ps.
 Under the old views the same stage had read -23.6 ps.
-Timing was not nearly met, but detailed route was started anyway, so that a routed database could
-be extracted and repaired by the closing ECO within the session.
+Timing was not nearly met, but detailed route was started anyway, so that the routed database
+could be extracted and signed off as the flow leaves it.
+
+Detailed route
+--------------
+
+Detailed route took 57 minutes on eight threads and ended with no violation.
+The flow's own final report (6_finish.rpt) reads -86.6 ps of setup WNS and -10,622 ps of TNS at
+SS, with 34 pins over their slew limit.
+Its worst path runs from a held point register of the command crossing
+(``u_command_crossing.point[42]``) across the die to ``u_tile_7/opnd_in_data[43]``, through nets
+whose edges reach 196 to 259 ps, so that an OA21x2 takes 116 ps and the path arrives 87 ps late.
+The point and configuration words that the operand bus carries are held for the whole command,
+but only the path from bus_index has a multicycle constraint, and the bus's data paths run at one
+cycle across about 400 um.
+
+Sign-off
+--------
+
+``signoff run signoff/sumcheck_array.toml -j 8`` ran on the flow's routed database (configuration
+of commit 9fbc1b0).
+Every check passes except three:
+
+::
+
+   FAIL  electrical   slew/func/SS: 34 pins over; worst _48723_/A1 0.4723 ns (at most 0.32),
+                      u_tile_4/digest_in_data[206] 0.2132 ns (at most 0.08)
+   FAIL  slack        setup/func/SS: -0.086622 ns, u_command_crossing.point[42]$_DFFE_PP_/QN to
+                      u_tile_7/opnd_in_data[43]; 221 of 17939 endpoints miss, by 4.519 ns in all
+                      hold/shift/FF: -0.003906 ns, scan_in[152] to u_ahb_registers.point[31]$_SDFF_PN0_/SI
+   FAIL  clocks       port_skew/func/SS/clk: 0.045294 ns (at most 0.04465); 12 of 1043 port registers over
+
+Hold is met at every corner in func mode, and IR, power, LVS, routing, crossings, the bench,
+coverage, mutants and the gate-level simulation pass.
+
+Flat timing of the same databases (make flat-timing) agrees with the top's sign-off through the
+new views:
+
+===========================  =========================  ======================
+Session                      Setup WNS (ps)             Hold WNS (ps)
+===========================  =========================  ======================
+func, SS                     -85.0 (TNS -2,474.7)       +15.2
+func, FF                     +238.4                     +5.8
+shift, SS                    +375.2                     +0.5
+shift, FF                    met                        -3.9 (scan_in[152])
+===========================  =========================  ======================
+
+The worst flat setup path runs inside the top, into ``u_stream_unload.beat_data[45]``, and the top's
+sign-off reads -86.6 ps on its own worst path, so the two analyses now differ by under 2 ps where the
+old views had differed by 32 ps.
+Every hold path across the tile boundary is met in flat timing, where tile 7's result output had
+missed by 5.2 ps at SS.
+No loaded driver lacks parasitics in any session.
+
+Closing ECO
+-----------
+
+make array-eco-close ran on the same database in the same session.
+Its repair, on the extracted parasitics with placement estimates for the changed nets, buffered 137
+slow nets (136 buffers), resized 213 cells, added 75 hold buffers and read +0.2 ps of setup and
++15.0 ps of hold, so the slow nets were most of the setup miss.
+Its detailed route of the 2,615 changed nets was still in its first passes (7,085 violations at
+the end of the first) when the session ended, and it was stopped; the stage has no routed database
+and no sign-off run.
+
+Not run on this database
+------------------------
+
+The hand-off views (make views) were not written from this database.

@@ -1,7 +1,7 @@
 Static drop per tile instance on the flat grid
 ==============================================
 
-This record is written by hand from the run below. The maps runs/ir_vdd.png and runs/ir_vss.png are copied unchanged from that run's work folder, and each names the run in its PNG text (Source).
+This record is written by hand from the runs below. The maps runs/ir_vdd.png and runs/ir_vss.png are copied unchanged from the work folder of the second run, on the top as the folded flow leaves it (runs/array_reflow.rst), and each names its run in its PNG text (Source).
 
 The run solved the top's grid with the eight tiles' grids and cells in place of the tile macros, every cell at 1.25 times its power on the fold window of the virus vector, as the plan derives under "IR drop per tile instance".
 
@@ -69,3 +69,14 @@ Not checked
 Every instance draws the tile's own virus run, so a tile whose activity in the array differs from the tile's bench is not covered.
 M8 and M9 take M7's 0.401 ohm a square, which overstates the drop of the thicker top metals.
 Cells with no virus power (fillers, tap cells and decaps) were left out, and the solution reports one node per cell, so the drop on the grid between cells is not listed.
+
+Run on the folded flow's top
+----------------------------
+
+``make ir-instances`` ran again on the sign-off databases of the top as the folded flow leaves it (configuration of commit 9fbc1b0) and of the unchanged tile:
+
+::
+
+   IR INSTANCES PASS: 8 instances, both rails within 3.0% at 1.25x the virus power
+
+The worst instance is u_tile_0 on VDD at 1.665% (11.66 mV) and u_tile_7 on VSS at 1.369% (9.58 mV), within 0.01 points of the first run, and the top's own cells reach 2.055% on VDD and 2.031% on VSS at 1.25 times the virus power.

@@ -4,66 +4,71 @@ Shandur-SC is the prover core of a verifiable-computation accelerator: a GKR sum
 Eight identical hardened tiles (level `sumcheck_tile`) compute the equality factors, round sums and folds, and the top (level `sumcheck_array`) holds sixteen 256 x 128 SRAMs, their bank controllers, a 256-bit AXI4-Stream load and unload port, the adder tree over the tiles' round sums and an AHB-Lite register port.
 
 The design is **not signed off**.
-Both levels pass `signoff`: `signoff run signoff/sumcheck_tile.toml` and `signoff run signoff/sumcheck_array.toml` each end SIGNOFF PASS.
-One of the project's own scripts still fails: flat timing of both levels together misses setup by -26.6 ps and hold by -5.2 ps at SS on paths across the tile boundary, which the top's sign-off times through the tile's views (see Status).
-No single `make signoff` run from a clean checkout has yet produced these results end to end; they come from the stage runs and sign-off runs named below.
+The tile passes `signoff` (SIGNOFF PASS, 28 checks, run again at commit ef019d1).
+The top does not: its earlier SIGNOFF PASS (commit 6dc1477) was read through tile views that left out the derates and the input edge, and through corrected views the same layout misses setup by 36.2 ps at SS.
+The top was therefore run again from synthesis with the corrected views and with the causes of its earlier ECO stages folded into its flow; routed with no router violation and signed off as the flow leaves it, it misses setup by 86.6 ps at SS (221 endpoints), shift-mode hold by 3.9 ps at FF on one scan input, its slew limit on 34 pins and its port register skew by 0.6 ps (runs/array_reflow.rst).
+Through the corrected views the top's sign-off and flat timing now agree: flat timing of the same databases gives -85.0 ps of setup at SS in func mode on a path inside the top, and meets hold on every path across the tile boundary, where it had missed by 5.2 ps.
+No single `make signoff` run from a clean checkout has produced these results end to end; they come from the stage runs and sign-off runs named below.
 
 ![Routed array](runs/array.png)
 
-The picture is the top after its ECO stages, drawn from its GDS with the front-end layers and M6 and above left out (commit 6dc1477, runs/array_close.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
+The picture is the top as the flow leaves it, drawn from its GDS with the front-end layers and M6 and above left out (commit 47ca099 for the flow, runs/array_reflow.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks, with the tile bench | runs/tile_grid_signoff.rst; run again at commits d7b43ac and 9c6be27 |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks, with the tile bench and the outline goal | runs/tile_grid_signoff.rst; run again at commit ef019d1 |
 | Core clock, tile | 893 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +28.7 ps at SS, hold +6.0 ps at FF, routed | runs/tile_grid_signoff.rst |
 | Tile IR share | 0.4% at virus power | 0.339% VDD, 0.331% VSS | runs/tile_grid_signoff.rst |
-| Tile power | | 15.7 mW on the virus fold window | runs/tile_grid_signoff.rst |
+| Tile power | | 15.66 mW on the virus fold window, 14.98 mW on the evaluation window | runs/power_windows.rst |
 | Throughput | lane_cycles_per_pair at most 10.5 | 10.184 | virus run of the testbench |
 | Tile size | about 25,000 cells | 26,856 cells after synthesis, one lane | runs/cell_table.rst |
-| Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die, 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
+| Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die (6,620 um2), 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
 | Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside | size check of the top's sign-off run (runs/array_signoff.txt) |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | runs/array_close.rst, runs/array_signoff.txt |
-| Top's layout | routed, GDS | routed, then taken through five scripted ECO stages, the last two of which leave no router violation and no net without wires; GDS with the tiles merged; DRC and LVS pass | runs/array_eco.rst, runs/array_close.rst |
-| Top placed timing | WNS no worse than -45 ps at SS | -1.4 ps with the operand bus multicycle path, at the frozen RTL (-96.3 ps under a single-cycle check) | runs/array_close.rst |
-| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup +5.4 ps at SS; hold +1.6 ps at FF and +1.3 ps at SS in func mode, +1.4 ps at FF in shift mode | runs/array_close.rst |
-| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | 42.5 ps at SS; 48.8 ps | runs/array_close.rst |
-| Top slew | 0.32 ns | none over, worst 0.319 ns at SS | runs/array_close.rst |
-| Flat timing, both levels | met | func setup -26.6 ps at SS; hold -5.2 ps at SS and -1.5 ps at FF, in both modes, on paths across the tile boundary | runs/array_close.rst |
-| Top IR share | 2.0% at virus power | 1.658% VDD, 1.749% VSS | runs/array_close.rst |
-| Static IR per tile instance | 3% at 1.25 times virus power | 1.884% worst (VSS, u_tile_6) | runs/array_close.rst |
-| Array power | | 235.5 mW on the virus fold window, about 205 mW of it in the eight tiles and sixteen SRAMs, counted at 15.66 mW and 5 mW each | runs/array_close.rst |
-| SLVT share | at most 28% of cells | 0.2% in the tile, 2.2% in the top, 0.5% over the array | runs/array_close.rst |
+| Tile views against flat timing | agree on boundary paths | the old views read 46.9 ps of setup and 6.5 ps of hold better than flat timing on the worst paths, all accounted for; the new views carry the derates and an 80 ps input edge, about 10 ps harder than flat timing on input setup | runs/boundary_timing.rst |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical and clocks (below); every other check passes | runs/array_reflow.rst |
+| Top's layout | routed, GDS | routed by the flow with no router violation, GDS with the tiles merged, DRC and LVS as below | runs/array_reflow.rst |
+| Top placed timing | WNS no worse than -45 ps at SS | -62.2 ps with the derated tile views (-1.4 ps under the old views) | runs/array_reflow.rst |
+| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -86.6 ps at SS (221 endpoints, TNS -4.52 ns), from the command crossing's held point registers to the tiles' operand inputs; hold in func mode +4.2 ps at FF, +8.3 ps at SS; -3.9 ps at FF in shift mode on scan_in[152] | runs/array_reflow.rst |
+| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | port register skew 45.3 ps at SS (12 of 1,043 port registers over); clock pin slew 45.3 ps | runs/array_reflow.rst |
+| Top slew | 0.32 ns; 0.08 ns at the tile inputs | 34 pins over at SS, worst 0.472 ns, and the tiles' digest inputs up to 0.213 ns | runs/array_reflow.rst |
+| Flat timing, both levels | met | func setup -85.0 ps at SS on a path inside the top; hold +15.2 ps at SS and +5.8 ps at FF in func mode, +0.5 ps at SS and -3.9 ps at FF in shift mode | runs/array_reflow.rst |
+| Top IR share | 2.0% at virus power | 1.752% worst rail (12.3 mV) | runs/array_reflow.rst |
+| Array power | | 235.5 mW on the virus fold window, 205.6 mW of it in the eight tiles and sixteen SRAMs | runs/array_reflow.rst |
+| Static IR per tile instance | 3% at 1.25 times virus power | 1.665% VDD (u_tile_0), 1.369% VSS (u_tile_7), on one flat grid of the top and the eight tiles | runs/ir_instances.rst |
+| Virus power window | the higher of evaluation and fold | fold, by 4.5% at the tile and 6.1% at the array (235.5 against 221.9 mW) | runs/power_windows.rst, on the databases of commit 6dc1477 |
+| Operand bus multicycle path | proven | proven for all time by PDR and k-induction in all eight bank controllers | make operand-bus-proof |
 | Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_close.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
 
-The top's figures come from the recorded sign-off run with the configuration of commit 6dc1477 on the database of the last ECO stage (runs/array_signoff.txt) and the own scripts on its outputs; the rest come from the runs named in the last column.
+The top's figures come from `signoff run signoff/sumcheck_array.toml -j 8` on the flow's routed database (commit 47ca099 for the flow, configuration of commit 9fbc1b0) and from the flat timing check on its outputs; the figures named with commit 6dc1477 come from the earlier layout and its sign-off, and the rest from the runs named in the last column.
 
 ## Status
 
 Closed:
 - Specification, reference model and RTL of both levels, with the tile built with one lane.
 - The array's testbench of eleven runs and the tile's own bench of two, passing, with coverage and mutants passing their bars; the surviving mutants are listed with their reasons in doc/verification.rst.
-- Constraints for the func and shift modes of both levels, with the operand bus from array_control's bus_index into the tiles given two cycles in func mode; an assertion bound into every bank controller holds that over the bench's runs (`make operand-bus-check`).
-- The tile, from RTL to GDS and its hand-off views, signed off by `signoff`.
+- Constraints for the func and shift modes of both levels, with the operand bus from array_control's bus_index into the tiles given two cycles in func mode, proven for all time by SymbiYosys (`make operand-bus-proof`) and asserted over the bench's runs (`make operand-bus-check`).
+- The tile, from RTL to GDS, signed off by `signoff`, and its views, whose input arcs now carry the derates and an 80 ps input edge, with that edge as each input's max_transition (doc/plan.rst, Tile views).
+- The gap between the tile's views and flat timing, accounted for in full on the worst setup and hold paths (runs/boundary_timing.rst). The 1,617 drivers that flat timing counted without parasitics all drive nothing, and the check now fails only on a loaded driver without them.
+- The top's flow with the causes of its earlier ECO stages folded in: the multicycle path and a tile boundary hold margin in every stage, a BUFx12f register tree with far registers moved and slow branches centred, BUFx16f flank leaves, scan_mode buffered, rst_n's shift-mode hold, delay cells for hold repair, and repair margins. The five ECO stages left the Makefile; their records stay in runs/.
 - The top's floorplan, grid and bumps, its clock tree with balanced branches to the tiles, the SRAMs and the flank registers, scan chains (24 on clk, 3 on hclk), and its crossing entries.
-- The top's placed timing at the frozen RTL: -1.4 ps of WNS at SS with the operand bus multicycle path.
-- The top's placement, routing, five scripted ECO stages and GDS, signed off by `signoff` (SIGNOFF PASS, 29 checks) on the last stage's database.
-- The project's own scripts: targets, scan shift through all 155 chains, four-state simulation, the operand bus check and per-instance IR pass.
+- IR drop per tile instance on one flat grid of the top and the eight tiles, every cell at its own virus power (`make ir-instances`), which replaced the sum of the two levels' drops. The fold window of the virus run binds for power at both levels.
+- `make views` writes the hand-off views of both levels, `make timing-reports` the setup and hold reports of every level, mode and corner, and doc/integration.rst is the integration guide.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commits b668ebc and 8edccfd, each in about 13 minutes with three cores a job; later commits change only the README.
+- CI (`make ci`) passed in a clean clone at commit 30cdfd5 in about 18 minutes with two cores a job; later commits change the flow's stages, documents and records, and no later CI run was made.
 
-Open (the failing own script stands in `signoff/pending` with its figures):
-- Flat timing of both levels together misses: func setup -26.6 ps at SS from the bank controllers' mode and bank registers into the tiles' operand input buffers, and hold -5.2 ps at SS and -1.5 ps at FF from tile 7's result output into its bank controller's capture register, in both modes. The top's sign-off times these paths through the tile's views and passes them; the likely cause, not confirmed, is that the 5% derates reach the tile's inner clock and data paths only in flat timing. So the design is not signed off.
-- A closing stage for flat timing, `make array-eco-flat` (margins at the tiles' clock pins and the capture registers, then repair on the routing ECO's database), reached +4.9 ps of setup and +10.0 ps of hold with its margins in its session, but its detailed route stopped with DRT-1231 (a pin without access point beside the new cells), also when the nets of the neighbouring cells were ripped up; it is outside `make signoff` (runs/array_close.rst).
-- No `make signoff` from a clean checkout has been run end to end; each stage and sign-off run above was run on its own, from the committed scripts.
-- The top's sign-off margins are thin: setup +5.4 ps, hold +1.3 ps, port register skew 42.5 ps against 44.65 ps, and the worst slew 0.319 ns against 0.32 ns.
-- The operand bus assertion covers the bench's runs; no formal proof of the multicycle path was run.
-- The per-instance IR sum assumes that the tile's current is spread evenly over its pins, which can understate the drop over the lane (doc/design_review.rst, R4), and the top's solver gives each tile a single node, which the script takes for all its pins.
+Open (the failing items stand in `signoff/pending` with their figures):
+- The top misses setup by 86.6 ps at SS. The point and configuration words that the operand bus carries from the command crossing's held registers reach the tiles across about 400 um at one cycle, through nets whose edges reach 260 ps; only the path from bus_index has a multicycle constraint. The closing ECO buffered the 137 slow nets and read +0.2 ps of setup in its session, but its detailed route of 2,615 nets had not finished at the end of the session, so it has no sign-off run.
+- The top misses its slew limit on 34 pins (0.472 ns worst) and on the tiles' digest inputs against their 80 ps (0.213 ns worst), its port register skew by 0.6 ps, and shift-mode hold at FF by 3.9 ps on one scan input, whose buffer the earlier RVT stage swapped.
+- Flat timing fails on the same setup miss and on that shift-mode hold miss; both stand in `signoff/pending`.
+- No `make signoff` from a clean checkout has been run end to end. The stages and sign-off runs above were each run on their own from the committed scripts.
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
-- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the tile's ECO script beside the shared reroute steps that the array's first ECO uses, the load, record, lock and unrouted-net steps repeated in the array's ECO stages and their make rules, the tool and file checks that the operand bus check shares in shape with the four-state check, and the tile bench's own copy of the bench package's constants.
-- In the array's flow only, scan_mode is held low and scan_en gets 200 ps of hold outside the die; sign-off holds both ports constant in each mode and never reads those lines.
+- The top's hand-off Liberty keeps as written the constraints that stand under an exception or cross clocks (rst_n, hresetn and the scan ports among them), and every output arc of both levels' views drives a lumped load without derates, which the level above applies.
+- Capture mode (scan_mode high, scan_en low) has no timing mode at sign-off.
+- The closing ECO (`make array-eco-close`) stands outside `make signoff`; its run on the new top is recorded in runs/array_reflow.rst.
+- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the view sessions' loading steps in write_views.tcl, view_arcs.tcl and the hand-off scripts, the tool and file checks that the operand bus check shares in shape with the four-state check, and the tile bench's own copy of the bench package's constants.
 
 RTL freeze: the RTL of commit 0e606c2 is frozen (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -75,9 +80,9 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 | Command | Result |
 |---|---|
 | `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the operand bus check and proof, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
-| `make signoff` | Every level from the committed files to GDS, the top's closing ECO included, then `signoff` on each level and the project's own scripts |
+| `make signoff` | Every level from the committed files to GDS, the tile's sign-off beside the top's flow, then `signoff` on the top, the project's own scripts, the hand-off views and the timing reports |
 | `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
-| `make array-eco-close` | The closing ECO on the routed top (slew, setup and hold repair on the extracted parasitics, then detailed route of the changed nets), whose database sign-off reads |
+| `make array-eco-close` | The closing ECO on the routed top (slew, setup and hold repair on the extracted parasitics, then detailed route of the changed nets), outside `make signoff` |
 | `make array-place-timing` | The top's placed timing at SS |
 | `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
