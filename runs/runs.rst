@@ -30,6 +30,7 @@ array, RVT scan buffer, PASS         6dc1477         sign-off          +5.4     
 same, read with derated tile views   05d9406         sign-off          -36.2      -1,985    +1.3      0         0       6,403                boundary_timing.rst
 array, folded flow, derated views    47ca099         detailed place    -62.2      -2,154    n/a       n/a       n/a     n/a                  array_reflow.rst
 array, folded flow, derated views    47ca099         global route      -45.8      n/a       +14.6     0         n/a     n/a                  array_reflow.rst
+array, folded flow, derated views    9fbc1b0         sign-off          -86.6      -4,519    -3.9      0         0       6,389                array_reflow.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.
