@@ -105,7 +105,7 @@ The budgets count from the mean clock arrival at the block's own registers, not 
 The constraints take as reference the register whose clock arrival lies nearest that mean at each corner (at_mean_arrival), and the tiles and SRAMs are left out of the mean.
 An input with 447 ps must therefore be valid by 447 ps after the clock reaches the block's registers, and must not change before the clock reaches them.
 An output with 447 ps leaves your logic 447 ps before the next edge at the block's registers.
-The top's sign-off run on the RVT stage's database (configuration of commit 6dc1477) reports these mean arrivals from the clock pins:
+The top's sign-off run on an earlier layout (configuration of commit 6dc1477) reported these mean arrivals from the clock pins, and the run on the present layout (commit 9fbc1b0) reports 464.0 ps for clk at SS:
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
