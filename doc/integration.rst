@@ -199,5 +199,4 @@ Shift-mode hold                     -3.9 ps at FF on scan_in[152]               
 Closing ECO                         +0.2 ps of setup in its session, route unfinished    runs/array_reflow.rst
 End-to-end ``make signoff``         Not run from a clean checkout                        README, Status
 SRAM timing views                   Typical only, 10% derate at SS and FF                README, Status
-Hand-off views                      Not written from the latest top database             runs/array_reflow.rst
 ==================================  ===================================================  =========================

@@ -136,7 +136,15 @@ Its detailed route of the 2,615 changed nets was still in its first passes (7,08
 the end of the first) when the session ended, and it was stopped; the stage has no routed database
 and no sign-off run.
 
-Not run on this database
-------------------------
+Hand-off views and reports
+--------------------------
 
-The hand-off views (make views) were not written from this database.
+make views wrote the 32 hand-off views of both levels from this database (build/views_handoff,
+listed in its README.txt).
+Each hand-off SDC gave every port the slack of the committed constraints on the layout (for the
+top's func mode at FF, 1,430 ports and 2,851 slacks, largest difference 0.0002 ps).
+The top's Liberty carries derated input arcs at every corner (2,824 constraints at FF, largest
+change +53.5 ps at haddr[5]), with 24 constraints under exceptions or across clocks (hresetn, rst_n
+and scan ports) kept as written.
+make timing-reports wrote runs/timing_summary.rst from the same sign-off outputs, and
+make ir-instances the per-instance figures of runs/ir_instances.rst.

@@ -34,6 +34,7 @@ The picture is the top as the flow leaves it, drawn from its GDS with the front-
 | Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | port register skew 45.3 ps at SS (12 of 1,043 port registers over); clock pin slew 45.3 ps | runs/array_reflow.rst |
 | Top slew | 0.32 ns; 0.08 ns at the tile inputs | 34 pins over at SS, worst 0.472 ns, and the tiles' digest inputs up to 0.213 ns | runs/array_reflow.rst |
 | Flat timing, both levels | met | func setup -85.0 ps at SS on a path inside the top; hold +15.2 ps at SS and +5.8 ps at FF in func mode, +0.5 ps at SS and -3.9 ps at FF in shift mode | runs/array_reflow.rst |
+| Timing reports | func and shift at SS, TT and FF, by level and flat | tile met everywhere; top and flat miss setup only at SS in func mode, and hold only at TT and FF in shift mode on scan_in[152] | runs/timing_summary.rst |
 | Top IR share | 2.0% at virus power | 1.752% worst rail (12.3 mV) | runs/array_reflow.rst |
 | Array power | | 235.5 mW on the virus fold window, 205.6 mW of it in the eight tiles and sixteen SRAMs | runs/array_reflow.rst |
 | Static IR per tile instance | 3% at 1.25 times virus power | 1.665% VDD (u_tile_0), 1.369% VSS (u_tile_7), on one flat grid of the top and the eight tiles | runs/ir_instances.rst |
@@ -57,13 +58,15 @@ Closed:
 - IR drop per tile instance on one flat grid of the top and the eight tiles, every cell at its own virus power (`make ir-instances`), which replaced the sum of the two levels' drops. The fold window of the virus run binds for power at both levels.
 - `make views` writes the hand-off views of both levels, `make timing-reports` the setup and hold reports of every level, mode and corner, and doc/integration.rst is the integration guide.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit 30cdfd5 in about 18 minutes with two cores a job; later commits change the flow's stages, documents and records, and no later CI run was made.
+- CI (`make ci`) passed in a clean clone at commits 30cdfd5 and 2bfbfbe, each in about 18 minutes with two cores a job; later commits change only documents and records.
 
 Open (the failing items stand in `signoff/pending` with their figures):
 - The top misses setup by 86.6 ps at SS. The point and configuration words that the operand bus carries from the command crossing's held registers reach the tiles across about 400 um at one cycle, through nets whose edges reach 260 ps; only the path from bus_index has a multicycle constraint. The closing ECO buffered the 137 slow nets and read +0.2 ps of setup in its session, but its detailed route of 2,615 nets had not finished at the end of the session, so it has no sign-off run.
 - The top misses its slew limit on 34 pins (0.472 ns worst) and on the tiles' digest inputs against their 80 ps (0.213 ns worst), its port register skew by 0.6 ps, and shift-mode hold at FF by 3.9 ps on one scan input, whose buffer the earlier RVT stage swapped.
 - Flat timing fails on the same setup miss and on that shift-mode hold miss; both stand in `signoff/pending`.
 - No `make signoff` from a clean checkout has been run end to end. The stages and sign-off runs above were each run on their own from the committed scripts.
+- Release 1.0 is not cut, since `signoff run --release` needs nothing pending.
+- `make scripts-fail` was not run as a whole after the last changes; each bad-input case added in this round was run on its own and failed as it must.
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
 - The top's hand-off Liberty keeps as written the constraints that stand under an exception or cross clocks (rst_n, hresetn and the scan ports among them), and every output arc of both levels' views drives a lumped load without derates, which the level above applies.
 - Capture mode (scan_mode high, scan_en low) has no timing mode at sign-off.
