@@ -249,7 +249,7 @@ include $(ROOT)/scripts/reports.mk
 .PHONY: signoff signoff-tile signoff-array
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-tile array-final || failed="$$failed tile-or-top-flow"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile array-eco-close || failed="$$failed tile-or-top-flow"; \
 	$(MAKE) --no-print-directory signoff-array || failed="$$failed array"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory views timing-reports || failed="$$failed hand-off"; \
@@ -259,7 +259,7 @@ signoff:
 signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
 	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES)
 
-signoff-array: $(BUILD)/sumcheck_array/stamps/final.done strip-liberty
+signoff-array: $(BUILD)/sumcheck_array/stamps/eco_close.done strip-liberty
 	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views of both levels

@@ -210,6 +210,11 @@ A cover task shows every tile taking the last point beat of a load, so the proof
 The three tasks take about 35 seconds, and CI runs them.
 On the bank controller that offers the next beat without comparing bus_index, the proof fails with a five-cycle counterexample (``make scripts-fail``).
 
+The words that the bus carries have no such proof, so their paths keep one cycle.
+A second property was tried on the same model with the command crossing kept (its synchronizers cut free): at every bus beat that a tile takes, the command crossing's copied command registers and array_control's operation, round and rank registers equal their values in the cycle before.
+PDR found a 30-cycle counterexample: with the tiles cut free, a tile can flag the end of a fold before it takes the fold's configuration beat, the array returns to idle, the command crossing copies the next command, and the tile then takes the still-offered beat one cycle later.
+A real tile takes its configuration beat before it returns any result, but the proof would need that as an assumption proven on the tile, which was not written.
+
 Not covered
 -----------
 

@@ -32,11 +32,27 @@ set_false_path -setup -from [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+
+# Time the scan inputs of the hclk chains from hclk, as shift mode does. Counted from clk they
+# only reach hclk registers, where the crossing's false hold path took them out of hold repair,
+# and shift mode then missed hold on scan_in[152] by 3.9 ps at FF. The clk delays stay, since a
+# delay with a reference pin cannot be replaced; they reach only hclk registers.
+set hclk_scan_in [get_ports {scan_in[152] scan_in[153] scan_in[154]}]
+set_input_delay {*}[at_mean_arrival hclk] -add_delay -max 100 $hclk_scan_in
+set_input_delay {*}[at_mean_arrival hclk] -add_delay -min 0 $hclk_scan_in
 report_check_types -max_slew -max_capacitance -violators -digits 3
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
 
 # Remove the fill and record every cell's place and master, and every net's pins
 set block [ord::get_db_block]
@@ -59,12 +75,84 @@ foreach net [$block getNets] {
   }
 }
 
+# Port register skew. Sign-off holds every register on a clk port path within 5% of the period
+# (44.65 ps) of the port registers' mean arrival, and the stream unload's output registers, on the
+# earliest leaves, missed it by 0.6 ps at SS. Give each leaf whose port registers arrive on average
+# more than 15 ps before the mean one buffer of its own ahead of those registers.
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|hclk|scan_|rst_n|hresetn)} [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![regexp {^scan_} [get_full_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+set port_clock_pins {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+  [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin ne "" && [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    dict set port_clock_pins [get_full_name $pin] $pin
+  }
+}
+set port_mean [mean_arrival [dict values $port_clock_pins]]
+set leaf_pins {}
+dict for {name pin} $port_clock_pins {
+  dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set skew_buffers 0
+dict for {leaf pins} $leaf_pins {
+  set leaf_mean [mean_arrival $pins]
+  if {$leaf_mean < $port_mean - 15} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      # The database escapes the brackets of bus bits in flop names
+      set name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco_close: no instance $name in the database"
+      }
+      lassign [$inst getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $leaf] -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name port_skew_$skew_buffers \
+      -net_name port_skew_net_$skew_buffers
+    incr skew_buffers
+    progress [format "port skew: %d port registers of %s at %.1f ps, mean %.1f ps, behind port_skew_%d" \
+      [llength $pins] $leaf $leaf_mean $port_mean [expr {$skew_buffers - 1}]]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match port_skew_net_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+set port_after [lmap name [dict keys $port_clock_pins] {get_property [get_pins $name] arrival_max_rise}]
+progress [format "port skew: %d buffers; %d clk port registers from %.1f to %.1f ps at the slow corner, mean %.1f ps" \
+  $skew_buffers [dict size $port_clock_pins] [tcl::mathfunc::min {*}$port_after] [tcl::mathfunc::max {*}$port_after] \
+  [expr {[tcl::mathop::+ {*}$port_after] / [llength $port_after]}]]
+
 # Let hold repair use the delay cells, as the tree stage does
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 
 # Repair slew, then setup and hold
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+# Timing repair left a few new slew misses on the nets that it buffered: repair them again, and
+# hold after them
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 report_check_types -max_slew -max_capacitance -violators -digits 3
 report_worst_slack -max -digits 1
@@ -119,7 +207,7 @@ foreach net [$block getNets] {
 progress "$changed_cells new, moved or resized cells, [dict size $nets] nets to route"
 
 # Rip up each and remove its guides, and run the global router, which routes the nets that have
-# no guide: here only these, while every other net keeps its wires and guides. Guides drawn by
+# no guide: here only these, while every other net keeps its guides. Guides drawn by
 # hand over a net's pins made detailed route stop in its guide tile pass (a length error, then a
 # segmentation fault in FlexDRWorker::processPathSeg), and incremental global route, which takes
 # up only the nets that its callbacks mark, wrote no guide for these.
@@ -132,6 +220,7 @@ dict for {name net} $nets {
   }
 }
 pin_access
+
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_close_congestion.rpt
 set unguided {}
 dict for {name net} $nets {
@@ -143,7 +232,21 @@ progress "[llength $unguided] of [dict size $nets] nets without a guide after gl
 if {[llength $unguided] > 0} {
   error "eco_close: [llength $unguided] nets without a guide"
 }
-progress "routing [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
+# Take the wires off every other net too, keeping its guide. Routing only the changed nets among
+# the old wires stopped in the third pass of detailed route with DRT-1231 (a pin without access
+# point) on a scan input whose net the ECO had not changed; the flow's own detailed route, which
+# starts from no wires, never met it.
+set kept_guides 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr kept_guides
+  }
+}
+progress "routing [dict size $nets] changed nets, and $kept_guides other nets again along their guides"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_close_drc.rpt -droute_end_iter 64 -verbose 1
 
 # List every net that is still without wires

@@ -47,8 +47,8 @@ clean-array:
 
 # Closing ECO on the routed array: slew, setup and hold repair on the extracted parasitics, and
 # detailed route of the changed nets. It writes the fill stage of the flow variant eco_close,
-# whose final report and GDS the flow then makes as usual. Sign-off reads the flow's own final
-# database, so the stage stands outside make signoff.
+# whose final report and GDS the flow then makes as usual. Sign-off and the hand-off views read
+# this variant's final database.
 ARRAY_ECO_CLOSE_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco_close
 ARRAY_ECO_CLOSE_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco_close
 
