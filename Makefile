@@ -243,16 +243,17 @@ include $(ROOT)/scripts/reports.mk
 
 # Sign-off of every level from the committed files
 # The tile is built through its ECO and views, and its sign-off runs beside the top's flow on
-# those views. The top is then signed off, and the project's own scripts, the hand-off views and
-# the timing reports follow. The run goes
-# on past a failing part so that every report is written, and fails at the end.
+# those views. The top is then signed off on eight threads. The project's own scripts, the
+# hand-off views and the timing reports read the sign-off's outputs and run side by side after it
+# (about ten threads and 15 GB together). The run goes on past a failing part so that every
+# report is written, and fails at the end.
+SIGNOFF_CORES_ARRAY ?= 8
 .PHONY: signoff signoff-tile signoff-array
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile array-eco-close || failed="$$failed tile-or-top-flow"; \
 	$(MAKE) --no-print-directory signoff-array || failed="$$failed array"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory views timing-reports || failed="$$failed hand-off"; \
+	$(MAKE) --no-print-directory -k -j 3 own-checks views timing-reports || failed="$$failed own-checks-or-hand-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and script passed"
 
@@ -260,7 +261,7 @@ signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
 	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES)
 
 signoff-array: $(BUILD)/sumcheck_array/stamps/eco_close.done strip-liberty
-	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES_ARRAY)
 
 # Hand-off views of both levels
 include $(ROOT)/flow/views.mk
