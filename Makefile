@@ -248,6 +248,9 @@ include $(ROOT)/scripts/reports.mk
 # (about ten threads and 15 GB together). The run goes on past a failing part so that every
 # report is written, and fails at the end.
 SIGNOFF_CORES_ARRAY ?= 8
+# SIGNOFF_RECORD=1 writes both levels' figures to runs/signoff.csv ('signoff help project', record)
+SIGNOFF_RECORD ?=
+signoff_record = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 .PHONY: signoff signoff-tile signoff-array
 signoff:
 	@failed=""; \
@@ -258,10 +261,10 @@ signoff:
 	echo "signoff: every level and script passed"
 
 signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
-	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES) $(signoff_record)
 
 signoff-array: $(BUILD)/sumcheck_array/stamps/eco_close.done strip-liberty
-	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES_ARRAY)
+	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES_ARRAY) $(signoff_record)
 
 # Hand-off views of both levels
 include $(ROOT)/flow/views.mk
