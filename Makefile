@@ -1,8 +1,13 @@
 # Sumcheck array build
 
-# Threads of each flow run. Results repeat exactly only at a fixed count, so each level pins its own.
+# Threads of each flow run. Results repeat exactly only at a fixed count, so each level pins its own,
+# and a stage may pin its own over its level's. The top's stages from global placement on run on
+# twelve threads beside the tile's sign-off (four), and its closing ECO, which runs alone, on
+# fourteen: detailed routing is most of their time and scales with threads.
 NUM_CORES ?= 4
 NUM_CORES_sumcheck_array ?= 8
+$(foreach stage,global_place place cts grt route final abstract,$(eval NUM_CORES_sumcheck_array_$(stage) ?= 12))
+NUM_CORES_sumcheck_array_eco_close ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -39,7 +44,7 @@ PREVIOUS_abstract := final
 STAGES := synth floorplan global_place place cts grt route final abstract
 
 # Arguments of every flow run of a level
-flow_arguments = WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) \
+flow_arguments = WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(or $(NUM_CORES_$(1)_$(2)),$(NUM_CORES_$(1)),$(NUM_CORES)) \
   DONT_USE_CELLS="$(if $(filter synth,$(2)),$(SYNTH_DONT_USE),$(FLOW_DONT_USE))"
 # Run a stage's steps one after another even when make runs jobs side by side, since the flow's
 # step targets do not depend on each other.
@@ -243,11 +248,11 @@ include $(ROOT)/scripts/reports.mk
 
 # Sign-off of every level from the committed files
 # The tile is built through its ECO and views, and its sign-off runs beside the top's flow on
-# those views. The top is then signed off on eight threads. The project's own scripts, the
+# those views. The top is then signed off on fourteen threads. The project's own scripts, the
 # hand-off views and the timing reports read the sign-off's outputs and run side by side after it
 # (about ten threads and 15 GB together). The run goes on past a failing part so that every
 # report is written, and fails at the end.
-SIGNOFF_CORES_ARRAY ?= 8
+SIGNOFF_CORES_ARRAY ?= 14
 # SIGNOFF_RECORD=1 writes both levels' figures to runs/signoff.csv ('signoff help project', record)
 SIGNOFF_RECORD ?=
 signoff_record = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)

@@ -6,6 +6,7 @@ ARRAY_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/base
 # The bump feed points are committed with the sign-off configuration that includes them
 ARRAY_BUMPS := $(ROOT)/signoff/sumcheck_array.bumps.toml
 array_flow = $(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,floorplan)
+array_eco_flow = $(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco_close)
 
 # Run the stages after the tile's views
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,sumcheck_array,array,$(stage))))
@@ -64,10 +65,10 @@ $(ARRAY_BUILD)/stamps/eco_close.digest: FORCE
 $(ARRAY_BUILD)/stamps/eco_close.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_BUILD)/stamps/eco_close.digest
 	@echo "array eco_close: repairing $(ARRAY_RESULTS)/6_final.odb"
 	@rm -f $(ARRAY_ECO_CLOSE_RESULTS)/6_1_fill.odb
-	$(array_flow) FLOW_VARIANT=eco_close run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_close \
+	$(array_eco_flow) FLOW_VARIANT=eco_close run RUN_SCRIPT=$(ARRAY_LEVEL)/eco_close.tcl RUN_LOG_NAME_STEM=5_4_eco_close \
 	  ECO_SOURCE=$(ARRAY_RESULTS) > /dev/null
 	@test -f $(ARRAY_ECO_CLOSE_RESULTS)/6_1_fill.odb || { echo "array eco_close: failed, see $(ARRAY_ECO_CLOSE_LOGS)/5_4_eco_close.log"; exit 1; }
-	$(array_flow) FLOW_VARIANT=eco_close do-6_report do-gds
+	$(array_eco_flow) FLOW_VARIANT=eco_close do-6_report do-gds
 	@touch $@
 
 # Placed timing of the array, written to the base variant's logs
