@@ -156,5 +156,15 @@ These cases were found by reading the sign-off results of both levels as a block
    * - C6
      - Through the derated views, the point and configuration words that the operand bus carries from the command crossing's held registers reach the tiles 87 ps late at SS, across about 400 um at one cycle, through nets whose edges reach 260 ps.
      - serious
-     - Not fixed. The words are held for the whole command, so the path could take a multicycle constraint like bus_index's, once a proof covers the stability of the held registers while a tile takes a beat, which the present proof cannot, since it cuts the command crossing free. Buffering the slow nets alone read +0.2 ps in the closing ECO's session.
-     - runs/array_reflow.rst. No sign-off run covers a fix yet.
+     - The closing ECO buffers the slow nets on the extracted parasitics (137 nets) and repairs setup with 10 ps of margin. A multicycle constraint on the words, which are held for the whole command, would need a proof of the held registers' stability while a tile takes a beat; the present proof cuts the command crossing free, and a proof with the crossing kept found a counterexample in which a tile, cut free, ends a fold before it takes the configuration beat (doc/verification.rst, Operand bus proof), so it needs an assumption proven on the tile, which is not written.
+     - The ECO's sign-off in the make signoff run of runs/signoff_clean.rst: setup misses by 25.4 ps at SS on 46 endpoints (TNS -0.382 ns), against 86.6 ps on 221 before; the operand bus from the command crossing's point registers to tiles 6 and 7 still misses by 21.3 ps, and the worst path runs from a bank controller's current_bank register to the unload's beat registers, which are clocked about 96 ps earlier. Not closed.
+   * - C7
+     - The closing ECO's detailed route of its changed nets among the routed wires stopped in its third pass, about 50 minutes in, with DRT-1231 (a scan input of a round-sum register without an access point), on a net that the ECO had not touched.
+     - serious
+     - After the changed nets are routed globally, the ECO takes the wires of every other signal net away and keeps their guides, so that detailed route routes the whole top again along the guides.
+     - The ECO's run inside make signoff (runs/signoff_clean.rst): 2,648 changed and 48,702 other nets routed in 42 minutes on fourteen threads with no violation, and DRC and LVS pass at sign-off. Routed again, 20 of tile 4's digest inputs came out slower than the ECO's estimates (0.2435 ns against 80 ps), which stays open.
+   * - C8
+     - Port register skew missed by 0.6 ps (the unload port's data registers reached early), and shift-mode hold missed by 3.9 ps at FF on scan_in[152], since the flow timed the hclk scan inputs from clk, where the crossing's false path took them out of hold repair.
+     - minor
+     - The closing ECO puts a clock buffer ahead of each leaf whose port registers arrive more than 15 ps before the ports' mean, and times the hclk scan inputs from hclk for hold before its repair.
+     - The same run: shift-mode hold is met at every corner (+10.7 ps at FF), and port register skew fell from 12 registers over to one, a late one, at 45.2 ps against 44.65 ps, since the ECO measured the ports' mean arrival 19 ps above sign-off's. Not closed.

@@ -105,17 +105,17 @@ The budgets count from the mean clock arrival at the block's own registers, not 
 The constraints take as reference the register whose clock arrival lies nearest that mean at each corner (at_mean_arrival), and the tiles and SRAMs are left out of the mean.
 An input with 447 ps must therefore be valid by 447 ps after the clock reaches the block's registers, and must not change before the clock reaches them.
 An output with 447 ps leaves your logic 447 ps before the next edge at the block's registers.
-The top's sign-off run on an earlier layout (configuration of commit 6dc1477) reported these mean arrivals from the clock pins, and the run on the present layout (commit 9fbc1b0) reports 464.0 ps for clk at SS:
+The top's sign-off in the make signoff run of commit fb29170, on the closing ECO's database (runs/signoff_clean.rst), reports these mean arrivals from the clock pins:
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
 =======  ===========  ===========  ===========
-clk      469.8        354.8        290.6
-hclk     133.0        97.4         78.3
+clk      466.7        356.6        295.7
+hclk     119.8        87.9         71.1
 =======  ===========  ===========  ===========
 
 Balance your clock tree so that the block's clk pin receives its edge earlier than your own registers by this insertion delay, and the budgets then apply as written.
-If clk reaches the block at the same time as your registers, every input must hold for about 470 ps at SS and 290 ps at FF after your edge, and every output arrives that much later.
+If clk reaches the block at the same time as your registers, every input must hold for about 467 ps at SS and 296 ps at FF after your edge, and every output arrives that much later.
 
 The hand-off constraints in build/views_handoff/ (sumcheck_array_func_slow.sdc and the five like it) give the figure for the final layout.
 They write each port delay as a plain number from the ideal edge at the clock pin, with the reference register's arrival at that corner added, late for -max and early for -min.
@@ -190,13 +190,15 @@ The items below stand in the README, section Status, and in signoff/pending.
 ==================================  ===================================================  =========================
 Item                                Figure                                               Recorded in
 ==================================  ===================================================  =========================
-Setup of the operand bus data       -86.6 ps at SS, 221 endpoints, from the command      runs/array_reflow.rst
-                                    crossing's held point registers to the tiles
-Slew                                34 pins over 0.32 ns (0.472 ns worst), tile digest   runs/array_reflow.rst
-                                    inputs up to 0.213 ns against 80 ps
-Port register skew                  45.3 ps against 44.65 ps at SS                       runs/array_reflow.rst
-Shift-mode hold                     -3.9 ps at FF on scan_in[152]                        runs/array_reflow.rst
-Closing ECO                         +0.2 ps of setup in its session, route unfinished    runs/array_reflow.rst
-End-to-end ``make signoff``         Not run from a clean checkout                        README, Status
+Setup at SS                         -25.4 ps after the closing ECO, 46 endpoints:        runs/signoff_clean.rst
+                                    into the unload's beat registers, bank controller
+                                    0's write data and tiles 6 and 7's operand inputs
+Slew                                20 of tile 4's digest inputs up to 0.2435 ns         runs/signoff_clean.rst
+                                    against 80 ps, one cell input at 0.323 ns
+Port register skew                  45.2 ps against 44.65 ps at SS, one late register    runs/signoff_clean.rst
+Flat timing                         -25.4 ps of setup at SS in func mode, the same       runs/signoff_clean.rst
+                                    miss; hold met in every session
+End-to-end ``make signoff``         Ran from an empty build; stopped while it wrote the  runs/signoff_clean.rst
+                                    hand-off views, after sign-off and the own scripts
 SRAM timing views                   Typical only, 10% derate at SS and FF                README, Status
 ==================================  ===================================================  =========================

@@ -3,7 +3,7 @@ Runs
 
 One line for each run that decided something.
 WNS and TNS are setup at SS in func mode with 5% OCV and uncertainty, hold is at FF, and area is standard-cell area.
-In the last three rows hold is the worst over modes and corners (the closing ECO's in shift mode at FF, the last one's at SS).
+In the rows of the closing ECOs hold is the worst over modes and corners (the closing ECO's in shift mode at FF, the last one's at SS).
 
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 Run                                  Commit          Stage reached     WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area (um2)           Record
@@ -31,6 +31,9 @@ same, read with derated tile views   05d9406         sign-off          -36.2    
 array, folded flow, derated views    47ca099         detailed place    -62.2      -2,154    n/a       n/a       n/a     n/a                  array_reflow.rst
 array, folded flow, derated views    47ca099         global route      -45.8      n/a       +14.6     0         n/a     n/a                  array_reflow.rst
 array, folded flow, derated views    9fbc1b0         sign-off          -86.6      -4,519    -3.9      0         0       6,389                array_reflow.rst
+tile, make signoff from empty build  fb29170         sign-off          +28.7      0         +6.0      0         0       3,734                signoff_clean.rst
+array, same run, flow as it leaves   fb29170         detailed route    -86.6      n/a       n/a       0         n/a     n/a                  signoff_clean.rst
+array, same run, closing ECO         fb29170         sign-off          -25.4      -382      +10.7     0         0       6,513                signoff_clean.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.
