@@ -1,0 +1,343 @@
+# Second round of the closing ECO, on the extracted parasitics of the first round's route
+#
+# The first round (eco_close.tcl) repairs on placement estimates and routes every net again, and
+# its final extraction, which equals sign-off's at SS (-25.4 ps of setup, TNS -0.382 ns on both),
+# showed what that left: setup on long wires that the route made slower, slew into tile 4's digest
+# inputs, and port registers on late leaves, which its skew step, measured against the mean of the
+# port registers rather than sign-off's mean of all the clock's sinks, left alone. This round reads
+# that extraction, so that only the nets that it changes are estimated, repairs with margins, and
+# routes the whole top again along its guides.
+
+proc progress {message} {
+  puts "eco_trim: [clock format [clock seconds] -format %T] $message"
+}
+
+progress "reading $::env(ECO_SOURCE)/6_final.odb"
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+read_spef $::env(ECO_SOURCE)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+est::set_parasitics_src placement
+
+# The first round's session constraints: scan_en's setup paths out of the repair, scan_en and rst_n
+# held to their hold budgets, and the hclk chains' scan inputs timed from hclk (eco_close.tcl)
+set_false_path -setup -from [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set hclk_scan_in [get_ports {scan_in[152] scan_in[153] scan_in[154]}]
+set_input_delay {*}[at_mean_arrival hclk] -add_delay -max 100 $hclk_scan_in
+set_input_delay {*}[at_mean_arrival hclk] -add_delay -min 0 $hclk_scan_in
+
+proc report_state {} {
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -corner slow -group_path_count 8 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+}
+report_state
+
+# Record every cell's place and master, and every net's pins
+remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set net_pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Port register skew as sign-off measures it: each port register's clock arrival against the mean
+# arrival of all the clock's sinks, where an arrival is the mean of the early and the late one at
+# the slow corner. On the first round's layout this gives sign-off's figures: 511.8 ps for the
+# latest port register (u_bank_ctrl_7.write_data_q[2]) against a mean of 466.7 ps.
+proc slow_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco_trim: cannot read the clock arrival of [get_full_name $pin] from: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [slow_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+# Port registers: those that a data port's path starts or ends at, as in sign-off's func mode,
+# where scan_en and scan_mode are held and scan_in, scan_out and the resets count
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|hclk|scan_en|scan_mode)$} [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_clock_pins {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin ne "" && [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    dict set port_clock_pins [get_full_name $pin] $pin
+  }
+}
+set clk_sinks [all_registers -clock clk -clock_pins]
+proc report_port_skew {clk_sinks port_pins} {
+  set mean [mean_arrival $clk_sinks]
+  set arrivals [lmap pin $port_pins {slow_arrival $pin}]
+  set latest [lindex [lsort -real -decreasing -index 1 [lmap pin $port_pins arrival $arrivals {list $pin $arrival}]] 0]
+  set earliest [lindex [lsort -real -increasing -index 1 [lmap pin $port_pins arrival $arrivals {list $pin $arrival}]] 0]
+  progress [format "port skew: %d clk port registers from %.1f (%s) to %.1f ps (%s), mean of the %d clk sinks %.1f ps" \
+    [llength $port_pins] [lindex $earliest 1] [get_full_name [lindex $earliest 0]] [lindex $latest 1] \
+    [get_full_name [lindex $latest 0]] [llength $clk_sinks] $mean]
+  return [list $mean $arrivals]
+}
+lassign [report_port_skew $clk_sinks [dict values $port_clock_pins]] sink_mean arrivals
+
+# Give the latest port registers an earlier clock: those more than 80% of the limit (5% of the
+# period, 44.65 ps) after the mean move from their leaf to the net that feeds the leaf's buffer,
+# one stage earlier. A buffer of their own there (BUFx4f) took them 6 ps later instead.
+proc db_inst {name} {
+  # The database escapes the brackets of bus bits in flop names
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_trim: no instance $name in the database"
+  }
+  return $inst
+}
+set late_limit [expr {$sink_mean + 0.8 * 44.65}]
+set late_pins {}
+foreach pin [dict values $port_clock_pins] arrival $arrivals {
+  if {$arrival > $late_limit} {
+    dict lappend late_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    progress [format "port skew: %s at %.1f ps, %.1f ps after the mean" [get_full_name $pin] $arrival \
+      [expr {$arrival - $sink_mean}]]
+  }
+}
+set late_moved 0
+dict for {leaf pins} $late_pins {
+  # The leaf's driver and the net at its input
+  set driver [lindex [get_pins -of_objects [get_nets $leaf] -filter "direction == output"] 0]
+  set driver_cell [get_cells -of_objects $driver]
+  set driver_input [get_pins -of_objects $driver_cell -filter "direction == input"]
+  set feed [get_nets -of_objects $driver_input]
+  set feed_net [$block findNet [get_full_name $feed]]
+  if {$feed_net eq "NULL"} {
+    error "eco_trim: no net [get_full_name $feed] in the database"
+  }
+  progress [format "port skew: %s, fed by %s at %.1f ps" $leaf [get_full_name $feed] [slow_arrival $driver_input]]
+  foreach pin $pins {
+    set iterm [[db_inst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  progress "port skew: [llength $pins] registers of $leaf moved to [get_full_name $feed]"
+  incr late_moved [llength $pins]
+}
+if {$late_moved > 0} {
+  report_port_skew $clk_sinks [dict values $port_clock_pins]
+  dict for {leaf pins} $late_pins {
+    foreach pin $pins {
+      progress [format "port skew: %s now at %.1f ps" [get_full_name $pin] [slow_arrival $pin]]
+    }
+  }
+}
+
+# Repair on the extracted parasitics: slew first, then setup with a margin for the changed nets'
+# estimates, then hold with the delay cells
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_design -slew_margin 25 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+repair_design -slew_margin 25 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+
+# Pins that the repair leaves over their slew limit, on a route much longer than placement
+# estimates (place24079/A at 0.323 ns against 0.32 ns, driven 144 um away along a route with
+# 48 fF of wire): a buffer halfway between driver and pin drives the pin alone.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set text [sta::redirect_string_end]
+set split_buffers 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco_trim: slew over its limit on $name, which is no instance pin"
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set db_net [$block findNet [get_full_name $net]]
+  set ends {}
+  foreach iterm [$db_net getITerms] {
+    set iterm_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal] || [string map {\\ {}} $iterm_name] eq [get_full_name $pin]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend ends $x $y
+    }
+  }
+  if {[llength $ends] != 4} {
+    error "eco_trim: cannot find driver and load of $name on [get_full_name $net]"
+  }
+  lassign $ends x0 y0 x1 y1
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $pin \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name slew_split_$split_buffers -net_name slew_split_net_$split_buffers
+  progress "slew: $name on [get_full_name $net] driven by slew_split_$split_buffers"
+  incr split_buffers
+}
+report_state
+if {[info exists ::env(ECO_TRIM_REPAIR_ONLY)] && $::env(ECO_TRIM_REPAIR_ONLY) == 1} {
+  progress "stopping after the repair, as ECO_TRIM_REPAIR_ONLY asks"
+  exit
+}
+
+# Place the new and resized cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]
+      && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Collect the nets of new, moved and resized cells, and every net whose pins changed
+set nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]
+      && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
+    continue
+  }
+  set pins [net_pins $net]
+  if {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne $pins
+      || ([$net getWire] eq "NULL" && [llength $pins] + [llength [$net getBTerms]] > 1)} {
+    dict set nets $name $net
+  }
+}
+progress "$changed_cells new, moved or resized cells, [dict size $nets] nets to route"
+
+# Rip up each changed net and remove its guides, and let the global router route the nets without
+# a guide, as the first round does (eco_close.tcl)
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_trim_congestion.rpt
+set unguided {}
+dict for {name net} $nets {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+progress "[llength $unguided] of [dict size $nets] nets without a guide after global route: [lrange $unguided 0 9]"
+if {[llength $unguided] > 0} {
+  error "eco_trim: [llength $unguided] nets without a guide"
+}
+
+# Take the wires off every other net too, keeping its guide, and route the whole top again along
+# the guides, as the first round does. Routing only the changed nets among the kept wires stopped
+# in its first pass with DRT-1231 (u_bank_ctrl_5.write_data_q[116]/SE without an access point), as
+# the first round's had; the full route that followed in the same session then stayed at 1,845
+# shorts from its fifth pass on, while the first round's, in a session of its own, ended clean.
+set kept_guides 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr kept_guides
+  }
+}
+progress "routing [dict size $nets] changed nets, and $kept_guides other nets again along their guides"
+file delete -force $::env(REPORTS_DIR)/eco_trim_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_trim_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Stop on any violation that the router leaves in its report, which it writes empty when clean
+if {![file exists $::env(REPORTS_DIR)/eco_trim_drc.rpt]} {
+  error "eco_trim: detailed route wrote no violation report"
+}
+set drc_file [open $::env(REPORTS_DIR)/eco_trim_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+progress "$violations violations after detailed route"
+if {$violations > 0} {
+  error "eco_trim: detailed route left $violations violations, see $::env(REPORTS_DIR)/eco_trim_drc.rpt"
+}
+
+# List every net that is still without wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+progress "[llength $unrouted] nets without wires after detailed route: [lrange $unrouted 0 9]"
+if {[llength $unrouted] > 0} {
+  error "eco_trim: [llength $unrouted] nets without wires"
+}
+
+# Fill the rows again, connect the new cells, and save the database for the final report of this
+# variant, which extracts it again
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"

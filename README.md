@@ -86,7 +86,8 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 | `make ci` | The test command: `signoff` function checks (bench, coverage, mutants) of both levels, the operand bus check and proof, the tile's flow through placement with the flow and floorplan checks, and the early `signoff` check of both levels |
 | `make signoff` | Every level from the committed files to GDS, the tile's sign-off beside the top's flow and closing ECO, then `signoff` on the top, and then the project's own scripts, the hand-off views and the timing reports side by side; `SIGNOFF_RECORD=1` writes both levels' figures to `runs/signoff.csv` |
 | `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
-| `make array-eco-close` | The closing ECO on the routed top (clock buffers ahead of the earliest port registers, slew, setup and hold repair on the extracted parasitics, then detailed route of the whole top along its global route), part of `make signoff`; sign-off and the hand-off views read its database |
+| `make array-eco-close` | The closing ECO's first round on the routed top (clock buffers ahead of the earliest port registers, slew, setup and hold repair on the flow's parasitics and placement estimates, then detailed route of the whole top along its global route), part of `make signoff` |
+| `make array-eco-trim` | The closing ECO's second round, on the first round's extracted parasitics: the latest port registers moved one level up the clock tree, slew, setup and hold repair with margins, a buffer halfway along any net that stays over its slew limit, and detailed route of the whole top along its global route; part of `make signoff`, and sign-off and the hand-off views read its database |
 | `make array-place-timing` | The top's placed timing at SS |
 | `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
