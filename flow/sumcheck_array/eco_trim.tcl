@@ -116,8 +116,10 @@ proc report_port_skew {clk_sinks port_pins} {
 lassign [report_port_skew $clk_sinks [dict values $port_clock_pins]] sink_mean arrivals
 
 # Give the latest port registers an earlier clock: those more than 80% of the limit (5% of the
-# period, 44.65 ps) after the mean move from their leaf to the net that feeds the leaf's buffer,
-# one stage earlier. A buffer of their own there (BUFx4f) took them 6 ps later instead.
+# period, 44.65 ps) after the mean move from their leaf to a BUFx12f of their own, placed at the
+# leaf's buffer and fed from the same net, so that it drives a few registers where the leaf's
+# buffer drives twenty. Hung on that net without a buffer, the six registers of the first round's
+# layout met the skew at sign-off, but their clock pins saw 139 ps against 60 ps at TT.
 proc db_inst {name} {
   # The database escapes the brackets of bus bits in flop names
   set inst [[ord::get_db_block] findInst $name]
@@ -138,7 +140,9 @@ foreach pin [dict values $port_clock_pins] arrival $arrivals {
       [expr {$arrival - $sink_mean}]]
   }
 }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set late_moved 0
+set late_buffers 0
 dict for {leaf pins} $late_pins {
   # The leaf's driver and the net at its input
   set driver [lindex [get_pins -of_objects [get_nets $leaf] -filter "direction == output"] 0]
@@ -149,14 +153,25 @@ dict for {leaf pins} $late_pins {
   if {$feed_net eq "NULL"} {
     error "eco_trim: no net [get_full_name $feed] in the database"
   }
+  lassign [[db_inst [get_full_name $driver_cell]] getLocation] x y
   progress [format "port skew: %s, fed by %s at %.1f ps" $leaf [get_full_name $feed] [slow_arrival $driver_input]]
   foreach pin $pins {
     set iterm [[db_inst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
     $iterm disconnect
     $iterm connect $feed_net
   }
-  progress "port skew: [llength $pins] registers of $leaf moved to [get_full_name $feed]"
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $feed -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_late_$late_buffers \
+    -net_name port_late_net_$late_buffers
+  progress "port skew: [llength $pins] registers of $leaf moved behind port_late_$late_buffers on [get_full_name $feed]"
+  incr late_buffers
   incr late_moved [llength $pins]
+}
+# insert_buffer appends a number to the net name that it is given
+foreach net [$block getNets] {
+  if {[string match port_late_net_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
 }
 if {$late_moved > 0} {
   report_port_skew $clk_sinks [dict values $port_clock_pins]
@@ -166,6 +181,57 @@ if {$late_moved > 0} {
     }
   }
 }
+
+# Tile inputs driven from more than 40 um away whose edge is over 75% of the pins' 80 ps: a buffer of
+# their own beside the pin (30 pins on the first round's layout, 20 of them tile 4's digest inputs).
+# The first round's repair mended tile 4's digest inputs under placement estimates with buffers
+# about 100 um below the pins, and the routed nets came out at up to 0.24 ns against the pins'
+# 80 ps; a second repair on estimates did the same. A buffer 2 um out from the tile's edge drives
+# each such pin over a wire that no route can make long.
+set tile_buffers 0
+foreach tile_inst [$block getInsts] {
+  if {[[$tile_inst getMaster] getName] ne $::env(ARRAY_TILE_MASTER)} {
+    continue
+  }
+  set box [$tile_inst getBBox]
+  foreach iterm [$tile_inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set pin [get_pins "[$tile_inst getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    set slew [get_property $pin slew_max]
+    if {$distance <= 40 || $slew <= 0.75 * 80} {
+      continue
+    }
+    # 2 um out from the nearest edge of the tile
+    set out [expr {2 * $dbu}]
+    set edges [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $out}] $y] \
+      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $out}] $y] \
+      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $out}]] \
+      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $out}]]]
+    set nearest [lindex [lsort -integer -index 0 -stride 2 $edges] 1]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {[lindex $nearest 0] / double($dbu)}] [expr {[lindex $nearest 1] / double($dbu)}]] \
+      -buffer_name tile_input_$tile_buffers -net_name tile_input_net_$tile_buffers
+    progress [format "tile input: %s at %.1f ps, driven %.0f um away, behind tile_input_%d" \
+      [get_full_name $pin] $slew $distance $tile_buffers]
+    incr tile_buffers
+  }
+}
+progress "tile input: $tile_buffers buffers"
 
 # Repair on the extracted parasitics: slew first, then setup with a margin for the changed nets'
 # estimates, then hold with the delay cells
@@ -183,7 +249,6 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 3
 set text [sta::redirect_string_end]
 set split_buffers 0
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
     continue
@@ -290,10 +355,11 @@ if {[llength $unguided] > 0} {
 }
 
 # Take the wires off every other net too, keeping its guide, and route the whole top again along
-# the guides, as the first round does. Routing only the changed nets among the kept wires stopped
-# in its first pass with DRT-1231 (u_bank_ctrl_5.write_data_q[116]/SE without an access point), as
-# the first round's had; the full route that followed in the same session then stayed at 1,845
-# shorts from its fifth pass on, while the first round's, in a session of its own, ended clean.
+# the guides, as the first round does. A route of the changed nets among the kept wires stopped in
+# its first pass with DRT-1231 (u_bank_ctrl_5.write_data_q[116]/SE without an access point, on a
+# changed net), as the first round's had, and so it did when the local nets beside every changed
+# net's pins (21,242 nets of at most 16 pins within 10 um) lost their wires too. A full route that
+# followed a stopped one in the same session stayed at 1,845 shorts from its fifth pass on.
 set kept_guides 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {

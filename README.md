@@ -72,7 +72,7 @@ Open (the failing items stand in `signoff/pending` with their figures):
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
 - The top's hand-off Liberty keeps as written the constraints that stand under an exception or cross clocks (rst_n, hresetn and the scan ports among them), and every output arc of both levels' views drives a lumped load without derates, which the level above applies.
 - Capture mode (scan_mode high, scan_en low) has no timing mode at sign-off.
-- Repeated code: the eight tile and bank controller instances written out in sumcheck_array.sv, the view sessions' loading steps in write_views.tcl, view_arcs.tcl and the hand-off scripts, the tool and file checks that the operand bus check shares in shape with the four-state check, and the tile bench's own copy of the bench package's constants.
+- Repeated code: the placement, net collection and route steps that the closing ECO's two rounds each write out (eco_close.tcl and eco_trim.tcl; sharing them would change the first round's script and rerun it), the eight tile and bank controller instances written out in sumcheck_array.sv, the view sessions' loading steps in write_views.tcl, view_arcs.tcl and the hand-off scripts, the tool and file checks that the operand bus check shares in shape with the four-state check, and the tile bench's own copy of the bench package's constants.
 
 RTL freeze: the RTL of commit 0e606c2 is frozen (doc/plan.rst, RTL freeze). A later RTL change needs a reason from a report, a review or a failing test.
 
