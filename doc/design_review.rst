@@ -157,7 +157,7 @@ These cases were found by reading the sign-off results of both levels as a block
      - Through the derated views, the point and configuration words that the operand bus carries from the command crossing's held registers reach the tiles 87 ps late at SS, across about 400 um at one cycle, through nets whose edges reach 260 ps.
      - serious
      - The closing ECO buffers the slow nets on the extracted parasitics (137 nets) and repairs setup with 10 ps of margin. A multicycle constraint on the words, which are held for the whole command, would need a proof of the held registers' stability while a tile takes a beat; the present proof cuts the command crossing free, and a proof with the crossing kept found a counterexample in which a tile, cut free, ends a fold before it takes the configuration beat (doc/verification.rst, Operand bus proof), so it needs an assumption proven on the tile, which is not written.
-     - The ECO's sign-off in the make signoff run of runs/signoff_clean.rst: setup misses by 25.4 ps at SS on 46 endpoints (TNS -0.382 ns), against 86.6 ps on 221 before; the operand bus from the command crossing's point registers to tiles 6 and 7 still misses by 21.3 ps, and the worst path runs from a bank controller's current_bank register to the unload's beat registers, which are clocked about 96 ps earlier. Not closed.
+     - The ECO's sign-off in the make signoff run of runs/signoff_clean.rst: setup misses by 25.4 ps at SS on 46 endpoints (TNS -0.382 ns), against 86.6 ps on 221 before; the operand bus from the command crossing's point registers to tiles 6 and 7 still misses by 21.3 ps, and the worst path runs from a bank controller's current_bank register to the unload's beat registers, which are clocked about 96 ps earlier. The second round (runs/eco_trim.rst) took it to -17.9 ps on 19 endpoints, the eight worst of them bank controller 0's write data registers (C10). Not closed.
    * - C7
      - The closing ECO's detailed route of its changed nets among the routed wires stopped in its third pass, about 50 minutes in, with DRT-1231 (a scan input of a round-sum register without an access point), on a net that the ECO had not touched.
      - serious
@@ -167,4 +167,19 @@ These cases were found by reading the sign-off results of both levels as a block
      - Port register skew missed by 0.6 ps (the unload port's data registers reached early), and shift-mode hold missed by 3.9 ps at FF on scan_in[152], since the flow timed the hclk scan inputs from clk, where the crossing's false path took them out of hold repair.
      - minor
      - The closing ECO puts a clock buffer ahead of each leaf whose port registers arrive more than 15 ps before the ports' mean, and times the hclk scan inputs from hclk for hold before its repair.
-     - The same run: shift-mode hold is met at every corner (+10.7 ps at FF), and port register skew fell from 12 registers over to one, a late one, at 45.2 ps against 44.65 ps, since the ECO measured the ports' mean arrival 19 ps above sign-off's. Not closed.
+     - The same run: shift-mode hold is met at every corner (+10.7 ps at FF), and port register skew fell from 12 registers over to one, a late one, at 45.2 ps against 44.65 ps, since the ECO measured the ports' mean arrival 19 ps above sign-off's; closed by the second round (C9).
+   * - C9
+     - Port register skew was aimed at the mean arrival of the port registers, 19 ps above sign-off's, and one port register stayed 45.1 ps after sign-off's mean. Sign-off takes the mean over all 5,709 sinks of clk, and each arrival as the mean of the early and the late arrival at SS.
+     - minor
+     - The closing ECO's second round measures skew so, moves the port registers more than 80% of the limit after the mean behind a BUFx12f of their own at their leaf's buffer, fed from the leaf's own feed net. Hung on that net without a buffer, they met the skew but their clock pins saw 139 ps against 60 ps.
+     - Sign-off of the second round at commit 71d92ab (runs/eco_trim.rst): port register skew and clock pin slew pass at every corner.
+   * - C10
+     - Every repair on estimated nets was undone by the route that followed: the first round's +0.2 ps became -25.4 ps, and the second round's +13.6 ps, read on the extracted parasitics of all unchanged nets, became -21.4 ps and then -17.9 ps. A route of only the changed nets, which would keep the others' parasitics, stops with DRT-1231 on u_bank_ctrl_5.write_data_q[116]/SE, also with the local nets beside every changed pin rerouted; a full route after a stopped one in the same session stays at 1,845 shorts.
+     - serious
+     - None yet. The second round reads the extracted parasitics and routes the whole top along its guides. The worst paths run from the stream load's word_valid and word_rank through a select net of 88 loads into bank controller 0's write data registers; splitting such nets by location ahead of the route, so that a route moves their far loads less, is the next step, and the pin access failure of the changed-nets route is not understood.
+     - runs/eco_trim.rst. Not closed: setup -17.9 ps at SS.
+   * - C11
+     - Twenty of tile 4's digest inputs, among bits 196 to 255, sit at the top of its west edge, in an 8 um channel that has no rows, with the tiles against the core's top edge: every driver stands about 100 um below the pins, and the nets reach 0.20 to 0.24 ns against the pins' 80 ps. A buffer asked for 2 um from the pin was legalized 100 um below it.
+     - serious
+     - None in this layout. Moving these pins in the tile's pin plan, leaving rows in the channels or above the tiles, or routing the 20 nets on M5 to M7, needs the tile or the top's floorplan to be built again.
+     - runs/eco_trim.rst. Not closed.

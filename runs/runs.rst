@@ -34,6 +34,9 @@ array, folded flow, derated views    9fbc1b0         sign-off          -86.6    
 tile, make signoff from empty build  fb29170         sign-off          +28.7      0         +6.0      0         0       3,734                signoff_clean.rst
 array, same run, flow as it leaves   fb29170         detailed route    -86.6      n/a       n/a       0         n/a     n/a                  signoff_clean.rst
 array, same run, closing ECO         fb29170         sign-off          -25.4      -382      +10.7     0         0       6,513                signoff_clean.rst
+array, ECO second round, full route  e3fbf51         sign-off          -21.4      -274      met       0         0       n/a                  eco_trim.rst
+array, second round, tile inputs     71d92ab         sign-off          -17.9      -132      +11.6     0         0       6,547                eco_trim.rst
+tile, sign-off with record           e3fbf51         sign-off          +28.7      0         +6.0      0         0       3,734                eco_trim.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

@@ -5,26 +5,26 @@ sumcheck_array,bench_eval_window_start_ns,1089.71
 sumcheck_array,bench_fold_window_end_ns,3393.78
 sumcheck_array,bench_fold_window_start_ns,2993.71
 sumcheck_array,bench_lane_cycles_per_pair,10.184
-sumcheck_array,cell_area_um2,6403.11
+sumcheck_array,cell_area_um2,6546.74
 sumcheck_array,core_area_um2,131478
 sumcheck_array,die_area_um2,133262
 sumcheck_array,excepted_endpoints,4444
 sumcheck_array,exceptions,17
-sumcheck_array,hold_slack_ns,0.001289
+sumcheck_array,hold_slack_ns,0.011584
 sumcheck_array,max_delays_ns,7.586
 sumcheck_array,multicycles,3
 sumcheck_array,period_ns,0.893
-sumcheck_array,power_mw,235.523
-sumcheck_array,setup_slack_ns,0.005377
+sumcheck_array,power_mw,235.809
+sumcheck_array,setup_slack_ns,-0.017892
 sumcheck_array,synth_cells,35068
 sumcheck_array,timed_endpoints,37285
-sumcheck_array,wire_length_um,889890
-sumcheck_tile,bench_cycles,15185
-sumcheck_tile,bench_eval_window_end_ns,2873.93
+sumcheck_array,wire_length_um,882168
+sumcheck_tile,bench_cycles,15198
+sumcheck_tile,bench_eval_window_end_ns,2874.82
 sumcheck_tile,bench_eval_window_start_ns,1089.71
-sumcheck_tile,bench_fold_window_end_ns,3389.78
-sumcheck_tile,bench_fold_window_start_ns,2989.71
-sumcheck_tile,bench_lane_cycles_per_pair,10.18
+sumcheck_tile,bench_fold_window_end_ns,3393.78
+sumcheck_tile,bench_fold_window_start_ns,2993.71
+sumcheck_tile,bench_lane_cycles_per_pair,10.184
 sumcheck_tile,cell_area_um2,3733.87
 sumcheck_tile,core_area_um2,6263.83
 sumcheck_tile,die_area_um2,6619.93
@@ -32,7 +32,7 @@ sumcheck_tile,excepted_endpoints,0
 sumcheck_tile,exceptions,2
 sumcheck_tile,hold_slack_ns,0.005962
 sumcheck_tile,period_ns,0.893
-sumcheck_tile,power_mw,15.7355
+sumcheck_tile,power_mw,15.6556
 sumcheck_tile,setup_slack_ns,0.028725
 sumcheck_tile,synth_cells,26856
 sumcheck_tile,timed_endpoints,14898
