@@ -108,3 +108,6 @@ top's sign-off:
   against 3%.
 - Timing reports: 18 sessions in 1,102 s, summarised in runs/timing_summary.rst.
 - ``make scripts-fail`` as a whole, afterwards: every own script failed on its bad input.
+- Hand-off views: ``make views`` wrote every view of both levels, from 11:53 to 12:34, the top's
+  from the second round's database; its README.txt names commit 71d92ab-dirty, since documents
+  were being edited in the working tree, while no file that the build reads had changed.

@@ -66,7 +66,7 @@ Open (the failing items stand in `signoff/pending` with their figures):
 - The top misses setup by 17.9 ps at SS on 19 endpoints after the closing ECO's second round, against 25.4 ps on 46 after its first: the stream load's word_valid and word_rank through a select net of 88 loads into bank controller 0's write data registers. Each round met setup on the parasitics that it read (+0.2 ps and +13.6 ps), and the full route along the guides that follows each lost it; a route of the changed nets alone, which would keep the other nets' parasitics, stops with DRT-1231 (doc/design_review.rst, C10).
 - 13 of tile 4's digest inputs miss their 80 ps slew limit (0.2028 ns worst): they sit at the top of the tile's west edge, in an 8 um channel without rows, with the tiles against the core's top edge, so that every driver stands about 100 um below them (C11). Moving those pins, leaving rows there, or routing the 20 nets on M5 to M7 needs the tile or the top's floorplan built again.
 - Flat timing of the second round's database fails on the same setup miss (-17.9 ps at SS in func mode) and passes its other three sessions, with hold met across the tile boundary (+5.8 ps at FF).
-- `make signoff` did not run as one command at the final layout. Its parts ran one by one at commits e3fbf51 and 71d92ab on the build of the empty-build run at commit fb29170, whose stages up to the first round of the closing ECO had unchanged inputs: the tile's sign-off, the second round, the top's sign-off, and then the own scripts, the hand-off views and the timing reports, side by side as `make signoff` runs them (every own script passed except flat timing, on the same setup miss; the 18 timing sessions finished; VIEWS_PLACEHOLDER). A run from an empty build takes about six hours on this machine.
+- `make signoff` did not run as one command at the final layout. Its parts ran one by one at commits e3fbf51 and 71d92ab on the build of the empty-build run at commit fb29170, whose stages up to the first round of the closing ECO had unchanged inputs: the tile's sign-off, the second round, the top's sign-off, and then the own scripts, the hand-off views and the timing reports, side by side as `make signoff` runs them (every own script passed except flat timing, on the same setup miss; the 18 timing sessions finished; the hand-off views of both levels were written in full, from the second round's database). A run from an empty build takes about six hours on this machine.
 - The top's sign-off run read the pending rows for the clock figures and the record, which its own results made obsolete, and its verdict line reads FAIL on them; the rows are removed, and no clock or record item failed. Run again with the rows removed (`signoff run signoff/sumcheck_array.toml --only clocks,record`), clocks passes all 16 items; record gave an error there, since the one check that ran gives no figure to compare, so the record check has not been seen to pass on this layout.
 - The virus power windows (evaluation against fold) were last measured on the databases of commit 6dc1477, not on the closing ECO's; the top's sign-off power on the fold window moved from 235.5 to 235.8 mW since.
 - Release 1.0 is not cut, since `signoff run --release` needs nothing pending.
