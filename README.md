@@ -58,7 +58,7 @@ Closed:
 - IR drop per tile instance on one flat grid of the top and the eight tiles, every cell at its own virus power (`make ir-instances`), which replaced the sum of the two levels' drops. The fold window of the virus run binds for power at both levels.
 - `make views` writes the hand-off views of both levels, `make timing-reports` the setup and hold reports of every level, mode and corner, and doc/integration.rst is the integration guide.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit 71d92ab in 35 minutes, two cores a job, beside the closing ECO's route; later commits change documents and records only.
+- CI (`make ci`) passed in a clean clone at commit 71d92ab in 35 minutes, two cores a job, beside the closing ECO's route, and at commit 0973f18 in 22 minutes; the later commit changes this line only.
 - Port register skew and clock pin slew at the top, met by the closing ECO's second round, which measures skew as sign-off does (doc/design_review.rst, C9).
 - `make scripts-fail` ran as a whole at commit 71d92ab: every own script failed on its bad input.
 
