@@ -110,6 +110,12 @@ fi
 expect_failure scan_shift_sim "chain +1: .* never seen" \
   python3 scripts/scan_shift_sim.py --levels sumcheck_tile --tile-netlist tests/cases/scan_stuck_clock.v --work "$BAD/scan"
 
+# SPEF subset for the closing ECO asked for a net that the SPEF does not hold
+printf '*SPEF "ieee 1481-1999"\n*NAME_MAP\n*1 net_a\n\n*D_NET *1 0.001\n*CONN\n*END\n' > "$BAD/small.spef"
+printf 'net_a\nnet_b\n' > "$BAD/spef_nets.txt"
+expect_failure spef_subset "1 listed nets have no section" \
+  python3 flow/common/spef_subset.py "$BAD/small.spef" "$BAD/spef_nets.txt" "$BAD/subset.spef"
+
 if [ $failures -ne 0 ]; then
   echo "BAD INPUT TEST FAIL: $failures checks did not fail as expected"
   exit 1

@@ -5,8 +5,10 @@
 # showed what that left: setup on long wires that the route made slower, slew into tile 4's digest
 # inputs, and port registers on late leaves, which its skew step, measured against the mean of the
 # port registers rather than sign-off's mean of all the clock's sinks, left alone. This round reads
-# that extraction, so that only the nets that it changes are estimated, repairs with margins, and
-# routes the whole top again along its guides.
+# that extraction, takes the buffer chains out of the digest hops, moves the late port registers,
+# repairs with margins until setup and hold hold with the extraction read back for every net whose
+# pins did not change, and routes the changed nets and the other nets of their cells among the
+# wires of all other nets.
 
 proc progress {message} {
   puts "eco_trim: [clock format [clock seconds] -format %T] $message"
@@ -44,6 +46,7 @@ proc report_state {} {
   report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 }
 report_state
+report_parasitic_annotation
 
 # Record every cell's place and master, and every net's pins
 remove_fillers
@@ -60,9 +63,137 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set net_pins_before {}
+set routed_before {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     dict set net_pins_before [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set routed_before [$net getName] 1
+    }
+  }
+}
+
+# Digest hops through buffer chains. Each tile's digest output faces the next tile's digest input
+# across an 8 um channel without rows, so the hop needs no cell. The base flow gave 20 bits of the
+# hop from tile 3 to tile 4 chains of hold buffers, wire buffers and inverters (60 cells on the
+# first round's layout) in the rows about 100 um below, and the long wires up to tile 4's pins
+# then missed their 80 ps slew limit. The chains are not needed for hold: on the routed layouts
+# every hop without a chain has 63 to 74 ps of hold slack, and the round stops unless the chained
+# pins keep 30 ps without their chains (49 ps on the first round's layout).
+# Each chain must consist of buffers and an even number of inverters that drive one pin each; a
+# chained pin then takes the previous tile's output net directly, and the chain's cells and nets
+# are removed.
+proc digest_chain {iterm} {
+  # The buffers and inverters between a tile's digest input and the tile output that drives it,
+  # and that output's net; an empty chain where no tile output drives the input this way
+  set chain {}
+  set branched {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "eco_trim: no driver on [$net getName] ahead of a digest input"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(ARRAY_TILE_MASTER)} {
+      break
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list {} $net]
+    }
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      lappend branched [$net getName]
+    }
+    lappend chain $inst
+    set input ""
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} {
+        set input $other
+      }
+    }
+    set net [$input getNet]
+  }
+  if {[llength $branched] > 0} {
+    error "eco_trim: the digest chain ahead of [[$iterm getNet] getName] has nets with more than one load: $branched"
+  }
+  set inverters [llength [lsearch -all -regexp [lmap cell $chain {[$cell getMaster] getName}] ^INV]]
+  if {$inverters % 2 != 0} {
+    error "eco_trim: the digest chain ahead of [[$iterm getNet] getName] inverts"
+  }
+  return [list $chain $net]
+}
+# Find every chain first, and make a net for each hop before any net is removed: the database
+# gives a removed net's slot to the next net made, and the timer would then keep the removed
+# net's parasitics on the new one
+set hops {}
+foreach tile_inst [$block getInsts] {
+  if {[[$tile_inst getMaster] getName] ne $::env(ARRAY_TILE_MASTER)} {
+    continue
+  }
+  foreach iterm [$tile_inst getITerms] {
+    if {![string match digest_in_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [digest_chain $iterm] chain source
+    if {[llength $chain] > 0} {
+      lappend hops [list $iterm $chain $source [odb::dbNet_create $block "digest_hop_[llength $hops]"]]
+    }
+  }
+}
+# A hop's new net takes the old one's name and joins the two tiles, so that no parasitics of the
+# old route stay on it; the estimator gives it none either, which for 8 um of wire is about 1.5 fF
+set digest_pins 0
+set digest_cells 0
+set digest_loads {}
+foreach hop_entry $hops {
+  lassign $hop_entry iterm chain source hop
+  set chain_nets {}
+  foreach inst $chain {
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && $net ne $source && [$net getSigType] eq "SIGNAL"} {
+        dict set chain_nets [$net getName] $net
+      }
+    }
+  }
+  foreach inst $chain {
+    odb::dbInst_destroy $inst
+  }
+  dict for {name net} $chain_nets {
+    odb::dbNet_destroy $net
+  }
+  set source_name [$source getName]
+  foreach other [$source getITerms] {
+    $other disconnect
+    $other connect $hop
+  }
+  odb::dbNet_destroy $source
+  $hop rename $source_name
+  $iterm connect $hop
+  lappend digest_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  incr digest_pins
+  incr digest_cells [llength $chain]
+}
+progress "digest hops: $digest_cells chain cells removed ahead of $digest_pins digest inputs"
+report_parasitic_annotation
+set digest_hold 1e9
+foreach name $digest_loads {
+  set slack [get_property [get_pins $name] slack_min]
+  if {$slack < $digest_hold} {
+    set digest_hold $slack
+    set digest_worst $name
+  }
+}
+if {$digest_pins > 0} {
+  progress [format "digest hops: worst hold slack %.1f ps at %s without the chains" $digest_hold $digest_worst]
+  if {$digest_hold < 30} {
+    error "eco_trim: a digest hop without its chain has $digest_hold ps of hold slack, under 30 ps"
   }
 }
 
@@ -234,13 +365,50 @@ foreach tile_inst [$block getInsts] {
 progress "tile input: $tile_buffers buffers"
 
 # Repair on the extracted parasitics: slew first, then setup with a margin for the changed nets'
-# estimates, then hold with the delay cells
+# estimates, then hold with the delay cells, then slew and hold again after the new buffers
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 repair_design -slew_margin 25 -cap_margin 10 -verbose
 repair_timing -hold -hold_margin 15 -verbose
+
+# The repair estimates every net that it touches from placement, resized cells' nets too, and
+# those estimates run short of the extraction on long nets: with every net estimated, the first
+# round's worst paths (stream load into bank controller 0's write data) read +56 ps where their
+# extraction gives -24 ps. A net whose pins did not change keeps its route, so it takes its
+# extracted parasitics back after each repair, and the repair runs again until setup holds on them.
+proc restore_extraction {} {
+  global block net_pins_before routed_before
+  set keep {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $routed_before $name] && [dict get $net_pins_before $name] eq [net_pins $net]} {
+      lappend keep $name
+    }
+  }
+  set list_file $::env(RESULTS_DIR)/eco_trim_restore.txt
+  set subset $::env(RESULTS_DIR)/eco_trim_restore.spef
+  set handle [open $list_file w]
+  puts $handle [join $keep "\n"]
+  close $handle
+  exec python3 $::env(PROJECT_ROOT)/flow/common/spef_subset.py $::env(ECO_SOURCE)/6_final.spef \
+    $list_file $subset
+  read_spef $subset
+  progress "extraction read back for [llength $keep] nets whose pins did not change"
+}
+# At most four more repairs; the round goes on with what the last reading gives
+for {set pass 1} {$pass <= 5} {incr pass} {
+  restore_extraction
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  progress [format "restore pass %d: setup %.1f ps, hold %.1f ps" $pass $setup $hold]
+  if {($setup >= 10 && $hold >= 10) || $pass == 5} {
+    break
+  }
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
+}
 
 # Pins that the repair leaves over their slew limit, on a route much longer than placement
 # estimates (place24079/A at 0.323 ns against 0.32 ns, driven 144 um away along a route with
@@ -260,6 +428,12 @@ foreach line [split $text "\n"] {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set db_net [$block findNet [get_full_name $net]]
+  if {$db_net eq "NULL"} {
+    set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+  }
+  if {$db_net eq "NULL"} {
+    error "eco_trim: no net [get_full_name $net] in the database"
+  }
   set ends {}
   foreach iterm [$db_net getITerms] {
     set iterm_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -354,23 +528,43 @@ if {[llength $unguided] > 0} {
   error "eco_trim: [llength $unguided] nets without a guide"
 }
 
-# Take the wires off every other net too, keeping its guide, and route the whole top again along
-# the guides, as the first round does. A route of the changed nets among the kept wires stopped in
-# its first pass with DRT-1231 (u_bank_ctrl_5.write_data_q[116]/SE without an access point, on a
-# changed net), as the first round's had, and so it did when the local nets beside every changed
-# net's pins (21,242 nets of at most 16 pins within 10 um) lost their wires too. A full route that
-# followed a stopped one in the same session stayed at 1,845 shorts from its fifth pass on.
-set kept_guides 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
-    continue
+# Take the wires off the nets of every cell that a changed net reaches too, keeping their guides,
+# and route those and the changed nets among the wires of all other nets. A route of the changed
+# nets alone stopped in its first pass with DRT-1231 (u_bank_ctrl_5.write_data_q[116]/SE without an
+# access point), as the first round's had, and so it did when the local nets beside every changed
+# net's pins (21,242 nets of at most 16 pins within 10 um) lost their wires too, which left the
+# clock and scan enable nets of those cells in place. With every net of the changed nets' cells
+# unrouted, the first pass went through (11,431 nets besides the changed ones on the first round's
+# layout). ECO_TRIM_FULL_ROUTE=1 takes the wires off every net instead, which routes clean but
+# moves every net.
+set neighbours {}
+dict for {name net} $nets {
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set other_net [$other getNet]
+      if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}
+          && ![dict exists $nets [$other_net getName]]} {
+        dict set neighbours [$other_net getName] $other_net
+      }
+    }
   }
+}
+if {[info exists ::env(ECO_TRIM_FULL_ROUTE)] && $::env(ECO_TRIM_FULL_ROUTE) == 1} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
+      dict set neighbours [$net getName] $net
+    }
+  }
+}
+set kept_guides 0
+dict for {name net} $neighbours {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr kept_guides
   }
 }
-progress "routing [dict size $nets] changed nets, and $kept_guides other nets again along their guides"
+progress "routing [dict size $nets] changed nets, and $kept_guides nets of their cells again along their guides"
+write_db $::env(RESULTS_DIR)/eco_trim_route_start.odb
 file delete -force $::env(REPORTS_DIR)/eco_trim_drc.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_trim_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -48,7 +48,7 @@ clean-array:
 # The closing ECO's rounds. Each writes the fill stage of its own flow variant, whose final report
 # and GDS the flow then makes as usual, and reruns when its script or constraints change.
 # $(1): variant and script name, $(2): make target, $(3): stamp of the stage it reads,
-# $(4): results it reads, $(5): log name
+# $(4): results it reads, $(5): log name, $(6): other files that its script reads
 define eco_round_rules
 ARRAY_$(1)_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/$(1)
 
@@ -57,7 +57,7 @@ $(2): $(ARRAY_BUILD)/stamps/$(1).done
 
 $(ARRAY_BUILD)/stamps/$(1).digest: FORCE
 	@mkdir -p $$(dir $$@)
-	@cd $(ROOT) && sha256sum flow/sumcheck_array/$(1).tcl flow/sumcheck_array/flow.sdc \
+	@cd $(ROOT) && sha256sum flow/sumcheck_array/$(1).tcl $(6) flow/sumcheck_array/flow.sdc \
 	  constraints/sumcheck_array_func.sdc constraints/sumcheck_array_func_multicycle.sdc > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "sumcheck_array $(1): inputs changed"; fi
 
@@ -77,10 +77,12 @@ endef
 # then detailed route of every net along its guide.
 $(eval $(call eco_round_rules,eco_close,array-eco-close,$(ARRAY_BUILD)/stamps/final.done,$(ARRAY_RESULTS),5_4_eco_close))
 
-# Second round, on the first round's extracted parasitics: the latest port registers one level up
+# Second round, on the first round's extracted parasitics: digest hops without buffer chains, the
+# latest port registers one level up
 # the tree, repair with margins, and detailed route of every net along its guide.
 # Sign-off and the hand-off views read its final database.
-$(eval $(call eco_round_rules,eco_trim,array-eco-trim,$(ARRAY_BUILD)/stamps/eco_close.done,$(ARRAY_eco_close_RESULTS),5_5_eco_trim))
+$(eval $(call eco_round_rules,eco_trim,array-eco-trim,$(ARRAY_BUILD)/stamps/eco_close.done,$(ARRAY_eco_close_RESULTS),5_5_eco_trim, \
+  flow/common/spef_subset.py))
 
 # Placed timing of the array, written to the base variant's logs
 .PHONY: array-place-timing
