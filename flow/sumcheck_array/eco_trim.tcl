@@ -397,7 +397,12 @@ proc restore_extraction {} {
   read_spef $subset
   progress "extraction read back for [llength $keep] nets whose pins did not change"
 }
-# At most four more repairs; the round goes on with what the last reading gives
+# Each pass reads the extraction back and ends when setup and hold keep 10 ps; otherwise it
+# repairs setup and hold again, and the next pass reads back again. At most five passes; the
+# round goes on with what the last reading gives. On the first round's layout the third pass read
+# +10.7 ps, and the route then left +1.2 ps, where the changed nets' estimates gave way to their
+# routes. A repair of slew in each pass changed nothing there (24 far-end slews that it does not
+# mend), and a setup margin of 20 ps in place of 15 ps read only +1.4 ps after four passes.
 for {set pass 1} {$pass <= 5} {incr pass} {
   restore_extraction
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -410,9 +415,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   repair_timing -hold -hold_margin 15 -verbose
 }
 
-# Pins that the repair leaves over their slew limit, on a route much longer than placement
-# estimates (place24079/A at 0.323 ns against 0.32 ns, driven 144 um away along a route with
-# 48 fF of wire): a buffer halfway between driver and pin drives the pin alone.
+# Pins that the repair leaves over 85% of the cells' 0.32 ns slew limit, at the far end of a long
+# net, which the repair judges by its driver (place24063/A at 0.307 ns on the first round's
+# layout, 146 um from its driver): a buffer halfway between driver and pin drives the pin alone.
+# The tighter limit holds in this session only; the tiles' inputs keep their own 80 ps.
+set_max_transition [expr {0.85 * 320}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 3
 set text [sta::redirect_string_end]
@@ -422,6 +429,10 @@ foreach line [split $text "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
+  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+    progress "slew: port $name over 85% of its limit, left to the port's own buffer"
+    continue
+  }
   if {$pin eq ""} {
     error "eco_trim: slew over its limit on $name, which is no instance pin"
   }
@@ -458,12 +469,30 @@ if {[info exists ::env(ECO_TRIM_REPAIR_ONLY)] && $::env(ECO_TRIM_REPAIR_ONLY) ==
   exit
 }
 
+# A cell that kept its place and changed only its threshold voltage flavour (the masters' names
+# differ only in the _L, _R or _SL ending) stays where it is: the kit's three flavours of a cell
+# have the same outline and the same pin and obstruction shapes on every routing layer. Its nets
+# are routed again all the same: with their wires kept, the route stopped with DRT-1231 on
+# u_bank_ctrl_5.write_data_q[116]/SE, 40% into its first pass.
+proc same_place {inst} {
+  global before
+  if {![dict exists $before [$inst getName]]} {
+    return 0
+  }
+  lassign [dict get $before [$inst getName]] location master
+  set flavourless {_ASAP7_75t_(L|R|SL)$}
+  return [expr {$location eq [$inst getLocation]
+    && [regsub $flavourless $master {}] eq [regsub $flavourless [[$inst getMaster] getName] {}]}]
+}
+proc unchanged_cell {inst} {
+  global before
+  return [expr {[same_place $inst] && [lindex [dict get $before [$inst getName]] 1] eq [[$inst getMaster] getName]}]
+}
+
 # Place the new and resized cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]
-      && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[same_place $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -479,10 +508,13 @@ foreach inst $locked {
 # Collect the nets of new, moved and resized cells, and every net whose pins changed
 set nets {}
 set changed_cells 0
+set flavour_swaps 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]
-      && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[unchanged_cell $inst]} {
     continue
+  }
+  if {[same_place $inst]} {
+    incr flavour_swaps
   }
   incr changed_cells
   foreach iterm [$inst getITerms] {
@@ -503,7 +535,7 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
-progress "$changed_cells new, moved or resized cells, [dict size $nets] nets to route"
+progress "$changed_cells new, moved or resized cells, [dict size $nets] nets to route; $flavour_swaps of the cells changed flavour only"
 
 # Rip up each changed net and remove its guides, and let the global router route the nets without
 # a guide, as the first round does (eco_close.tcl)
@@ -537,18 +569,28 @@ if {[llength $unguided] > 0} {
 # unrouted, the first pass went through (11,431 nets besides the changed ones on the first round's
 # layout). ECO_TRIM_FULL_ROUTE=1 takes the wires off every net instead, which routes clean but
 # moves every net.
+# The clock nets of those cells go too. Kept, u_bank_ctrl_5.write_data_q[116]/SE had no access
+# point again (DRT-1231) once its scan enable net was routed beside its kept clock wire. Routed
+# again, the clock leaves of the digest port registers moved by up to 12 ps, and the scan hop
+# between two of them kept 0.8 ps of hold at FF at sign-off.
 set neighbours {}
+set clock_neighbours 0
 dict for {name net} $nets {
   foreach iterm [$net getITerms] {
     foreach other [[$iterm getInst] getITerms] {
       set other_net [$other getNet]
-      if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}
-          && ![dict exists $nets [$other_net getName]]} {
-        dict set neighbours [$other_net getName] $other_net
+      if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}
+          || [dict exists $nets [$other_net getName]] || [dict exists $neighbours [$other_net getName]]} {
+        continue
+      }
+      dict set neighbours [$other_net getName] $other_net
+      if {[$other_net getSigType] eq "CLOCK"} {
+        incr clock_neighbours
       }
     }
   }
 }
+progress "$clock_neighbours clock nets among the [dict size $neighbours] nets of the changed nets' cells"
 if {[info exists ::env(ECO_TRIM_FULL_ROUTE)] && $::env(ECO_TRIM_FULL_ROUTE) == 1} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
