@@ -176,10 +176,20 @@ These cases were found by reading the sign-off results of both levels as a block
    * - C10
      - Every repair on estimated nets was undone by the route that followed: the first round's +0.2 ps became -25.4 ps, and the second round's +13.6 ps, read on the extracted parasitics of all unchanged nets, became -21.4 ps and then -17.9 ps. A route of only the changed nets, which would keep the others' parasitics, stops with DRT-1231 on u_bank_ctrl_5.write_data_q[116]/SE, also with the local nets beside every changed pin rerouted; a full route after a stopped one in the same session stays at 1,845 shorts.
      - serious
-     - None yet. The second round reads the extracted parasitics and routes the whole top along its guides. The worst paths run from the stream load's word_valid and word_rank through a select net of 88 loads into bank controller 0's write data registers; splitting such nets by location ahead of the route, so that a route moves their far loads less, is the next step, and the pin access failure of the changed-nets route is not understood.
-     - runs/eco_trim.rst. Not closed: setup -17.9 ps at SS.
+     - The loss came from the repair, not the route: the repair estimates every net that it touches, the nets of the cells it resizes too, and the estimates run far short of the extraction on long nets (+56 ps against -24 ps on the worst paths with every net estimated). With the extraction read back for every net whose pins did not change, v3's +13.6 ps reads -19.6 ps. The second round now reads the extraction back after each repair and repairs again until setup and hold keep 10 ps on it (+10.7 ps after three passes), and routes the changed nets together with every other net of their cells, which passes pin access, among the kept wires of all other nets.
+     - Sign-off of the second round at commits 3101330 and 1668bb0 (runs/eco_trim.rst): setup met at every corner in both modes.
    * - C11
-     - Twenty of tile 4's digest inputs, among bits 196 to 255, sit at the top of its west edge, in an 8 um channel that has no rows, with the tiles against the core's top edge: every driver stands about 100 um below the pins, and the nets reach 0.20 to 0.24 ns against the pins' 80 ps. A buffer asked for 2 um from the pin was legalized 100 um below it.
+     - Twenty of tile 4's digest inputs, among bits 196 to 255, reached 0.20 to 0.24 ns against the pins' 80 ps. Their drivers stood about 100 um below the pins, since the channel beside them has no rows, and a buffer asked for 2 um from a pin was legalized 100 um below it.
      - serious
-     - None in this layout. Moving these pins in the tile's pin plan, leaving rows in the channels or above the tiles, or routing the 20 nets on M5 to M7, needs the tile or the top's floorplan to be built again.
-     - runs/eco_trim.rst. Not closed.
+     - The drivers were the ends of chains of hold buffers, wire buffers and inverters (60 cells) that the base flow had put into those 20 bits of the hop from tile 3 to tile 4. The hop needs no cell: each tile's digest output faces the next tile's input across the 8 um channel, and the hops without a chain have 63 to 74 ps of hold slack. The second round joins each chained pin straight to tile 3's output and removes the chain, and stops if any such pin keeps less than 30 ps of hold slack (49.0 ps worst).
+     - Sign-off of the second round at commits 3101330 and 1668bb0 (runs/eco_trim.rst): no tile input over its limit.
+   * - C12
+     - After the second round's route of commit 3101330, two cell inputs reached 0.3354 ns and 0.3264 ns against 0.32 ns at SS, at the far ends of nets of 146 and 211 um; one was at 0.307 ns on the first round's layout already. The repair judges such a net by its driver, and a net routed again moves its far-end slew by several per cent.
+     - minor
+     - The round buffers halfway any pin over 85% of the limit on the read-back extraction (six pins).
+     - Sign-off at commit 1668bb0 (runs/eco_trim.rst): no pin over its slew limit.
+   * - C13
+     - Hold at the top is met by 0.6 to 0.8 ps at FF, on the scan hop between two of the digest port registers, since the second round routes the clock leaves of the cells on changed nets again and their arrivals move by up to 12 ps. Keeping those clock wires, or the wires of cells that changed flavour only, stopped the route with DRT-1231 on u_bank_ctrl_5.write_data_q[116]/SE.
+     - minor
+     - None yet: the hold aim of +3 ps is not reached. A hold margin for the leaves that the route moves, or the reason for that pin's lost access point, is the next step.
+     - runs/eco_trim.rst. Open as an aim; hold is met.

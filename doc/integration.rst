@@ -105,17 +105,17 @@ The budgets count from the mean clock arrival at the block's own registers, not 
 The constraints take as reference the register whose clock arrival lies nearest that mean at each corner (at_mean_arrival), and the tiles and SRAMs are left out of the mean.
 An input with 447 ps must therefore be valid by 447 ps after the clock reaches the block's registers, and must not change before the clock reaches them.
 An output with 447 ps leaves your logic 447 ps before the next edge at the block's registers.
-The top's sign-off at commit 71d92ab, on the database of the closing ECO's second round (runs/eco_trim.rst), reports these mean arrivals from the clock pins:
+The top's sign-off at commit 1668bb0, on the database of the closing ECO's second round (runs/eco_trim.rst), reports these mean arrivals from the clock pins:
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
 =======  ===========  ===========  ===========
-clk      464.6        354.8        294.0
-hclk     119.7        87.8         71.0
+clk      467.7        357.6        296.6
+hclk     119.9        87.9         71.1
 =======  ===========  ===========  ===========
 
 Balance your clock tree so that the block's clk pin receives its edge earlier than your own registers by this insertion delay, and the budgets then apply as written.
-If clk reaches the block at the same time as your registers, every input must hold for about 465 ps at SS and 294 ps at FF after your edge, and every output arrives that much later.
+If clk reaches the block at the same time as your registers, every input must hold for about 468 ps at SS and 297 ps at FF after your edge, and every output arrives that much later.
 
 The hand-off constraints in build/views_handoff/ (sumcheck_array_func_slow.sdc and the five like it) give the figure for the final layout.
 They write each port delay as a plain number from the ideal edge at the clock pin, with the reference register's arrival at that corner added, late for -max and early for -min.
@@ -184,19 +184,14 @@ Read with the present slow view, the same layout gave -36.2 ps of setup at SS an
 Open items
 ----------
 
-The block is not signed off.
-The items below stand in the README, section Status, and in signoff/pending.
+Both levels pass sign-off (SIGNOFF PASS), but the block is not released.
+The items below stand in the README, section Status.
 
 ==================================  ===================================================  =========================
 Item                                Figure                                               Recorded in
 ==================================  ===================================================  =========================
-Setup at SS                         -17.9 ps after the closing ECO's second round, 19   runs/eco_trim.rst
-                                    endpoints: the stream load's word_valid and
-                                    word_rank into bank controller 0's write data
-Slew                                13 of tile 4's digest inputs up to 0.2028 ns         runs/eco_trim.rst
-                                    against 80 ps, about 100 um from any row
-Flat timing                         -17.9 ps of setup at SS in func mode, the same       runs/eco_trim.rst
-                                    miss; hold met in every session
+Setup and hold margins at the top   +2.5 ps of setup at SS and +0.6 ps of hold at FF,    runs/eco_trim.rst
+                                    under the aims of +10 ps and +3 ps
 End-to-end ``make signoff``         Parts run one by one on the build of the empty-build runs/eco_trim.rst
                                     run at fb29170, not as one command
 SRAM timing views                   Typical only, 10% derate at SS and FF                README, Status

@@ -10,7 +10,7 @@ Results
 -------
 
 The fold window binds at both levels.
-At the tile it is 0.681 mW (4.5%) above the evaluation window, and at the array 13.61 mW (6.1%) above it.
+At the tile it is 0.681 mW (4.5%) above the evaluation window, and at the array 14.03 mW (6.3%) above it.
 The committed [power] window can stay as it is.
 
 ==========  ==========  ==========  ==========  =========  ========  =========  ========  ========
@@ -18,16 +18,16 @@ Level       Window      Start (ns)  End (ns)    Total mW   Internal  Switching  
 ==========  ==========  ==========  ==========  =========  ========  =========  ========  ========
 tile        fold        2,993.71    3,393.78    15.656     9.860     5.779      0.017     0
 tile        evaluation  1,089.71    2,874.82    14.975     9.515     5.443      0.017     0
-array       fold        2,993.71    3,393.78    235.523    16.936    13.280     0.062     205.555
-array       evaluation  1,089.71    2,874.82    221.913    14.340     7.707     0.064     199.825
+array       fold        2,993.71    3,393.78    235.605    17.090    13.199     0.071     205.577
+array       evaluation  1,089.71    2,874.82    221.576    14.106     7.594     0.073     199.830
 ==========  ==========  ==========  ==========  =========  ========  =========  ========  ========
 
 All figures are at the typical corner (TT) in func mode, with clk at 0.893 ns, and every run annotated 100% of the pins.
 At the array the total is the cells' internal, switching and leakage power plus the power added for the macros: each of the eight tiles at its own level's figure for the same window, and each of the 16 SRAMs at the specification's 5 mW.
 The macros column also holds the switching power at the macros' pins (0.31 mW in the fold window, 0.02 mW in the evaluation window), which the switching column already counts.
 
-Of the array's 13.61 mW difference, 5.44 mW comes from the tiles (8 times 0.680 mW) and 8.17 mW from the top's own cells (30.28 mW against 22.11 mW).
-The top's switching power falls from 13.28 mW to 7.71 mW in the evaluation window, while its clock power is the same in both (7.32 mW).
+Of the array's 14.03 mW difference, 5.45 mW comes from the tiles (8 times 0.681 mW) and 8.59 mW from the top's own cells (30.36 mW against 21.77 mW).
+The top's switching power falls from 13.20 mW to 7.59 mW in the evaluation window, while its clock power is the same in both (7.50 mW).
 
 Digest activity
 ---------------
@@ -54,12 +54,12 @@ array_eval   ``signoff run build/power_windows/eval/sumcheck_array.toml --only p
 Each configuration is a copy of the committed one with from_ns and to_ns naming the window's FIGURE lines (eval_window_start_ns and eval_window_end_ns for the evaluation window).
 The array's copies add ``macro_mw.sumcheck_tile`` under [power] with the tile run's figure of that window.
 The tile's fold copy equals the committed file, and the array's fold copy differs only by that line, whose value (15.6556 mW) is the one that the array's sign-off already takes from the tile's own run.
-The array fold figure, 235.523 mW, equals that sign-off's.
+The array fold figure, 235.605 mW, equals that sign-off's (235.6 mW at commit 1668bb0).
 
-The databases were the tile's eco/6_final.odb (sha256 74bec704...) and the array's eco_vt/6_final.odb (sha256 abd406df...), which are the ones in the current sign-off reports.
-The runs were made at commit a484ec0.
-The commit moved to 05d9406 while they ran, and that change touches no RTL, bench, configuration or database that the power check reads.
-Each tile run took about 7.5 minutes and each array run about 3.5 minutes, 22 minutes in all with two threads.
+The databases were the tile's eco/6_final.odb (sha256 74bec704...) and the array's eco_trim/6_final.odb of the closing ECO's second round (sha256 ebcb6b8c...), the ones that the current sign-off reports read.
+The runs were made at commit 1668bb0, beside the top's sign-off.
+Each tile run took about 5 minutes and each array run about 3 minutes, 16 minutes in all with two threads.
+The earlier runs, on the databases of commit 6dc1477, gave the same tile figures and 235.523 mW against 221.913 mW at the array.
 
 ::
 
@@ -69,7 +69,7 @@ Each tile run took about 7.5 minutes and each array run about 3.5 minutes, 22 mi
    SIGNOFF PARTIAL sumcheck_tile (not signed off): 1 passed; not run: ...
 
    sumcheck_tile: the fold window binds, 15.656 mW against 14.975 mW on the eval window, 0.681 mW (4.5%) higher
-   sumcheck_array: the fold window binds, 235.523 mW against 221.913 mW on the eval window, 13.610 mW (6.1%) higher
+   sumcheck_array: the fold window binds, 235.605 mW against 221.576 mW on the eval window, 14.029 mW (6.3%) higher
 
 Rerunning the comparison
 ------------------------

@@ -37,6 +37,8 @@ array, same run, closing ECO         fb29170         sign-off          -25.4    
 array, ECO second round, full route  e3fbf51         sign-off          -21.4      -274      met       0         0       n/a                  eco_trim.rst
 array, second round, tile inputs     71d92ab         sign-off          -17.9      -132      +11.6     0         0       6,547                eco_trim.rst
 tile, sign-off with record           e3fbf51         sign-off          +28.7      0         +6.0      0         0       3,734                eco_trim.rst
+array, extraction read back, v4      3101330         sign-off          +1.2       0         +0.8      0         0       6,539                eco_trim.rst
+array, halfway buffers, PASS         1668bb0         sign-off          +2.5       0         +0.6      0         0       6,539                eco_trim.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

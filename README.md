@@ -3,15 +3,14 @@
 Shandur-SC is the prover core of a verifiable-computation accelerator: a GKR sumcheck prover for one layer of a regular arithmetic circuit over the field of the Mersenne prime 2^31 - 1, in ASAP7 at 1.12 GHz.
 Eight identical hardened tiles (level `sumcheck_tile`) compute the equality factors, round sums and folds, and the top (level `sumcheck_array`) holds sixteen 256 x 128 SRAMs, their bank controllers, a 256-bit AXI4-Stream load and unload port, the adder tree over the tiles' round sums and an AHB-Lite register port.
 
-The design is **not signed off**.
-The tile passes `signoff` (SIGNOFF PASS, 27 checks, with its figures recorded in runs/signoff.csv by a run started at commit e3fbf51, whose tile inputs are those of fb29170; runs/eco_trim.rst).
-The top does not pass: after the closing ECO's second round (commit 71d92ab) its sign-off misses setup by 17.9 ps at SS on 19 endpoints, and 13 of tile 4's digest inputs miss their 80 ps slew limit (0.2028 ns worst), pins that no cell can reach in this floorplan; hold, port register skew, clock pin slew, DRC, LVS, IR and power pass.
-Both levels' flows from synthesis to the first round of the closing ECO last ran from an empty build in `make signoff` at commit fb29170 (runs/signoff_clean.rst); the second round, the sign-off of both levels and the run's last part ran at commit 71d92ab on that build, whose earlier stages' inputs had not changed.
+Both levels pass `signoff`: the tile with SIGNOFF PASS, 27 checks, in a run started at commit e3fbf51 whose tile inputs are those of fb29170, and the top with SIGNOFF PASS, 29 checks, at commit 1668bb0 on the database of the closing ECO's second round (runs/eco_trim.rst).
+The block is still **not released**: `make signoff` has not run as one command from an empty build at this layout, and the top's margins are thin (setup +2.5 ps at SS, hold +0.6 ps at FF) against the aims of +10 ps and +3 ps.
+Both levels' flows from synthesis to the first round of the closing ECO last ran from an empty build in `make signoff` at commit fb29170 (runs/signoff_clean.rst); the second round, the top's sign-off and the run's last part ran at commit 1668bb0 on that build, whose earlier stages' inputs had not changed.
 The top's earlier SIGNOFF PASS (commit 6dc1477) was read through tile views that left out the derates and the input edge; through corrected views the same layout missed setup by 36.2 ps.
 
 ![Routed array](runs/array.png)
 
-The picture is the top after the closing ECO's second round, drawn by scripts/layout_picture.py from its GDS at commit 71d92ab with the front-end layers and M6 and above left out (runs/eco_trim.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
+The picture is the top after the closing ECO's second round, drawn by scripts/layout_picture.py from its GDS at commit 1668bb0 with the front-end layers and M6 and above left out (runs/eco_trim.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
 
 ## Targets and results
 
@@ -26,23 +25,23 @@ The picture is the top after the closing ECO's second round, drawn by scripts/la
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die (6,620 um2), 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
 | Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside | size check of the top's sign-off run (runs/array_signoff.txt) |
 | Tile views against flat timing | agree on boundary paths | the old views read 46.9 ps of setup and 6.5 ps of hold better than flat timing on the worst paths, all accounted for; the new views carry the derates and an 80 ps input edge, about 10 ps harder than flat timing on input setup | runs/boundary_timing.rst |
-| Top sign-off | SIGNOFF PASS | not signed off: slack and electrical open (below, in `signoff/pending`); the run's verdict line reads FAIL, since it read the pending rows for clocks and the record before they were removed, while no clock or record item failed; every other check passes, DRC and LVS among them | runs/eco_trim.rst (commit 71d92ab) |
-| Top's layout | routed, GDS | routed by the flow and again by both rounds of the closing ECO with no router violation, GDS with the tiles merged | runs/eco_trim.rst |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks, with its 20 figures recorded in runs/signoff.csv | runs/eco_trim.rst, runs/eco_trim_signoff.txt (commit 1668bb0) |
+| Top's layout | routed, GDS | routed by the flow and again by both rounds of the closing ECO with no router violation (the second round's changed nets and the other nets of their cells among the kept wires), GDS with the tiles merged | runs/eco_trim.rst |
 | Top placed timing | WNS no worse than -45 ps at SS | -62.2 ps with the derated tile views (-1.4 ps under the old views) | runs/array_reflow.rst |
-| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup -17.9 ps at SS (19 endpoints, TNS -0.132 ns), from the stream load's word_valid and word_rank into bank controller 0's write data registers; met at TT and FF; hold met in both modes, +14.0 ps at FF in func mode and +11.6 ps in shift mode | runs/eco_trim.rst |
-| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | port register skew 39.5 ps at SS; clock pin slew 51.6 ps | runs/eco_trim.rst |
-| Top slew | 0.32 ns; 0.08 ns at the tile inputs | 13 pins over at SS, all tile 4 digest inputs, up to 0.2028 ns; no cell input over 0.32 ns | runs/eco_trim.rst |
-| Flat timing, both levels | met | func setup -17.9 ps at SS, the top's own miss; met at FF and in shift mode; hold +22.4 ps at SS and +5.8 ps at FF in func mode, +21.0 ps and +5.8 ps in shift mode | runs/eco_trim.rst |
-| Timing reports | func and shift at SS, TT and FF, by level and flat | tile met everywhere; top and flat miss setup only at SS in func mode (-17.9 ps), and meet hold everywhere (+11.6 ps at FF in shift mode by the tile's views, +5.8 ps flat) | runs/timing_summary.rst, at commit 71d92ab |
-| Top IR share | 2.0% at virus power | 1.753% worst rail (12.3 mV) | runs/eco_trim.rst |
-| Array power | | 235.8 mW on the virus fold window, 205.6 mW of it in the eight tiles and sixteen SRAMs | runs/eco_trim.rst |
-| Static IR per tile instance | 3% at 1.25 times virus power | 1.677% VDD (u_tile_0), 1.369% VSS (u_tile_7), on one flat grid of the top and the eight tiles | runs/ir_instances.rst, latest run after the top's sign-off at commit 71d92ab |
-| Virus power window | the higher of evaluation and fold | fold, by 4.5% at the tile and 6.1% at the array (235.5 against 221.9 mW) | runs/power_windows.rst, on the databases of commit 6dc1477 |
+| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup +2.5 ps at SS (u_command_crossing.point[203] into tile 0's operand input), +170.1 ps at TT, +237.4 ps at FF; hold +0.6 ps at FF in both modes, on a scan hop between two digest port registers; under the aims of +10 ps and +3 ps | runs/eco_trim.rst |
+| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | port register skew 39.9 ps at SS; clock pin slew 57.4 ps | runs/eco_trim.rst |
+| Top slew | 0.32 ns; 0.08 ns at the tile inputs | no pin over; worst tile input 62.1 ps at SS (u_tile_4/opnd_in_data[10]) | runs/eco_trim.rst |
+| Flat timing, both levels | met | met in all four sessions: func setup +3.7 ps at SS and +223.6 ps at FF, hold +22.4 ps at SS and +0.6 ps at FF; shift setup +378.5 ps and +624.3 ps, hold +20.3 ps and +0.6 ps | runs/eco_trim.rst, make own-checks at commit 1668bb0 |
+| Timing reports | func and shift at SS, TT and FF, by level and flat | met everywhere at every level: the top by the tile's views +2.5 ps of setup at SS in func mode and +0.6 ps of hold at FF, flat +3.7 ps and +0.6 ps, the tile +28.7 ps and +6.0 ps | runs/timing_summary.rst, at commit 1668bb0 |
+| Top IR share | 2.0% at virus power | 1.753% worst rail (VSS, 12.3 mV), 1.597% VDD | runs/eco_trim.rst |
+| Array power | | 235.6 mW on the virus fold window, 205.6 mW of it in the eight tiles and sixteen SRAMs | runs/eco_trim.rst |
+| Static IR per tile instance | 3% at 1.25 times virus power | 1.677% VDD (u_tile_0), 1.369% VSS (u_tile_7), on one flat grid of the top and the eight tiles | runs/ir_instances.rst, latest run after the top's sign-off at commit 1668bb0 |
+| Virus power window | the higher of evaluation and fold | fold, by 4.5% at the tile and 6.3% at the array (235.6 against 221.6 mW) | runs/power_windows.rst, on the databases of commit 1668bb0 |
 | Operand bus multicycle path | proven | proven for all time by PDR and k-induction in all eight bank controllers | make operand-bus-proof |
 | Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_close.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
 
-The top's sign-off figures come from its sign-off at commit 71d92ab on the database of the closing ECO's second round, and the tile's from its sign-off started at commit e3fbf51 (runs/eco_trim.rst); both levels' flows up to the first round last ran from an empty build in `make signoff` at commit fb29170 (runs/signoff_clean.rst). The rows naming other records come from the runs named in the last column, on the flow's routed database of the same layout before the closing ECO (runs/array_reflow.rst) or on earlier layouts where the record says so.
+The top's sign-off figures come from its sign-off at commit 1668bb0 on the database of the closing ECO's second round, and the tile's from its sign-off started at commit e3fbf51 (runs/eco_trim.rst); both levels' flows up to the first round last ran from an empty build in `make signoff` at commit fb29170 (runs/signoff_clean.rst). The rows naming other records come from the runs named in the last column, on the flow's routed database of the same layout before the closing ECO (runs/array_reflow.rst) or on earlier layouts where the record says so.
 
 ## Status
 
@@ -60,16 +59,15 @@ Closed:
 - RTL freeze, declared below.
 - CI (`make ci`) passed in a clean clone at commit 71d92ab in 35 minutes, two cores a job, beside the closing ECO's route, and at commit 0973f18 in 22 minutes; the later commit changes this line only.
 - Port register skew and clock pin slew at the top, met by the closing ECO's second round, which measures skew as sign-off does (doc/design_review.rst, C9).
-- `make scripts-fail` ran as a whole at commit 71d92ab: every own script failed on its bad input.
+- The top's sign-off: SIGNOFF PASS at commit 1668bb0 (29 checks, figures recorded). The closing ECO's second round found the causes of its last misses (doc/design_review.rst, C10 to C12): the repair's own estimates on the nets of the cells that it resized, which it now checks against the extraction read back after each repair; the base flow's buffer chains in 20 digest hops from tile 3 to tile 4, now taken out; and far-end slews on long nets, now buffered halfway from 85% of the limit. Its route keeps the wires of every net outside the cells that the changed nets reach, about 38,500 of the top's 51,400 signal nets.
+- Flat timing of both levels together, met in all four sessions (func and shift at SS and FF), so `signoff/pending` is empty.
+- The virus power windows on the final databases: the fold window binds at both levels (runs/power_windows.rst).
+- `make scripts-fail` ran as a whole at commit 1668bb0: every own script failed on its bad input, the SPEF subset that the closing ECO reads back among them.
 
-Open (the failing items stand in `signoff/pending` with their figures):
-- The top misses setup by 17.9 ps at SS on 19 endpoints after the closing ECO's second round, against 25.4 ps on 46 after its first: the stream load's word_valid and word_rank through a select net of 88 loads into bank controller 0's write data registers. Each round met setup on the parasitics that it read (+0.2 ps and +13.6 ps), and the full route along the guides that follows each lost it; a route of the changed nets alone, which would keep the other nets' parasitics, stops with DRT-1231 (doc/design_review.rst, C10).
-- 13 of tile 4's digest inputs miss their 80 ps slew limit (0.2028 ns worst): they sit at the top of the tile's west edge, in an 8 um channel without rows, with the tiles against the core's top edge, so that every driver stands about 100 um below them (C11). Moving those pins, leaving rows there, or routing the 20 nets on M5 to M7 needs the tile or the top's floorplan built again.
-- Flat timing of the second round's database fails on the same setup miss (-17.9 ps at SS in func mode) and passes its other three sessions, with hold met across the tile boundary (+5.8 ps at FF).
-- `make signoff` did not run as one command at the final layout. Its parts ran one by one at commits e3fbf51 and 71d92ab on the build of the empty-build run at commit fb29170, whose stages up to the first round of the closing ECO had unchanged inputs: the tile's sign-off, the second round, the top's sign-off, and then the own scripts, the hand-off views and the timing reports, side by side as `make signoff` runs them (every own script passed except flat timing, on the same setup miss; the 18 timing sessions finished; the hand-off views of both levels were written in full, from the second round's database). A run from an empty build takes about six hours on this machine.
-- The top's sign-off run read the pending rows for the clock figures and the record, which its own results made obsolete, and its verdict line reads FAIL on them; the rows are removed, and no clock or record item failed. Run again with the rows removed (`signoff run signoff/sumcheck_array.toml --only clocks,record`), clocks passes all 16 items; record gave an error there, since the one check that ran gives no figure to compare, so the record check has not been seen to pass on this layout.
-- The virus power windows (evaluation against fold) were last measured on the databases of commit 6dc1477, not on the closing ECO's; the top's sign-off power on the fold window moved from 235.5 to 235.8 mW since.
-- Release 1.0 is not cut, since `signoff run --release` needs nothing pending.
+Open (nothing stands in `signoff/pending`):
+- Margins: the top meets setup by 2.5 ps at SS and hold by 0.6 ps at FF, flat timing by 3.7 ps and 0.6 ps, against the aims of +10 ps and +3 ps; port register skew (39.9 ps against 44.65 ps) is 10.6% under its limit, and clock pin slew (57.4 ps against 60 ps at TT) 4.3% under it, short of the 5% aim. The hold figure is a scan hop between two digest port registers, whose clock leaves the second round routes again (C13); keeping those clock wires, or the wires of cells that changed flavour only, stopped the route with DRT-1231 on one scan enable pin.
+- `make signoff` did not run as one command at the final layout. Its parts ran one by one on the build of the empty-build run at commit fb29170, whose stages up to the first round of the closing ECO had unchanged inputs: the tile's sign-off at e3fbf51, and at 1668bb0 the second round, the top's sign-off and then the own scripts, the hand-off views and the timing reports, as `make signoff` runs them. A run from an empty build takes about six hours on this machine, over the five that the closure asks for.
+- Release 1.0 is not cut: it is to be cut from a clean `make signoff` run. `signoff run --release` was run on both levels on the present databases (runs/eco_trim.rst, Release bars).
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
 - The top's hand-off Liberty keeps as written the constraints that stand under an exception or cross clocks (rst_n, hresetn and the scan ports among them), and every output arc of both levels' views drives a lumped load without derates, which the level above applies.
 - Capture mode (scan_mode high, scan_en low) has no timing mode at sign-off.
@@ -88,7 +86,7 @@ Only a run of `signoff` that ends in SIGNOFF PASS at every level signs the desig
 | `make signoff` | Every level from the committed files to GDS, the tile's sign-off beside the top's flow and closing ECO, then `signoff` on the top, and then the project's own scripts, the hand-off views and the timing reports side by side; `SIGNOFF_RECORD=1` writes both levels' figures to `runs/signoff.csv` |
 | `make array-final` | The top through routing and GDS on the tile's views, under `build/sumcheck_array`; `array-place`, `array-cts` and `array-grt` stop earlier |
 | `make array-eco-close` | The closing ECO's first round on the routed top (clock buffers ahead of the earliest port registers, slew, setup and hold repair on the flow's parasitics and placement estimates, then detailed route of the whole top along its global route), part of `make signoff` |
-| `make array-eco-trim` | The closing ECO's second round, on the first round's extracted parasitics: the latest port registers moved one level up the clock tree, slew, setup and hold repair with margins, a buffer halfway along any net that stays over its slew limit, and detailed route of the whole top along its global route; part of `make signoff`, and sign-off and the hand-off views read its database |
+| `make array-eco-trim` | The closing ECO's second round, on the first round's extracted parasitics: the base flow's buffer chains taken out of the digest hops, the latest port registers moved one level up the clock tree, slew, setup and hold repair with margins, read against the extraction of every unchanged net after each repair and repeated until it holds, a buffer halfway along any net over 85% of its slew limit, and detailed route of the changed nets and the other nets of their cells among the kept wires; part of `make signoff`, and sign-off and the hand-off views read its database |
 | `make array-place-timing` | The top's placed timing at SS |
 | `make array-bumps` | The bump feed points for the top's sign-off, written to `signoff/sumcheck_array.bumps.toml` |
 | `make array-grid-check` | The top's grid alone with estimated loads |
