@@ -240,7 +240,9 @@ with nothing in signoff/pending:
 - ``signoff run signoff/sumcheck_tile.toml --release -j 4 --out build/release/sumcheck_tile``:
   SIGNOFF PASS sumcheck_tile, 28 checks passed, the record check comparing all 20 figures with
   runs/signoff.csv.
-- RELEASE_ARRAY_LINE
+- ``signoff run signoff/sumcheck_array.toml --release -j 8 --out build/release/sumcheck_array``:
+  SIGNOFF PASS sumcheck_array, 30 checks passed, the record check comparing all 22 figures with
+  runs/signoff.csv.
 
 The release is not cut from these runs: it is to be cut from a ``make signoff`` run from an empty
 build, which has not run at this layout.

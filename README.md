@@ -57,7 +57,7 @@ Closed:
 - IR drop per tile instance on one flat grid of the top and the eight tiles, every cell at its own virus power (`make ir-instances`), which replaced the sum of the two levels' drops. The fold window of the virus run binds for power at both levels.
 - `make views` writes the hand-off views of both levels, `make timing-reports` the setup and hold reports of every level, mode and corner, and doc/integration.rst is the integration guide.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit 71d92ab in 35 minutes, two cores a job, beside the closing ECO's route, and at commit 0973f18 in 22 minutes; the later commit changes this line only.
+- CI (`make ci`) passed in a clean clone at commit 7e79079 in 13 minutes, two cores a job, beside the top's release run; the later commits change only documents.
 - Port register skew and clock pin slew at the top, met by the closing ECO's second round, which measures skew as sign-off does (doc/design_review.rst, C9).
 - The top's sign-off: SIGNOFF PASS at commit 1668bb0 (29 checks, figures recorded). The closing ECO's second round found the causes of its last misses (doc/design_review.rst, C10 to C12): the repair's own estimates on the nets of the cells that it resized, which it now checks against the extraction read back after each repair; the base flow's buffer chains in 20 digest hops from tile 3 to tile 4, now taken out; and far-end slews on long nets, now buffered halfway from 85% of the limit. Its route keeps the wires of every net outside the cells that the changed nets reach, about 38,500 of the top's 51,400 signal nets.
 - Flat timing of both levels together, met in all four sessions (func and shift at SS and FF), so `signoff/pending` is empty.
@@ -67,7 +67,7 @@ Closed:
 Open (nothing stands in `signoff/pending`):
 - Margins: the top meets setup by 2.5 ps at SS and hold by 0.6 ps at FF, flat timing by 3.7 ps and 0.6 ps, against the aims of +10 ps and +3 ps; port register skew (39.9 ps against 44.65 ps) is 10.6% under its limit, and clock pin slew (57.4 ps against 60 ps at TT) 4.3% under it, short of the 5% aim. The hold figure is a scan hop between two digest port registers, whose clock leaves the second round routes again (C13); keeping those clock wires, or the wires of cells that changed flavour only, stopped the route with DRT-1231 on one scan enable pin.
 - `make signoff` did not run as one command at the final layout. Its parts ran one by one on the build of the empty-build run at commit fb29170, whose stages up to the first round of the closing ECO had unchanged inputs: the tile's sign-off at e3fbf51, and at 1668bb0 the second round, the top's sign-off and then the own scripts, the hand-off views and the timing reports, as `make signoff` runs them. A run from an empty build takes about six hours on this machine, over the five that the closure asks for.
-- Release 1.0 is not cut: it is to be cut from a clean `make signoff` run. `signoff run --release` was run on both levels on the present databases (runs/eco_trim.rst, Release bars).
+- Release 1.0 is not cut: it is to be cut from a clean `make signoff` run. `signoff run --release` on the present databases gave SIGNOFF PASS at both levels (tile 28 checks, top 30, each with its recorded figures compared; runs/eco_trim.rst, Release bars).
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
 - The top's hand-off Liberty keeps as written the constraints that stand under an exception or cross clocks (rst_n, hresetn and the scan ports among them), and every output arc of both levels' views drives a lumped load without derates, which the level above applies.
 - Capture mode (scan_mode high, scan_en low) has no timing mode at sign-off.
