@@ -157,7 +157,7 @@ These cases were found by reading the sign-off results of both levels as a block
      - Through the derated views, the point and configuration words that the operand bus carries from the command crossing's held registers reach the tiles 87 ps late at SS, across about 400 um at one cycle, through nets whose edges reach 260 ps.
      - serious
      - The closing ECO buffers the slow nets on the extracted parasitics (137 nets) and repairs setup with 10 ps of margin. A multicycle constraint on the words, which are held for the whole command, would need a proof of the held registers' stability while a tile takes a beat; the present proof cuts the command crossing free, and a proof with the crossing kept found a counterexample in which a tile, cut free, ends a fold before it takes the configuration beat (doc/verification.rst, Operand bus proof), so it needs an assumption proven on the tile, which is not written.
-     - The ECO's sign-off in the make signoff run of runs/signoff_clean.rst: setup misses by 25.4 ps at SS on 46 endpoints (TNS -0.382 ns), against 86.6 ps on 221 before; the operand bus from the command crossing's point registers to tiles 6 and 7 still misses by 21.3 ps, and the worst path runs from a bank controller's current_bank register to the unload's beat registers, which are clocked about 96 ps earlier. The second round (runs/eco_trim.rst) took it to -17.9 ps on 19 endpoints, the eight worst of them bank controller 0's write data registers (C10). Not closed.
+     - The ECO's sign-off in the make signoff run of runs/signoff_clean.rst: setup misses by 25.4 ps at SS on 46 endpoints (TNS -0.382 ns), against 86.6 ps on 221 before; the operand bus from the command crossing's point registers to tiles 6 and 7 still misses by 21.3 ps, and the worst path runs from a bank controller's current_bank register to the unload's beat registers, which are clocked about 96 ps earlier. The second round (runs/eco_trim.rst) took it to -17.9 ps on 19 endpoints at commit 71d92ab, and, once it read the extraction back after each repair (C10), to +2.5 ps at commit 1668bb0, where the worst path runs from the command crossing's point registers into tile 0's operand input.
    * - C7
      - The closing ECO's detailed route of its changed nets among the routed wires stopped in its third pass, about 50 minutes in, with DRT-1231 (a scan input of a round-sum register without an access point), on a net that the ECO had not touched.
      - serious
