@@ -192,4 +192,9 @@ These cases were found by reading the sign-off results of both levels as a block
      - Hold at the top is met by 0.6 to 0.8 ps at FF, on the scan hop between two of the digest port registers, since the second round routes the clock leaves of the cells on changed nets again and their arrivals move by up to 12 ps. Keeping those clock wires, or the wires of cells that changed flavour only, stopped the route with DRT-1231 on u_bank_ctrl_5.write_data_q[116]/SE.
      - minor
      - None yet: the hold aim of +3 ps is not reached. A hold margin for the leaves that the route moves, or the reason for that pin's lost access point, is the next step.
-     - runs/eco_trim.rst. Open as an aim; hold is met.
+     - runs/eco_trim.rst, and the release run at commit 4355cf9 (runs/release_run.rst), which gives the same +0.6 ps. Open as an aim; hold is met.
+   * - C14
+     - The closure asks for ``make signoff`` from an empty build within about five hours. The empty-build run at commit fb29170 took about five and a half, with one stop and restart and a detailed route of the top of 49 minutes (runs/signoff_clean.rst).
+     - minor
+     - No change to the flow: the tile's sign-off already runs beside the top's flow, and every stage's thread count is pinned. Run from a clean checkout on an otherwise idle machine, the same stages need 4 hours 30 minutes, the top's detailed route 29 minutes with the same result.
+     - The release run at commit 4355cf9 (runs/release_run.rst): every stage repeated its earlier result, and both levels pass sign-off and their release bars.

@@ -105,7 +105,7 @@ The budgets count from the mean clock arrival at the block's own registers, not 
 The constraints take as reference the register whose clock arrival lies nearest that mean at each corner (at_mean_arrival), and the tiles and SRAMs are left out of the mean.
 An input with 447 ps must therefore be valid by 447 ps after the clock reaches the block's registers, and must not change before the clock reaches them.
 An output with 447 ps leaves your logic 447 ps before the next edge at the block's registers.
-The top's sign-off at commit 1668bb0, on the database of the closing ECO's second round (runs/eco_trim.rst), reports these mean arrivals from the clock pins:
+The top's sign-off at commit 1668bb0, on the database of the closing ECO's second round (runs/eco_trim.rst), reports these mean arrivals from the clock pins; the release run's sign-off of the same layout gives the same clock figures (runs/release_run.rst):
 
 =======  ===========  ===========  ===========
 Clock    SS (ps)      TT (ps)      FF (ps)
@@ -165,6 +165,12 @@ Hand-off views
 ``make views`` writes the views into build/views_handoff/, one folder for each level, and lists them in its README.txt.
 For sumcheck_array they are the layout sumcheck_array.gds (with the tile's layout merged in), the abstract sumcheck_array.lef, the netlist sumcheck_array.v (with the tiles and SRAMs as macros), the scan chain list, and for each of the slow, typical and fast corners a timing model (sumcheck_array_slow.lib), parasitics (sumcheck_array_slow.spef) and the constraints of both modes (sumcheck_array_func_slow.sdc, sumcheck_array_shift_slow.sdc).
 The tile's views are named alike.
+Release 1.0's views come from ``make signoff`` at commit 4355cf9 (runs/release_run.rst), and their README.txt names that commit.
+
+Note that the README.txt says that all arcs of the top's models are nominal, which is wrong for their inputs.
+The top's models are written as the tile's are: write_timing_model gives nominal arcs, and every input's setup and hold constraint is then timed again with the 5% derates and an 80 ps input edge, which becomes the input's max_transition (2,824 constraints on 725 inputs at the slow corner).
+The 24 constraints of inputs under an exception or across clocks (hresetn, rst_n and the scan ports among them) keep the nominal value.
+Only the clock-to-output arcs of both levels' models are nominal, so derate those yourself where your flow times the block by its model.
 
 What rests on estimates
 -----------------------
@@ -178,21 +184,21 @@ Each view times every input's setup and hold again with the 5% derates and, for 
 The clock pin keeps an ideal edge, which leaves the view about 10 ps harder than flat timing on input setup.
 Each output arc drives a lumped load and reads up to 6.6 ps later than the distributed load of flat timing, so the top's flow gives the registers that capture tile outputs 8 ps more hold uncertainty.
 Sign-off reads the plain constraints, and flat timing is the check of that margin.
-Note that the top's recorded sign-off was made with the earlier views, which had neither derates nor the input edge.
-Read with the present slow view, the same layout gave -36.2 ps of setup at SS and 448 tile inputs over the 80 ps edge (Tile boundary timing: views against flat timing, section Fix).
+The top's flow and its sign-off read these views.
+An earlier sign-off of the top (commit 6dc1477) had read views with neither derates nor the input edge; read with the present slow view, that layout gave -36.2 ps of setup at SS and 448 tile inputs over the 80 ps edge (Tile boundary timing: views against flat timing, section Fix).
 
 Open items
 ----------
 
-Both levels pass sign-off (SIGNOFF PASS), but the block is not released.
-The items below stand in the README, section Status.
+Release 1.0 is signed off: both levels pass sign-off (SIGNOFF PASS) and its release bars in the release run (runs/release_run.rst), and nothing stands in signoff/pending.
+The items below are the open ones of the README, section Status.
 
 ==================================  ===================================================  =========================
 Item                                Figure                                               Recorded in
 ==================================  ===================================================  =========================
-Setup and hold margins at the top   +2.5 ps of setup at SS and +0.6 ps of hold at FF,    runs/eco_trim.rst
+Setup and hold margins at the top   +2.5 ps of setup at SS and +0.6 ps of hold at FF,    runs/release_run.rst
                                     under the aims of +10 ps and +3 ps
-End-to-end ``make signoff``         Parts run one by one on the build of the empty-build runs/eco_trim.rst
-                                    run at fb29170, not as one command
+Views' README.txt                   Says all arcs of the top's models are nominal; the   Hand-off views, above
+                                    inputs carry the derates and the 80 ps edge
 SRAM timing views                   Typical only, 10% derate at SS and FF                README, Status
 ==================================  ===================================================  =========================

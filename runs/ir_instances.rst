@@ -2,9 +2,9 @@ Static drop per tile instance on the flat grid
 ==============================================
 
 This record is written by hand from the runs below.
-The maps runs/ir_vdd.png and runs/ir_vss.png are now copied unchanged from the work folder of the latest run, in the own scripts after the top's sign-off at commit 1668bb0 on the database of the closing ECO's second round (runs/eco_trim.rst), and each names its run in its PNG text (Source).
+The maps runs/ir_vdd.png and runs/ir_vss.png are now copied unchanged from the work folder of the release run, in the own scripts of ``make signoff`` at commit 4355cf9 from a clean checkout (runs/release_run.rst), and each names its run in its PNG text (Source).
 
-Latest run, on the second round's database of commit 1668bb0: IR INSTANCES PASS, worst VDD drop 1.677% (11.7 mV) in u_tile_0 and worst VSS drop 1.369% (9.6 mV) in u_tile_7, against 3%; the top's own worst nodes read 2.082% on VDD and 2.032% on VSS.
+Release run at commit 4355cf9, on the same databases as the run at 1668bb0 (the top's and the tile's sign-off databases have the same MD5, 43d9f399b273 and faf527181d39), with the same table: IR INSTANCES PASS, worst VDD drop 1.677% (11.7 mV) in u_tile_0 and worst VSS drop 1.369% (9.6 mV) in u_tile_7, against 3%; the top's own worst nodes read 2.082% on VDD and 2.032% on VSS.
 On the second round's database of commit 71d92ab the same run gave the same instance figures and 2.087% on the top's VDD; on the first round's database (inside make signoff at commit fb29170, runs/signoff_clean.rst) the same run gave 1.676% and 1.369%.
 Both ECO rounds changed only cells and wires of the top's logic, so each instance's figure is within 0.011 points of the run below.
 

@@ -39,6 +39,8 @@ array, second round, tile inputs     71d92ab         sign-off          -17.9    
 tile, sign-off with record           e3fbf51         sign-off          +28.7      0         +6.0      0         0       3,734                eco_trim.rst
 array, extraction read back, v4      3101330         sign-off          +1.2       0         +0.8      0         0       6,539                eco_trim.rst
 array, halfway buffers, PASS         1668bb0         sign-off          +2.5       0         +0.6      0         0       6,539                eco_trim.rst
+tile, release run, clean checkout    4355cf9         sign-off          +28.7      0         +6.0      0         0       3,734                release_run.rst
+array, release run, clean checkout   4355cf9         sign-off          +2.5       0         +0.6      0         0       6,539                release_run.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

@@ -3,20 +3,21 @@
 Shandur-SC is the prover core of a verifiable-computation accelerator: a GKR sumcheck prover for one layer of a regular arithmetic circuit over the field of the Mersenne prime 2^31 - 1, in ASAP7 at 1.12 GHz.
 Eight identical hardened tiles (level `sumcheck_tile`) compute the equality factors, round sums and folds, and the top (level `sumcheck_array`) holds sixteen 256 x 128 SRAMs, their bank controllers, a 256-bit AXI4-Stream load and unload port, the adder tree over the tiles' round sums and an AHB-Lite register port.
 
-Both levels pass `signoff`: the tile with SIGNOFF PASS, 27 checks, in a run started at commit e3fbf51 whose tile inputs are those of fb29170, and the top with SIGNOFF PASS, 29 checks, at commit 1668bb0 on the database of the closing ECO's second round (runs/eco_trim.rst).
-The block is still **not released**: `make signoff` has not run as one command from an empty build at this layout, and the top's margins are thin (setup +2.5 ps at SS, hold +0.6 ps at FF) against the aims of +10 ps and +3 ps.
-Both levels' flows from synthesis to the first round of the closing ECO last ran from an empty build in `make signoff` at commit fb29170 (runs/signoff_clean.rst); the second round, the top's sign-off and the run's last part ran at commit 1668bb0 on that build, whose earlier stages' inputs had not changed.
+**Release 1.0.** Both levels are signed off: `make signoff` ran at commit 4355cf9 from a clean checkout with an empty build, rebuilt both levels from the committed files in 4 hours 30 minutes, and ended with SIGNOFF PASS at the tile (26 checks) and at the top (28 checks; in the clone the lock check had no locked limits to compare), flat timing passing in func and shift at SS and FF, and every own script passing (runs/release_run.rst).
+`signoff run --release` then passed at both levels on that run's databases, with the lock and the recorded figures compared (tile 28 checks, top 30).
+Every figure below comes from that run at commit 4355cf9 unless its row names another record; later commits change only documents.
+The top's margins are thin (setup +2.5 ps at SS, hold +0.6 ps at FF) against the aims of +10 ps and +3 ps; they are aims, not limits, and stay open below.
 The top's earlier SIGNOFF PASS (commit 6dc1477) was read through tile views that left out the derates and the input edge; through corrected views the same layout missed setup by 36.2 ps.
 
 ![Routed array](runs/array.png)
 
-The picture is the top after the closing ECO's second round, drawn by scripts/layout_picture.py from its GDS at commit 1668bb0 with the front-end layers and M6 and above left out (runs/eco_trim.rst): the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
+The picture is the top after the closing ECO's second round, drawn by scripts/layout_picture.py from its GDS at commit 1668bb0 with the front-end layers and M6 and above left out (runs/eco_trim.rst); the release run rebuilt the same layout, byte for byte in its DEF (runs/release_run.rst). It shows the eight tiles along the north edge, the SRAM pairs under them, and the stream and register logic along the south edge.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks and the record, with the tile bench and the outline goal; 28 checks with the same figures from an empty build at fb29170 | runs/eco_trim.rst (sign-off started at commit e3fbf51); runs/signoff_clean.rst; runs/tile_grid_signoff.rst |
+| Tile sign-off | SIGNOFF PASS | PASS in the release run, 26 checks with the tile bench and the outline goal, its 18 figures equal to the record; the release bars pass with 28 checks, the lock and all 20 recorded figures compared | runs/release_run.rst, runs/release_signoff.txt |
 | Core clock, tile | 893 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +28.7 ps at SS, hold +6.0 ps at FF, routed | runs/tile_grid_signoff.rst |
 | Tile IR share | 0.4% at virus power | 0.339% VDD, 0.331% VSS | runs/tile_grid_signoff.rst |
 | Tile power | | 15.66 mW on the virus fold window, 14.98 mW on the evaluation window | runs/power_windows.rst |
@@ -25,23 +26,23 @@ The picture is the top after the closing ECO's second round, drawn by scripts/la
 | Tile outline | 1.6 : 1 at 58% utilization | 64.7 x 102.3 um die (6,620 um2), 1.58 : 1, 60% after routing | runs/tile_route_signoff.rst |
 | Top's own logic | about 15,000 cells, at most 45,000 | 31,736 logic cells after synthesis (6,289 registers), buffers and ties aside | size check of the top's sign-off run (runs/array_signoff.txt) |
 | Tile views against flat timing | agree on boundary paths | the old views read 46.9 ps of setup and 6.5 ps of hold better than flat timing on the worst paths, all accounted for; the new views carry the derates and an 80 ps input edge, about 10 ps harder than flat timing on input setup | runs/boundary_timing.rst |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks, with its 20 figures recorded in runs/signoff.csv | runs/eco_trim.rst, runs/eco_trim_signoff.txt (commit 1668bb0) |
-| Top's layout | routed, GDS | routed by the flow and again by both rounds of the closing ECO with no router violation (the second round's changed nets and the other nets of their cells among the kept wires), GDS with the tiles merged | runs/eco_trim.rst |
+| Top sign-off | SIGNOFF PASS | PASS in the release run, 28 checks, its 20 figures equal to the record in runs/signoff.csv; the release bars pass with 30 checks, the lock and all 22 recorded figures compared | runs/release_run.rst, runs/release_signoff.txt |
+| Top's layout | routed, GDS | routed by the flow and again by both rounds of the closing ECO with no router violation (the second round's changed nets and the other nets of their cells among the kept wires), GDS with the tiles merged | runs/release_run.rst; runs/eco_trim.rst |
 | Top placed timing | WNS no worse than -45 ps at SS | -62.2 ps with the derated tile views (-1.4 ps under the old views) | runs/array_reflow.rst |
-| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup +2.5 ps at SS (u_command_crossing.point[203] into tile 0's operand input), +170.1 ps at TT, +237.4 ps at FF; hold +0.6 ps at FF in both modes, on a scan hop between two digest port registers; under the aims of +10 ps and +3 ps | runs/eco_trim.rst |
-| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | port register skew 39.9 ps at SS; clock pin slew 57.4 ps | runs/eco_trim.rst |
-| Top slew | 0.32 ns; 0.08 ns at the tile inputs | no pin over; worst tile input 62.1 ps at SS (u_tile_4/opnd_in_data[10]) | runs/eco_trim.rst |
-| Flat timing, both levels | met | met in all four sessions: func setup +3.7 ps at SS and +223.6 ps at FF, hold +22.4 ps at SS and +0.6 ps at FF; shift setup +378.5 ps and +624.3 ps, hold +20.3 ps and +0.6 ps | runs/eco_trim.rst, make own-checks at commit 1668bb0 |
-| Timing reports | func and shift at SS, TT and FF, by level and flat | met everywhere at every level: the top by the tile's views +2.5 ps of setup at SS in func mode and +0.6 ps of hold at FF, flat +3.7 ps and +0.6 ps, the tile +28.7 ps and +6.0 ps | runs/timing_summary.rst, at commit 1668bb0 |
-| Top IR share | 2.0% at virus power | 1.753% worst rail (VSS, 12.3 mV), 1.597% VDD | runs/eco_trim.rst |
-| Array power | | 235.6 mW on the virus fold window, 205.6 mW of it in the eight tiles and sixteen SRAMs | runs/eco_trim.rst |
-| Static IR per tile instance | 3% at 1.25 times virus power | 1.677% VDD (u_tile_0), 1.369% VSS (u_tile_7), on one flat grid of the top and the eight tiles | runs/ir_instances.rst, latest run after the top's sign-off at commit 1668bb0 |
+| Core clock, top | 893 ps at SS, 5% OCV; hold at FF | setup +2.5 ps at SS (u_command_crossing.point[203] into tile 0's operand input), +170.1 ps at TT, +237.4 ps at FF; hold +0.6 ps at FF in both modes, on a scan hop between two digest port registers; under the aims of +10 ps and +3 ps | runs/release_run.rst; paths in runs/eco_trim.rst |
+| Top clocks | port register skew at most 44.65 ps; clock pin slew at most 60 ps at TT | port register skew 39.9 ps at SS; clock pin slew 57.4 ps | runs/release_run.rst; runs/eco_trim.rst |
+| Top slew | 0.32 ns; 0.08 ns at the tile inputs | no pin over; worst tile input 62.1 ps at SS (u_tile_4/opnd_in_data[10]) | runs/release_run.rst; runs/eco_trim.rst |
+| Flat timing, both levels | met | met in all four sessions: func setup +3.7 ps at SS and +223.6 ps at FF, hold +22.4 ps at SS and +0.6 ps at FF; shift setup +378.5 ps and +624.3 ps, hold +20.3 ps and +0.6 ps | runs/release_run.rst (make own-checks inside the release run) |
+| Timing reports | func and shift at SS, TT and FF, by level and flat | met everywhere at every level: the top by the tile's views +2.5 ps of setup at SS in func mode and +0.6 ps of hold at FF, flat +3.7 ps and +0.6 ps, the tile +28.7 ps and +6.0 ps | runs/timing_summary.rst, written by the release run |
+| Top IR share | 2.0% at virus power | 1.753% worst rail (VSS, 12.3 mV), 1.597% VDD | runs/release_run.rst; runs/eco_trim.rst |
+| Array power | | 235.6 mW on the virus fold window, 205.6 mW of it in the eight tiles and sixteen SRAMs | runs/release_run.rst; runs/eco_trim.rst |
+| Static IR per tile instance | 3% at 1.25 times virus power | 1.677% VDD (u_tile_0), 1.369% VSS (u_tile_7), on one flat grid of the top and the eight tiles | runs/ir_instances.rst, make ir-instances inside the release run |
 | Virus power window | the higher of evaluation and fold | fold, by 4.5% at the tile and 6.3% at the array (235.6 against 221.6 mW) | runs/power_windows.rst, on the databases of commit 1668bb0 |
 | Operand bus multicycle path | proven | proven for all time by PDR and k-induction in all eight bank controllers | make operand-bus-proof |
 | Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_close.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
 
-The top's sign-off figures come from its sign-off at commit 1668bb0 on the database of the closing ECO's second round, and the tile's from its sign-off started at commit e3fbf51 (runs/eco_trim.rst); both levels' flows up to the first round last ran from an empty build in `make signoff` at commit fb29170 (runs/signoff_clean.rst). The rows naming other records come from the runs named in the last column, on the flow's routed database of the same layout before the closing ECO (runs/array_reflow.rst) or on earlier layouts where the record says so.
+The sign-off, flat timing, IR, timing report and view figures come from the release run, `make signoff` at commit 4355cf9 from a clean checkout (runs/release_run.rst). Its sign-off reports give, check by check, the same figures as the top's sign-off at commit 1668bb0 and the tile's at e3fbf51 (runs/eco_trim.rst), whose paths and causes that record reads; the layout is the same, byte for byte in its DEF. The power windows (runs/power_windows.rst) were measured on the databases of commit 1668bb0, which the release run rebuilt unchanged. The rows naming other records come from the runs named in the last column, on the flow's routed database of the same layout before the closing ECO (runs/array_reflow.rst) or on earlier layouts where the record says so.
 
 ## Status
 
@@ -51,23 +52,22 @@ Closed:
 - Constraints for the func and shift modes of both levels, with the operand bus from array_control's bus_index into the tiles given two cycles in func mode, proven for all time by SymbiYosys (`make operand-bus-proof`) and asserted over the bench's runs (`make operand-bus-check`).
 - The tile, from RTL to GDS, signed off by `signoff`, and its views, whose input arcs now carry the derates and an 80 ps input edge, with that edge as each input's max_transition (doc/plan.rst, Tile views).
 - The gap between the tile's views and flat timing, accounted for in full on the worst setup and hold paths (runs/boundary_timing.rst). The 1,617 drivers that flat timing counted without parasitics all drive nothing, and the check now fails only on a loaded driver without them.
-- `make signoff` from an empty build (commit fb29170, runs/signoff_clean.rst): it rebuilt both levels from the committed files in about five and a half hours, the tile's figures and the top's flow repeated their earlier runs exactly, and the closing ECO ran to its end inside it.
+- Release 1.0: `make signoff SIGNOFF_RECORD=1` from a clean checkout at commit 4355cf9 (runs/release_run.rst) rebuilt both levels from the committed files in 4 hours 30 minutes, inside the five hours asked, and every stage repeated its earlier run exactly. It ended with SIGNOFF PASS at both levels, flat timing passing in all four sessions, OWN CHECKS PASS, the timing reports met everywhere and all 32 hand-off views written. `signoff run --release` then passed at both levels (tile 28 checks, top 30, lock and recorded figures compared). The tile's 15 hand-off files were made by `make` of those files in the same checkout during the run, after the tile's sign-off; the run found them up to date.
 - The top's flow with the causes of its earlier ECO stages folded in: the multicycle path and a tile boundary hold margin in every stage, a BUFx12f register tree with far registers moved and slow branches centred, BUFx16f flank leaves, scan_mode buffered, rst_n's shift-mode hold, delay cells for hold repair, and repair margins. The five ECO stages left the Makefile; their records stay in runs/.
 - The top's floorplan, grid and bumps, its clock tree with balanced branches to the tiles, the SRAMs and the flank registers, scan chains (24 on clk, 3 on hclk), and its crossing entries.
 - IR drop per tile instance on one flat grid of the top and the eight tiles, every cell at its own virus power (`make ir-instances`), which replaced the sum of the two levels' drops. The fold window of the virus run binds for power at both levels.
 - `make views` writes the hand-off views of both levels, `make timing-reports` the setup and hold reports of every level, mode and corner, and doc/integration.rst is the integration guide.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit 7e79079 in 13 minutes, two cores a job, beside the top's release run; the later commits change only documents.
+- CI (`make ci`) passed in a clean clone at commit 4355cf9 in 13 minutes, two cores a job, beside the release run; the later commits change only documents.
 - Port register skew and clock pin slew at the top, met by the closing ECO's second round, which measures skew as sign-off does (doc/design_review.rst, C9).
-- The top's sign-off: SIGNOFF PASS at commit 1668bb0 (29 checks, figures recorded). The closing ECO's second round found the causes of its last misses (doc/design_review.rst, C10 to C12): the repair's own estimates on the nets of the cells that it resized, which it now checks against the extraction read back after each repair; the base flow's buffer chains in 20 digest hops from tile 3 to tile 4, now taken out; and far-end slews on long nets, now buffered halfway from 85% of the limit. Its route keeps the wires of every net outside the cells that the changed nets reach, about 38,500 of the top's 51,400 signal nets.
+- The top's sign-off: SIGNOFF PASS at commit 1668bb0 (29 checks, figures recorded), and again in the release run with the same figures. The closing ECO's second round found the causes of its last misses (doc/design_review.rst, C10 to C12): the repair's own estimates on the nets of the cells that it resized, which it now checks against the extraction read back after each repair; the base flow's buffer chains in 20 digest hops from tile 3 to tile 4, now taken out; and far-end slews on long nets, now buffered halfway from 85% of the limit. Its route keeps the wires of every net outside the cells that the changed nets reach, about 38,500 of the top's 51,400 signal nets.
 - Flat timing of both levels together, met in all four sessions (func and shift at SS and FF), so `signoff/pending` is empty.
 - The virus power windows on the final databases: the fold window binds at both levels (runs/power_windows.rst).
-- `make scripts-fail` ran as a whole at commit 1668bb0: every own script failed on its bad input, the SPEF subset that the closing ECO reads back among them.
+- `make scripts-fail` ran as a whole in the release run's checkout at commit 4355cf9, after the run (13 cases, BAD INPUT TEST PASS): every own script failed on its bad input, the SPEF subset that the closing ECO reads back among them.
 
 Open (nothing stands in `signoff/pending`):
 - Margins: the top meets setup by 2.5 ps at SS and hold by 0.6 ps at FF, flat timing by 3.7 ps and 0.6 ps, against the aims of +10 ps and +3 ps; port register skew (39.9 ps against 44.65 ps) is 10.6% under its limit, and clock pin slew (57.4 ps against 60 ps at TT) 4.3% under it, short of the 5% aim. The hold figure is a scan hop between two digest port registers, whose clock leaves the second round routes again (C13); keeping those clock wires, or the wires of cells that changed flavour only, stopped the route with DRT-1231 on one scan enable pin.
-- `make signoff` did not run as one command at the final layout. Its parts ran one by one on the build of the empty-build run at commit fb29170, whose stages up to the first round of the closing ECO had unchanged inputs: the tile's sign-off at e3fbf51, and at 1668bb0 the second round, the top's sign-off and then the own scripts, the hand-off views and the timing reports, as `make signoff` runs them. A run from an empty build takes about six hours on this machine, over the five that the closure asks for.
-- Release 1.0 is not cut: it is to be cut from a clean `make signoff` run. `signoff run --release` on the present databases gave SIGNOFF PASS at both levels (tile 28 checks, top 30, each with its recorded figures compared; runs/eco_trim.rst, Release bars).
+- The hand-off views' README.txt (written by flow/common/handoff_readme.py) says that all arcs of the top's models are nominal; in fact their input constraints carry the derates and the 80 ps input edge as the tile's do, and only the output arcs of both levels' models are nominal (doc/integration.rst, Hand-off views). The generator is a build input of release 1.0, so the text is corrected in the documents and not in the release.
 - The fakeram has a typical view only; its slow and fast timing rest on a 10% derate.
 - The top's hand-off Liberty keeps as written the constraints that stand under an exception or cross clocks (rst_n, hresetn and the scan ports among them), and every output arc of both levels' views drives a lumped load without derates, which the level above applies.
 - Capture mode (scan_mode high, scan_en low) has no timing mode at sign-off.
