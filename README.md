@@ -58,7 +58,7 @@ Closed:
 - IR drop per tile instance on one flat grid of the top and the eight tiles, every cell at its own virus power (`make ir-instances`), which replaced the sum of the two levels' drops. The fold window of the virus run binds for power at both levels.
 - `make views` writes the hand-off views of both levels, `make timing-reports` the setup and hold reports of every level, mode and corner, and doc/integration.rst is the integration guide.
 - RTL freeze, declared below.
-- CI (`make ci`) passed in a clean clone at commit 4355cf9 in 13 minutes, two cores a job, beside the release run; the later commits change only documents.
+- CI (`make ci`) passed in a clean clone at commit 4355cf9 in 13 minutes, two cores a job, beside the release run, and again at the release commit a41c90b in 15 minutes; the later commits change only documents.
 - Port register skew and clock pin slew at the top, met by the closing ECO's second round, which measures skew as sign-off does (doc/design_review.rst, C9).
 - The top's sign-off: SIGNOFF PASS at commit 1668bb0 (29 checks, figures recorded), and again in the release run with the same figures. The closing ECO's second round found the causes of its last misses (doc/design_review.rst, C10 to C12): the repair's own estimates on the nets of the cells that it resized, which it now checks against the extraction read back after each repair; the base flow's buffer chains in 20 digest hops from tile 3 to tile 4, now taken out; and far-end slews on long nets, now buffered halfway from 85% of the limit. Its route keeps the wires of every net outside the cells that the changed nets reach, about 38,500 of the top's 51,400 signal nets.
 - Flat timing of both levels together, met in all four sessions (func and shift at SS and FF), so `signoff/pending` is empty.
