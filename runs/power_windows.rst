@@ -60,6 +60,7 @@ The databases were the tile's eco/6_final.odb (sha256 74bec704...) and the array
 The runs were made at commit 1668bb0, beside the top's sign-off.
 Each tile run took about 5 minutes and each array run about 3 minutes, 16 minutes in all with two threads.
 The earlier runs, on the databases of commit 6dc1477, gave the same tile figures and 235.523 mW against 221.913 mW at the array.
+``make power-windows`` ran again in the release run's checkout at commit 4355cf9, after that run, from 22:50 to 23:06 UTC on the databases that it had rebuilt, which have the same SHA-256 (74bec704... and ebcb6b8c...): POWER WINDOWS PASS, 4 runs, with every figure of the table above unchanged (runs/release_run.rst).
 
 ::
 

@@ -103,6 +103,10 @@ The run's last part
 ``make scripts-fail`` ran in the same checkout after the run, 22:29 to 22:32: BAD INPUT TEST PASS,
 each of its 13 cases failing on its bad input.
 
+``make power-windows`` ran in the same checkout after that, 22:50 to 23:06: POWER WINDOWS PASS, 4
+runs, with the figures of runs/power_windows.rst unchanged (fold window binding, 15.656 against
+14.975 mW at the tile and 235.605 against 221.576 mW at the top, the digest toggling every cycle).
+
 Release bars
 ------------
 

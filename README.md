@@ -37,12 +37,12 @@ The picture is the top after the closing ECO's second round, drawn by scripts/la
 | Top IR share | 2.0% at virus power | 1.753% worst rail (VSS, 12.3 mV), 1.597% VDD | runs/release_run.rst; runs/eco_trim.rst |
 | Array power | | 235.6 mW on the virus fold window, 205.6 mW of it in the eight tiles and sixteen SRAMs | runs/release_run.rst; runs/eco_trim.rst |
 | Static IR per tile instance | 3% at 1.25 times virus power | 1.677% VDD (u_tile_0), 1.369% VSS (u_tile_7), on one flat grid of the top and the eight tiles | runs/ir_instances.rst, make ir-instances inside the release run |
-| Virus power window | the higher of evaluation and fold | fold, by 4.5% at the tile and 6.3% at the array (235.6 against 221.6 mW) | runs/power_windows.rst, on the databases of commit 1668bb0 |
+| Virus power window | the higher of evaluation and fold | fold, by 4.5% at the tile and 6.3% at the array (235.6 against 221.6 mW) | runs/power_windows.rst, on the databases of commit 1668bb0, and again on the release run's, which are the same files |
 | Operand bus multicycle path | proven | proven for all time by PDR and k-induction in all eight bank controllers | make operand-bus-proof |
 | Top's channels | at most 10 um | 8.03 to 8.17 um | runs/array_close.rst |
 | Digest latency | at most 11 core cycles | 10 cycles | testbench digest run |
 
-The sign-off, flat timing, IR, timing report and view figures come from the release run, `make signoff` at commit 4355cf9 from a clean checkout (runs/release_run.rst). Its sign-off reports give, check by check, the same figures as the top's sign-off at commit 1668bb0 and the tile's at e3fbf51 (runs/eco_trim.rst), whose paths and causes that record reads; the layout is the same, byte for byte in its DEF. The power windows (runs/power_windows.rst) were measured on the databases of commit 1668bb0, which the release run rebuilt unchanged. The rows naming other records come from the runs named in the last column, on the flow's routed database of the same layout before the closing ECO (runs/array_reflow.rst) or on earlier layouts where the record says so.
+The sign-off, flat timing, IR, timing report and view figures come from the release run, `make signoff` at commit 4355cf9 from a clean checkout (runs/release_run.rst). Its sign-off reports give, check by check, the same figures as the top's sign-off at commit 1668bb0 and the tile's at e3fbf51 (runs/eco_trim.rst), whose paths and causes that record reads; the layout is the same, byte for byte in its DEF. The power windows (runs/power_windows.rst) were measured on the databases of commit 1668bb0 and measured again, with the same figures, on the release run's, which have the same SHA-256. The rows naming other records come from the runs named in the last column, on the flow's routed database of the same layout before the closing ECO (runs/array_reflow.rst) or on earlier layouts where the record says so.
 
 ## Status
 
