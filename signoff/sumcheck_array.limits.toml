@@ -32,10 +32,10 @@ modes = ["func"]
 period_ns = 2.0
 uncertainty_ns = [0.008, 0.027]
 
-# Scan shift at 100 MHz, every clock
+# Scan shift and capture at 100 MHz, every clock
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 

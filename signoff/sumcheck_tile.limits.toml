@@ -21,10 +21,10 @@ modes = ["func"]
 period_ns = 0.893
 uncertainty_ns = [0.008, 0.027]
 
-# Scan shift at 100 MHz
+# Scan shift and capture at 100 MHz
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
