@@ -1,10 +1,12 @@
 # Sumcheck array build
 
 # Threads of each flow run. Results repeat exactly only at a fixed count, so each level pins its own,
-# and a stage may pin its own over its level's. The top's stages from global placement on run on
-# twelve threads beside the tile's sign-off (four), and the two rounds of its closing ECO, which run alone, on
-# fourteen: detailed routing is most of their time and scales with threads.
+# and a stage may pin its own over its level's. The tile's flow from its floorplan on runs alone
+# while the top waits for its views, so it takes twelve threads. The top's stages from global
+# placement on run on twelve beside the tile's sign-off (four), and its closing ECO, which runs
+# alone, on fourteen: detailed routing is most of its time and scales with threads.
 NUM_CORES ?= 4
+$(foreach stage,floorplan global_place place cts grt route final abstract,$(eval NUM_CORES_sumcheck_tile_$(stage) ?= 12))
 NUM_CORES_sumcheck_array ?= 8
 $(foreach stage,global_place place cts grt route final abstract,$(eval NUM_CORES_sumcheck_array_$(stage) ?= 12))
 NUM_CORES_sumcheck_array_eco_close ?= 14
