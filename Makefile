@@ -9,8 +9,7 @@ NUM_CORES ?= 4
 $(foreach stage,floorplan global_place place cts grt route final abstract,$(eval NUM_CORES_sumcheck_tile_$(stage) ?= 12))
 NUM_CORES_sumcheck_array ?= 8
 $(foreach stage,global_place place cts grt route final abstract,$(eval NUM_CORES_sumcheck_array_$(stage) ?= 12))
-NUM_CORES_sumcheck_array_eco_close ?= 14
-NUM_CORES_sumcheck_array_eco_trim ?= 14
+NUM_CORES_sumcheck_array_eco ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -262,7 +261,7 @@ signoff_record = $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 .PHONY: signoff signoff-tile signoff-array
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-tile array-eco-trim || failed="$$failed tile-or-top-flow"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tile array-eco || failed="$$failed tile-or-top-flow"; \
 	$(MAKE) --no-print-directory signoff-array || failed="$$failed array"; \
 	$(MAKE) --no-print-directory -k -j 3 own-checks views timing-reports || failed="$$failed own-checks-or-hand-off"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -271,7 +270,7 @@ signoff:
 signoff-tile: $(BUILD)/sumcheck_tile/stamps/views.done
 	signoff run signoff/sumcheck_tile.toml -j $(SIGNOFF_CORES) $(signoff_record)
 
-signoff-array: $(BUILD)/sumcheck_array/stamps/eco_trim.done strip-liberty
+signoff-array: $(BUILD)/sumcheck_array/stamps/eco.done strip-liberty
 	signoff run signoff/sumcheck_array.toml -j $(SIGNOFF_CORES_ARRAY) $(signoff_record)
 
 # Hand-off views of both levels

@@ -2,7 +2,7 @@
 
 # Final databases
 HANDOFF_TILE_FINAL ?= $(BUILD)/sumcheck_tile/results/asap7/sumcheck_tile/eco
-HANDOFF_ARRAY_FINAL ?= $(BUILD)/sumcheck_array/results/asap7/sumcheck_array/eco_trim
+HANDOFF_ARRAY_FINAL ?= $(BUILD)/sumcheck_array/results/asap7/sumcheck_array/eco
 HANDOFF_TILE_CHAINS ?= $(BUILD)/sumcheck_tile/results/asap7/sumcheck_tile/base/scan_chains.tsv
 HANDOFF_ARRAY_CHAINS ?= $(BUILD)/sumcheck_array/results/asap7/sumcheck_array/base/scan_chains.tsv
 HANDOFF_TILE_VIEWS ?= $(BUILD)/sumcheck_tile/views

@@ -174,7 +174,7 @@ def main():
     # Top
     try:
         top_odb = pick(options.top_odb, [build / "signoff/sumcheck_array/layout/final.odb",
-                                         build / "sumcheck_array/results/asap7/sumcheck_array/eco_trim/6_final.odb"])
+                                         build / "sumcheck_array/results/asap7/sumcheck_array/eco/6_final.odb"])
         if tile is None:
             raise CannotRun("the top's checks need the tile's database too")
         top = dump("sumcheck_array", top_odb, options.work)

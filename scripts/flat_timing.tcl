@@ -53,7 +53,7 @@ if {$verdict eq "0"} {
 # Find the inputs
 set tiles {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 set flow_tile $build/sumcheck_tile/results/asap7/sumcheck_tile/eco
-set flow_top $build/sumcheck_array/results/asap7/sumcheck_array/eco_trim
+set flow_top $build/sumcheck_array/results/asap7/sumcheck_array/eco
 set needed {}
 if {$level ne "array"} {
   set tile_netlist [pick FLAT_TILE_NETLIST [list $build/signoff/sumcheck_tile/layout/final.v $flow_tile/6_final.v]]

@@ -18,7 +18,7 @@ CHAIN_MAX = 250
 PASS_THROUGH = ("BUF", "HB", "INV")
 LEVELS = {
     "sumcheck_tile": ["signoff/sumcheck_tile/layout/final.v", "sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.v"],
-    "sumcheck_array": ["signoff/sumcheck_array/layout/final.v", "sumcheck_array/results/asap7/sumcheck_array/eco_trim/6_final.v"],
+    "sumcheck_array": ["signoff/sumcheck_array/layout/final.v", "sumcheck_array/results/asap7/sumcheck_array/eco/6_final.v"],
 }
 
 

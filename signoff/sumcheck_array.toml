@@ -12,9 +12,9 @@ tile_views = "build/sumcheck_tile/views"
 
 [files]
 synth = "build/sumcheck_array/results/asap7/sumcheck_array/base/1_2_yosys.v"
-# The routed top after the closing ECO's second round (make array-eco-trim)
-odb = "build/sumcheck_array/results/asap7/sumcheck_array/eco_trim/6_final.odb"
-gds = "build/sumcheck_array/results/asap7/sumcheck_array/eco_trim/6_final.gds"
+# The routed top after its closing ECO (make array-eco)
+odb = "build/sumcheck_array/results/asap7/sumcheck_array/eco/6_final.odb"
+gds = "build/sumcheck_array/results/asap7/sumcheck_array/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -45,44 +45,30 @@ array-grid-check: array-bumps
 clean-array:
 	rm -rf $(ARRAY_BUILD)
 
-# The closing ECO's rounds. Each writes the fill stage of its own flow variant, whose final report
-# and GDS the flow then makes as usual, and reruns when its script or constraints change.
-# $(1): variant and script name, $(2): make target, $(3): stamp of the stage it reads,
-# $(4): results it reads, $(5): log name, $(6): other files that its script reads
-define eco_round_rules
-ARRAY_$(1)_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/$(1)
+# Closing ECO on the flow's routed top. It writes the fill stage of the flow variant eco, whose
+# final report and GDS the flow then makes as usual, and reruns when its script or constraints
+# change. Sign-off and the hand-off views read its final database.
+ARRAY_ECO_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco
+ARRAY_ECO_INPUTS := flow/sumcheck_array/eco.tcl flow/common/spef_subset.py flow/sumcheck_array/flow.sdc \
+  constraints/sumcheck_array_func.sdc constraints/sumcheck_array_func_multicycle.sdc
 
-.PHONY: $(2)
-$(2): $(ARRAY_BUILD)/stamps/$(1).done
+.PHONY: array-eco
+array-eco: $(ARRAY_BUILD)/stamps/eco.done
 
-$(ARRAY_BUILD)/stamps/$(1).digest: FORCE
-	@mkdir -p $$(dir $$@)
-	@cd $(ROOT) && sha256sum flow/sumcheck_array/$(1).tcl $(6) flow/sumcheck_array/flow.sdc \
-	  constraints/sumcheck_array_func.sdc constraints/sumcheck_array_func_multicycle.sdc > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "sumcheck_array $(1): inputs changed"; fi
+$(ARRAY_BUILD)/stamps/eco.digest: FORCE
+	@mkdir -p $(dir $@)
+	@cd $(ROOT) && sha256sum $(ARRAY_ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sumcheck_array eco: inputs changed"; fi
 
-$(ARRAY_BUILD)/stamps/$(1).done: $(3) $(ARRAY_BUILD)/stamps/$(1).digest
-	@echo "array $(1): repairing $(4)/6_final.odb"
-	@rm -f $$(ARRAY_$(1)_RESULTS)/6_1_fill.odb
-	$$(call flow,sumcheck_array) $$(call flow_arguments,sumcheck_array,$(1)) FLOW_VARIANT=$(1) run \
-	  RUN_SCRIPT=$(ARRAY_LEVEL)/$(1).tcl RUN_LOG_NAME_STEM=$(5) ECO_SOURCE=$(4) > /dev/null
-	@test -f $$(ARRAY_$(1)_RESULTS)/6_1_fill.odb || \
-	  { echo "array $(1): failed, see $(ARRAY_BUILD)/logs/asap7/sumcheck_array/$(1)/$(5).log"; exit 1; }
-	$$(call flow,sumcheck_array) $$(call flow_arguments,sumcheck_array,$(1)) FLOW_VARIANT=$(1) do-6_report do-gds
-	@touch $$@
-endef
-
-# First round, on the flow's routed array: clock buffers ahead of the earliest port registers, and
-# slew, setup and hold repair on the flow's parasitics with placement estimates for changed nets,
-# then detailed route of every net along its guide.
-$(eval $(call eco_round_rules,eco_close,array-eco-close,$(ARRAY_BUILD)/stamps/final.done,$(ARRAY_RESULTS),5_4_eco_close))
-
-# Second round, on the first round's extracted parasitics: digest hops without buffer chains, the
-# latest port registers one level up
-# the tree, repair with margins, and detailed route of every net along its guide.
-# Sign-off and the hand-off views read its final database.
-$(eval $(call eco_round_rules,eco_trim,array-eco-trim,$(ARRAY_BUILD)/stamps/eco_close.done,$(ARRAY_eco_close_RESULTS),5_5_eco_trim, \
-  flow/common/spef_subset.py))
+$(ARRAY_BUILD)/stamps/eco.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_BUILD)/stamps/eco.digest
+	@echo "array eco: repairing $(ARRAY_RESULTS)/6_final.odb"
+	@rm -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb
+	$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(ARRAY_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(ARRAY_RESULTS) > /dev/null
+	@test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb || \
+	  { echo "array eco: failed, see $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco/5_4_eco.log"; exit 1; }
+	$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@
 
 # Placed timing of the array, written to the base variant's logs
 .PHONY: array-place-timing

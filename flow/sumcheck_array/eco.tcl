@@ -1,25 +1,21 @@
-# Second round of the closing ECO, on the extracted parasitics of the first round's route
-#
-# The first round (eco_close.tcl) repairs on placement estimates and routes every net again, and
-# its final extraction, which equals sign-off's at SS (-25.4 ps of setup, TNS -0.382 ns on both),
-# showed what that left: setup on long wires that the route made slower, slew into tile 4's digest
-# inputs, and port registers on late leaves, which its skew step, measured against the mean of the
-# port registers rather than sign-off's mean of all the clock's sinks, left alone. This round reads
-# that extraction, takes the buffer chains out of the digest hops, moves the late port registers,
-# repairs with margins until setup and hold hold with the extraction read back for every net whose
-# pins did not change, and routes the changed nets and the other nets of their cells among the
-# wires of all other nets.
+# Closing ECO on the routed top
+
+# The stage reads the flow's routed database with its extraction, which sign-off extracts alike,
+# takes the buffer chains out of the digest hops, moves the port registers of early and late clock
+# leaves, repairs with margins until setup and hold hold with the extraction read back for every
+# net whose pins did not change, and routes the changed nets and the other nets of their cells
+# among the wires of all other nets. It merges the two rounds of release 1.0's closing ECO, whose
+# records stay in runs/.
 
 proc progress {message} {
-  puts "eco_trim: [clock format [clock seconds] -format %T] $message"
+  puts "eco: [clock format [clock seconds] -format %T] $message"
 }
 
 progress "reading $::env(ECO_SOURCE)/6_final.odb"
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(ECO_SOURCE)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
@@ -27,8 +23,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src placement
 
-# The first round's session constraints: scan_en's setup paths out of the repair, scan_en and rst_n
-# held to their hold budgets, and the hclk chains' scan inputs timed from hclk (eco_close.tcl)
+# Take scan_en's setup paths out of the repair, since sign-off holds scan_en constant in every mode.
+# Keep scan_en and rst_n to their hold budgets, and time the hclk chains' scan inputs from hclk, as
+# shift mode does: counted from clk they reach only hclk registers, where the crossing's false hold
+# path would take them out of hold repair.
 set_false_path -setup -from [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports rst_n]
@@ -79,7 +77,7 @@ foreach net [$block getNets] {
 # first round's layout) in the rows about 100 um below, and the long wires up to tile 4's pins
 # then missed their 80 ps slew limit. The chains are not needed for hold: on the routed layouts
 # every hop without a chain has 63 to 74 ps of hold slack, and the round stops unless the chained
-# pins keep 30 ps without their chains (49 ps on the first round's layout).
+# pins keep 30 ps without their chains (49 ps on release 1.0's layout).
 # Each chain must consist of buffers and an even number of inverters that drive one pin each; a
 # chained pin then takes the previous tile's output net directly, and the chain's cells and nets
 # are removed.
@@ -97,7 +95,7 @@ proc digest_chain {iterm} {
       }
     }
     if {$driver eq ""} {
-      error "eco_trim: no driver on [$net getName] ahead of a digest input"
+      error "eco: no driver on [$net getName] ahead of a digest input"
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -120,11 +118,11 @@ proc digest_chain {iterm} {
     set net [$input getNet]
   }
   if {[llength $branched] > 0} {
-    error "eco_trim: the digest chain ahead of [[$iterm getNet] getName] has nets with more than one load: $branched"
+    error "eco: the digest chain ahead of [[$iterm getNet] getName] has nets with more than one load: $branched"
   }
   set inverters [llength [lsearch -all -regexp [lmap cell $chain {[$cell getMaster] getName}] ^INV]]
   if {$inverters % 2 != 0} {
-    error "eco_trim: the digest chain ahead of [[$iterm getNet] getName] inverts"
+    error "eco: the digest chain ahead of [[$iterm getNet] getName] inverts"
   }
   return [list $chain $net]
 }
@@ -193,20 +191,20 @@ foreach name $digest_loads {
 if {$digest_pins > 0} {
   progress [format "digest hops: worst hold slack %.1f ps at %s without the chains" $digest_hold $digest_worst]
   if {$digest_hold < 30} {
-    error "eco_trim: a digest hop without its chain has $digest_hold ps of hold slack, under 30 ps"
+    error "eco: a digest hop without its chain has $digest_hold ps of hold slack, under 30 ps"
   }
 }
 
 # Port register skew as sign-off measures it: each port register's clock arrival against the mean
 # arrival of all the clock's sinks, where an arrival is the mean of the early and the late one at
-# the slow corner. On the first round's layout this gives sign-off's figures: 511.8 ps for the
+# the slow corner. On release 1.0's layout this gives sign-off's figures: 511.8 ps for the
 # latest port register (u_bank_ctrl_7.write_data_q[2]) against a mean of 466.7 ps.
 proc slow_arrival {pin} {
   sta::redirect_string_begin
   report_arrival -scene slow -digits 4 $pin
   set text [sta::redirect_string_end]
   if {![regexp {\(clk \^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "eco_trim: cannot read the clock arrival of [get_full_name $pin] from: $text"
+    error "eco: cannot read the clock arrival of [get_full_name $pin] from: $text"
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -258,7 +256,7 @@ proc db_inst {name} {
     set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
   }
   if {$inst eq "NULL"} {
-    error "eco_trim: no instance $name in the database"
+    error "eco: no instance $name in the database"
   }
   return $inst
 }
@@ -282,7 +280,7 @@ dict for {leaf pins} $late_pins {
   set feed [get_nets -of_objects $driver_input]
   set feed_net [$block findNet [get_full_name $feed]]
   if {$feed_net eq "NULL"} {
-    error "eco_trim: no net [get_full_name $feed] in the database"
+    error "eco: no net [get_full_name $feed] in the database"
   }
   lassign [[db_inst [get_full_name $driver_cell]] getLocation] x y
   progress [format "port skew: %s, fed by %s at %.1f ps" $leaf [get_full_name $feed] [slow_arrival $driver_input]]
@@ -313,9 +311,46 @@ if {$late_moved > 0} {
   }
 }
 
+# Give the earliest port registers a later clock: those more than 80% of the limit before the mean
+# move behind a BUFx4f of their own at their centre, fed from their leaf. Release 1.0's first ECO
+# round needed this for the stream unload's output registers on the earliest leaves.
+lassign [report_port_skew $clk_sinks [dict values $port_clock_pins]] sink_mean arrivals
+set early_limit [expr {$sink_mean - 0.8 * 44.65}]
+set early_pins {}
+foreach pin [dict values $port_clock_pins] arrival $arrivals {
+  if {$arrival < $early_limit} {
+    dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    progress [format "port skew: %s at %.1f ps, %.1f ps before the mean" [get_full_name $pin] $arrival \
+      [expr {$sink_mean - $arrival}]]
+  }
+}
+set early_buffers 0
+dict for {leaf pins} $early_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[db_inst [get_full_name [get_cells -of_objects $pin]]] getLocation] pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $pins])}]
+    set y [expr {$y + $pin_y / double([llength $pins])}]
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $leaf] -load_pins $pins \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name port_early_$early_buffers \
+    -net_name port_early_net_$early_buffers
+  progress "port skew: [llength $pins] registers of $leaf moved behind port_early_$early_buffers"
+  incr early_buffers
+}
+foreach net [$block getNets] {
+  if {[string match port_early_net_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+if {$early_buffers > 0} {
+  report_port_skew $clk_sinks [dict values $port_clock_pins]
+}
+
 # Tile inputs driven from more than 40 um away whose edge is over 75% of the pins' 80 ps: a buffer of
-# their own beside the pin (30 pins on the first round's layout, 20 of them tile 4's digest inputs).
-# The first round's repair mended tile 4's digest inputs under placement estimates with buffers
+# their own beside the pin (30 pins on release 1.0's layout, 20 of them tile 4's digest inputs).
+# Release 1.0's first ECO round mended tile 4's digest inputs under placement estimates with buffers
 # about 100 um below the pins, and the routed nets came out at up to 0.24 ns against the pins'
 # 80 ps; a second repair on estimates did the same. A buffer 2 um out from the tile's edge drives
 # each such pin over a wire that no route can make long.
@@ -387,8 +422,8 @@ proc restore_extraction {} {
       lappend keep $name
     }
   }
-  set list_file $::env(RESULTS_DIR)/eco_trim_restore.txt
-  set subset $::env(RESULTS_DIR)/eco_trim_restore.spef
+  set list_file $::env(RESULTS_DIR)/eco_restore.txt
+  set subset $::env(RESULTS_DIR)/eco_restore.spef
   set handle [open $list_file w]
   puts $handle [join $keep "\n"]
   close $handle
@@ -399,7 +434,7 @@ proc restore_extraction {} {
 }
 # Each pass reads the extraction back and ends when setup and hold keep 10 ps; otherwise it
 # repairs setup and hold again, and the next pass reads back again. At most five passes; the
-# round goes on with what the last reading gives. On the first round's layout the third pass read
+# round goes on with what the last reading gives. On release 1.0's layout the third pass read
 # +10.7 ps, and the route then left +1.2 ps, where the changed nets' estimates gave way to their
 # routes. A repair of slew in each pass changed nothing there (24 far-end slews that it does not
 # mend), and a setup margin of 20 ps in place of 15 ps read only +1.4 ps after four passes.
@@ -434,7 +469,7 @@ foreach line [split $text "\n"] {
     continue
   }
   if {$pin eq ""} {
-    error "eco_trim: slew over its limit on $name, which is no instance pin"
+    error "eco: slew over its limit on $name, which is no instance pin"
   }
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -443,7 +478,7 @@ foreach line [split $text "\n"] {
     set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
   }
   if {$db_net eq "NULL"} {
-    error "eco_trim: no net [get_full_name $net] in the database"
+    error "eco: no net [get_full_name $net] in the database"
   }
   set ends {}
   foreach iterm [$db_net getITerms] {
@@ -454,7 +489,7 @@ foreach line [split $text "\n"] {
     }
   }
   if {[llength $ends] != 4} {
-    error "eco_trim: cannot find driver and load of $name on [get_full_name $net]"
+    error "eco: cannot find driver and load of $name on [get_full_name $net]"
   }
   lassign $ends x0 y0 x1 y1
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins $pin \
@@ -464,8 +499,8 @@ foreach line [split $text "\n"] {
   incr split_buffers
 }
 report_state
-if {[info exists ::env(ECO_TRIM_REPAIR_ONLY)] && $::env(ECO_TRIM_REPAIR_ONLY) == 1} {
-  progress "stopping after the repair, as ECO_TRIM_REPAIR_ONLY asks"
+if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) == 1} {
+  progress "stopping after the repair, as ECO_REPAIR_ONLY asks"
   exit
 }
 
@@ -538,7 +573,9 @@ foreach net [$block getNets] {
 progress "$changed_cells new, moved or resized cells, [dict size $nets] nets to route; $flavour_swaps of the cells changed flavour only"
 
 # Rip up each changed net and remove its guides, and let the global router route the nets without
-# a guide, as the first round does (eco_close.tcl)
+# a guide. Guides drawn by hand over a net's pins made detailed route stop in its guide tile pass,
+# and incremental global route, which takes up only the nets that its callbacks mark, wrote no
+# guide for these.
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -548,7 +585,7 @@ dict for {name net} $nets {
   }
 }
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_trim_congestion.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set unguided {}
 dict for {name net} $nets {
   if {[llength [$net getGuides]] == 0} {
@@ -557,17 +594,17 @@ dict for {name net} $nets {
 }
 progress "[llength $unguided] of [dict size $nets] nets without a guide after global route: [lrange $unguided 0 9]"
 if {[llength $unguided] > 0} {
-  error "eco_trim: [llength $unguided] nets without a guide"
+  error "eco: [llength $unguided] nets without a guide"
 }
 
 # Take the wires off the nets of every cell that a changed net reaches too, keeping their guides,
 # and route those and the changed nets among the wires of all other nets. A route of the changed
 # nets alone stopped in its first pass with DRT-1231 (u_bank_ctrl_5.write_data_q[116]/SE without an
-# access point), as the first round's had, and so it did when the local nets beside every changed
+# access point), as release 1.0's first round had, and so it did when the local nets beside every changed
 # net's pins (21,242 nets of at most 16 pins within 10 um) lost their wires too, which left the
 # clock and scan enable nets of those cells in place. With every net of the changed nets' cells
 # unrouted, the first pass went through (11,431 nets besides the changed ones on the first round's
-# layout). ECO_TRIM_FULL_ROUTE=1 takes the wires off every net instead, which routes clean but
+# layout). ECO_FULL_ROUTE=1 takes the wires off every net instead, which routes clean but
 # moves every net.
 # The clock nets of those cells go too. Kept, u_bank_ctrl_5.write_data_q[116]/SE had no access
 # point again (DRT-1231) once its scan enable net was routed beside its kept clock wire. Routed
@@ -591,7 +628,7 @@ dict for {name net} $nets {
   }
 }
 progress "$clock_neighbours clock nets among the [dict size $neighbours] nets of the changed nets' cells"
-if {[info exists ::env(ECO_TRIM_FULL_ROUTE)] && $::env(ECO_TRIM_FULL_ROUTE) == 1} {
+if {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE) == 1} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
       dict set neighbours [$net getName] $net
@@ -606,20 +643,20 @@ dict for {name net} $neighbours {
   }
 }
 progress "routing [dict size $nets] changed nets, and $kept_guides nets of their cells again along their guides"
-write_db $::env(RESULTS_DIR)/eco_trim_route_start.odb
-file delete -force $::env(REPORTS_DIR)/eco_trim_drc.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_trim_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(RESULTS_DIR)/eco_route_start.odb
+file delete -force $::env(REPORTS_DIR)/eco_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Stop on any violation that the router leaves in its report, which it writes empty when clean
-if {![file exists $::env(REPORTS_DIR)/eco_trim_drc.rpt]} {
-  error "eco_trim: detailed route wrote no violation report"
+if {![file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
+  error "eco: detailed route wrote no violation report"
 }
-set drc_file [open $::env(REPORTS_DIR)/eco_trim_drc.rpt]
+set drc_file [open $::env(REPORTS_DIR)/eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $drc_file]]
 close $drc_file
 progress "$violations violations after detailed route"
 if {$violations > 0} {
-  error "eco_trim: detailed route left $violations violations, see $::env(REPORTS_DIR)/eco_trim_drc.rpt"
+  error "eco: detailed route left $violations violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
 }
 
 # List every net that is still without wires
@@ -632,7 +669,7 @@ foreach net [$block getNets] {
 }
 progress "[llength $unrouted] nets without wires after detailed route: [lrange $unrouted 0 9]"
 if {[llength $unrouted] > 0} {
-  error "eco_trim: [llength $unrouted] nets without wires"
+  error "eco: [llength $unrouted] nets without wires"
 }
 
 # Fill the rows again, connect the new cells, and save the database for the final report of this
