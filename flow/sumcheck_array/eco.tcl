@@ -23,11 +23,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src placement
 
-# Take scan_en's setup paths out of the repair, since sign-off holds scan_en constant in every mode.
 # Keep scan_en and rst_n to their hold budgets, and time the hclk chains' scan inputs from hclk, as
 # shift mode does: counted from clk they reach only hclk registers, where the crossing's false hold
 # path would take them out of hold repair.
-set_false_path -setup -from [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
