@@ -84,9 +84,22 @@ def main():
         for word in line.split()[1:]:
             path = os.path.realpath(word)
             if path.startswith(root + os.sep) and os.path.isfile(path):
-                with open(path, "rb") as file:
-                    digest.update(hashlib.sha256(file.read()).digest())
+                hash_file(digest, path, root, set())
     print(digest.hexdigest())
+
+
+def hash_file(digest, path, root, seen):
+    # Hash a project file, and the project files that it sources by PROJECT_ROOT, such as the
+    # constraints that a level's flow SDC reads
+    seen.add(path)
+    with open(path, "rb") as file:
+        content = file.read()
+    digest.update(hashlib.sha256(content).digest())
+    for name in re.findall(rb"\$::env\(PROJECT_ROOT\)/([\w./-]+)", content):
+        included = os.path.realpath(os.path.join(root, name.decode()))
+        if included not in seen and os.path.isfile(included):
+            digest.update(name + b"\n")
+            hash_file(digest, included, root, seen)
 
 
 if __name__ == "__main__":
