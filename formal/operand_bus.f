@@ -8,7 +8,6 @@
 --blackboxed-module fakeram_256x128
 --blackboxed-module reset_sync
 --blackboxed-module ahb_registers
---blackboxed-module command_crossing
 --blackboxed-module stream_load
 --blackboxed-module stream_unload
 --blackboxed-module round_sum_tree

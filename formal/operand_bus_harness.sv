@@ -154,3 +154,175 @@ bind bank_controller operand_bus_invariants u_operand_bus_invariants (
   .done          (done)
 );
 `endif
+
+`ifdef OPERAND_BUS_WORDS
+// The held words of the bus in the cycle before, bound into the top once: the command
+// crossing's copy of the command and array_control's operation and round
+module operand_bus_words_before (
+  input  logic              clk,
+  input  logic [11:0][30:0] point,
+  input  logic [30:0]       challenge,
+  input  logic [3:0]        local_vars,
+  input  logic [1:0]        tile_vars,
+  input  logic              op_load,
+  input  logic              op_eval,
+  input  logic [3:0]        round,
+  output logic [11:0][30:0] point_before,
+  output logic [30:0]       challenge_before,
+  output logic [3:0]        local_vars_before,
+  output logic [1:0]        tile_vars_before,
+  output logic              op_load_before,
+  output logic              op_eval_before,
+  output logic [3:0]        round_before
+);
+
+  always_ff @(posedge clk) begin
+    point_before <= point;
+    challenge_before <= challenge;
+    local_vars_before <= local_vars;
+    tile_vars_before <= tile_vars;
+    op_load_before <= op_load;
+    op_eval_before <= op_eval;
+    round_before <= round;
+  end
+
+endmodule
+
+// The held words at every bus beat, bound into every bank controller
+module operand_bus_words_property (
+  input logic              clk,
+  input logic              rst_n,
+  input logic [2:0]        array_state,
+  input logic              op_start,
+  input logic              eval_mode,
+  input logic              fold_mode,
+  input logic              need_bus,
+  input logic              opnd_in_valid,
+  input logic              opnd_in_ready,
+  input logic              opnd_out_valid,
+  input logic              capture_valid,
+  input logic [8:0]        received,
+  input logic              done,
+  input logic [11:0][30:0] point,
+  input logic [30:0]       challenge,
+  input logic [3:0]        local_vars,
+  input logic [1:0]        tile_vars,
+  input logic              op_load,
+  input logic              op_eval,
+  input logic [3:0]        round,
+  input logic [2:0]        rank,
+  input logic [11:0][30:0] point_before,
+  input logic [30:0]       challenge_before,
+  input logic [3:0]        local_vars_before,
+  input logic [1:0]        tile_vars_before,
+  input logic              op_load_before,
+  input logic              op_eval_before,
+  input logic [3:0]        round_before
+);
+
+  localparam logic [2:0] RUN = 3'd2;
+
+  logic [2:0] rank_before;
+  logic       seen_cycle = 1'b0;
+  logic       bus_beat;
+
+  always_ff @(posedge clk) begin
+    rank_before <= rank;
+    seen_cycle <= 1'b1;
+  end
+
+  assign bus_beat = rst_n && seen_cycle && opnd_in_valid && opnd_in_ready && need_bus;
+
+  // The tiles are cut to free outputs, so their protocol is assumed: a tile gives no result in
+  // the cycle of op_start, nor in an evaluation or fold before it has taken the configuration
+  // beat. Without this a free tile can end a fold with a result that was never asked for, and
+  // take the configuration beat after round has stepped. make operand-bus-check asserts it at
+  // every result of the bench's runs.
+  always_comb begin
+    if (rst_n && (op_start || (need_bus && (eval_mode || fold_mode)))) begin
+      no_result_before_config: assume (!opnd_out_valid);
+    end
+  end
+
+  // A beat taken from the bus saw the same words in the cycle before
+  always_comb begin
+    if (bus_beat) begin
+      point_steady: assert (point == point_before);
+      challenge_steady: assert (challenge == challenge_before);
+      local_vars_steady: assert (local_vars == local_vars_before);
+      tile_vars_steady: assert (tile_vars == tile_vars_before);
+      op_load_steady: assert (op_load == op_load_before);
+      op_eval_steady: assert (op_eval == op_eval_before);
+      round_steady: assert (round == round_before);
+      rank_steady: assert (rank == rank_before);
+    end
+  end
+
+  // Strengthening invariants, proven with the property: the bus is used only while the array
+  // runs a command, and an evaluation or fold has taken its configuration beat once its tile has
+  // given a result
+  always_comb begin
+    if (seen_cycle) begin
+      bus_only_in_run: assert (array_state == RUN || !need_bus);
+      if (eval_mode || fold_mode) begin
+        result_after_config: assert (!(capture_valid || received != 9'd0 || done) || !need_bus);
+      end
+    end
+  end
+
+  // Not vacuous: a tile takes the configuration beat of an evaluation or fold
+  always_comb begin
+    config_beat_of_pass: cover (bus_beat && (eval_mode || fold_mode));
+  end
+
+endmodule
+
+bind sumcheck_array operand_bus_words_before u_operand_bus_words_before (
+  .clk               (clk),
+  .point             (u_command_crossing.point),
+  .challenge         (u_command_crossing.challenge),
+  .local_vars        (u_command_crossing.local_vars),
+  .tile_vars         (u_command_crossing.tile_vars),
+  .op_load           (u_array_control.op_load),
+  .op_eval           (u_array_control.op_eval),
+  .round             (u_array_control.round),
+  .point_before      (),
+  .challenge_before  (),
+  .local_vars_before (),
+  .tile_vars_before  (),
+  .op_load_before    (),
+  .op_eval_before    (),
+  .round_before      ()
+);
+
+bind bank_controller operand_bus_words_property u_operand_bus_words_property (
+  .clk               (clk),
+  .rst_n             (rst_n),
+  .array_state       (u_array_control.state),
+  .op_start          (op_start),
+  .eval_mode         (eval_mode),
+  .fold_mode         (fold_mode),
+  .need_bus          (need_bus),
+  .opnd_in_valid     (opnd_in_valid),
+  .opnd_in_ready     (opnd_in_ready),
+  .opnd_out_valid    (opnd_out_valid),
+  .capture_valid     (capture_valid),
+  .received          (received),
+  .done              (done),
+  .point             (u_command_crossing.point),
+  .challenge         (u_command_crossing.challenge),
+  .local_vars        (u_command_crossing.local_vars),
+  .tile_vars         (u_command_crossing.tile_vars),
+  .op_load           (op_load),
+  .op_eval           (op_eval),
+  .round             (u_array_control.round),
+  .rank              (rank),
+  .point_before      (u_operand_bus_words_before.point_before),
+  .challenge_before  (u_operand_bus_words_before.challenge_before),
+  .local_vars_before (u_operand_bus_words_before.local_vars_before),
+  .tile_vars_before  (u_operand_bus_words_before.tile_vars_before),
+  .op_load_before    (u_operand_bus_words_before.op_load_before),
+  .op_eval_before    (u_operand_bus_words_before.op_eval_before),
+  .round_before      (u_operand_bus_words_before.round_before)
+);
+`endif

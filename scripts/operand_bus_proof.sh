@@ -103,5 +103,19 @@ run_task kind
 # Non-vacuity: every bank controller's tile takes the last point beat of a load in some trace
 run_task cover
 [ "$status" = PASS ] || fail "the cover task did not reach every cover: $status, so the proof may be vacuous"
-echo "operand_bus_proof: the property is proven for all time in all eight bank controllers, by PDR and by k-induction"
+echo "operand_bus_proof: the bus_index property is proven for all time in all eight bank controllers, by PDR and by k-induction"
+
+# The held words of the bus, by k-induction with the strengthening invariants
+run_task words
+if [ "$status" != PASS ]; then
+  trace=$(ls "$WORK"/operand_bus_words/engine_*/trace*.vcd 2>/dev/null | head -1)
+  [ -n "$trace" ] && echo "operand_bus_proof: counterexample trace $trace"
+  fail "the held words were not proven steady in the cycle before every bus beat: $status"
+fi
+
+# Non-vacuity under the tiles' result assumption: every tile takes the configuration beat of an
+# evaluation or fold in some trace
+run_task words_cover
+[ "$status" = PASS ] || fail "the words cover task did not reach every cover: $status, so the proof may be vacuous"
+echo "operand_bus_proof: the held words are proven steady before every bus beat in all eight bank controllers, by k-induction, given the tiles' result protocol"
 echo "OPERAND BUS PROOF PASS"
