@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Operand bus multicycle path check: the bench's runs with the operand bus assertion bound into
+# Operand bus multicycle path check: the bench's runs with the operand bus assertions bound into
 # every bank controller (tests/operand_bus_checker.sv)
 #
 # OPERAND_BUS_SWAP=ORIGINAL=COPY builds with COPY in place of the RTL file ORIGINAL, to show the
@@ -53,7 +53,7 @@ if [ -n "$SWAP" ]; then
 fi
 
 # Build with assertions on
-echo "operand_bus_check: building $top with the operand bus assertion"
+echo "operand_bus_check: building $top with the operand bus assertions"
 timeout 900 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$CORES" --top-module "$top" \
   --Mdir "$WORK/obj" -o bench -Itb -Irtl/common -Irtl/lib -Irtl/tile -Irtl/top \
@@ -63,21 +63,24 @@ timeout 900 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal 
 # Run each of the bench's runs
 failed=0
 total=0
+results_total=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log="$WORK/run.$name.log"
   timeout 300 "$WORK/obj/bench" $run "+period_ns=$period" > "$log" 2>&1
   status=$?
   beats=$(grep -o "took [0-9]* bus beats" "$log" | awk '{ sum += $2 } END { print sum + 0 }')
-  misses=$(grep -c "operand bus: .* took a bus beat in the first cycle" "$log")
+  misses=$(grep -cE "operand bus: .* (took a bus beat in the first cycle|gave a result before)" "$log")
   if [ $status -eq 0 ] && [ "$misses" -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
     verdict=pass
   else
     verdict=fail
   fi
+  results=$(grep -o "saw [0-9]* results" "$log" | awk '{ sum += $2 } END { print sum + 0 }')
   total=$((total + beats))
-  echo "operand_bus_check: $run: $verdict, $beats bus beats taken, $misses assertion failures, exit $status"
-  grep -m 3 "operand bus: .* took a bus beat in the first cycle" "$log" | sed 's/^/  /'
+  results_total=$((results_total + results))
+  echo "operand_bus_check: $run: $verdict, $beats bus beats taken, $results results given, $misses assertion failures, exit $status"
+  grep -m 3 -E "operand bus: .* (took a bus beat in the first cycle|gave a result before)" "$log" | sed 's/^/  /'
   [ "$verdict" = pass ] || failed=$((failed + 1))
 done
 
@@ -85,4 +88,5 @@ if [ $failed -ne 0 ]; then
   fail "$failed of ${#runs[@]} runs failed"
 fi
 [ $total -gt 0 ] || fail "no run took a bus beat, so the assertion was never evaluated"
+[ $results_total -gt 0 ] || fail "no tile gave a result, so the result assertion was never evaluated"
 echo "OPERAND BUS CHECK PASS: ${#runs[@]} runs"

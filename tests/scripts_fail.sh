@@ -55,6 +55,41 @@ expect_failure operand_bus_proof "failed assertion .*beat_after_steady_index" \
   env OPERAND_BUS_PROOF_SWAP="rtl/top/bank_controller.sv=$BAD/bank_controller_early_valid.sv" \
   OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof" scripts/operand_bus_proof.sh
 
+# Command crossing that copies a new command whenever one is requested, even while the array runs
+# the last one, so that the held words of the bus can change during a command
+sed 's/if (core_state == IDLE \&\& request_seen \&\& !array_busy) begin/if (request_seen) begin/' \
+  rtl/top/command_crossing.sv > "$BAD/command_crossing_copy_while_busy.sv"
+if cmp -s rtl/top/command_crossing.sv "$BAD/command_crossing_copy_while_busy.sv"; then
+  echo "scripts_fail: the command crossing's copy was not found to change"
+  failures=$((failures + 1))
+fi
+expect_failure operand_bus_proof_words "Assert failed in sumcheck_array: .*_steady" \
+  env OPERAND_BUS_PROOF_SWAP="rtl/top/command_crossing.sv=$BAD/command_crossing_copy_while_busy.sv" \
+  OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof_words" scripts/operand_bus_proof.sh
+
+# Array control that steps the round as a fold starts rather than as it ends, so that the
+# configuration beat's round changes in the cycle before the tiles take it
+perl -0pe 's/(LAUNCH: begin\n\s*state <= RUN;)/$1\n          if (op_fold) begin\n            round <= round + 4'"'"'d1;\n          end/' \
+  rtl/top/array_control.sv > "$BAD/array_control_early_round.sv"
+if cmp -s rtl/top/array_control.sv "$BAD/array_control_early_round.sv"; then
+  echo "scripts_fail: the array control's launch state was not found to change"
+  failures=$((failures + 1))
+fi
+expect_failure operand_bus_words "took a bus beat in the first cycle of a new held word" \
+  env OPERAND_BUS_SWAP="rtl/top/array_control.sv=$BAD/array_control_early_round.sv" \
+  OPERAND_BUS_WORK="$BAD/operand_bus_words" scripts/operand_bus_check.sh
+
+# Tile that repeats its round sums without end, so that it gives results into the next command
+perl -0pe 's/(SUM_HIGH: begin\n\s*if \(result_ready\) begin\n\s*state <= )IDLE;/${1}SUM_LOW;/' \
+  rtl/tile/round_sequencer.sv > "$BAD/round_sequencer_endless_sums.sv"
+if cmp -s rtl/tile/round_sequencer.sv "$BAD/round_sequencer_endless_sums.sv"; then
+  echo "scripts_fail: the round sequencer's last sum state was not found to change"
+  failures=$((failures + 1))
+fi
+expect_failure operand_bus_results "gave a result before the configuration beat" \
+  env OPERAND_BUS_SWAP="rtl/tile/round_sequencer.sv=$BAD/round_sequencer_endless_sums.sv" \
+  OPERAND_BUS_WORK="$BAD/operand_bus_results" scripts/operand_bus_check.sh
+
 # Timing summary on a report cut short, copied from the last make timing-reports
 for file in build/timing_reports/*/*/*/{session.log,setup.rpt,hold.rpt,slack.rpt}; do
   copy="$BAD/timing_reports/${file#build/timing_reports/}"
