@@ -193,6 +193,14 @@ The bench itself cannot reach inside the design, so the assertion sits in this c
 ``make scripts-fail`` runs it on a bank controller whose valid register offers the bus beat without waiting for bus_index, and every run stops on the assertion.
 CI runs the check over the bench's runs, and the proof below covers every input.
 
+The same checker asserts two more things at every beat and result of those runs.
+At every bus beat, the held words of the bus (listed under Operand bus proof) hold the values of the cycle before.
+At every result that a tile gives, the bank controller is not in the cycle of op_start, and in an evaluation or fold its tile has already taken the configuration beat.
+The second is the tiles' protocol that the proof of the held words assumes, and this check is the only place where it is checked against the real tiles.
+The check also fails when no tile gives a result.
+``make scripts-fail`` runs it on an array_control that steps the round as a fold starts rather than as it ends, where every run stops on the held-word assertion, and on a tile that repeats its round sums without end, where every run stops on the result assertion.
+The eleven runs with all three assertions took 34 seconds.
+
 Operand bus proof
 -----------------
 
@@ -200,20 +208,42 @@ Operand bus proof
 At every clock edge where a tile takes a bus beat (core reset high, ``opnd_in_valid && opnd_in_ready && need_bus``), bus_index equals its value in the cycle before.
 
 The model is the real top, read from the design's own sources with read_slang.
-Only array_control, the bank controllers and their bank_ram wrappers are kept.
-The tiles, the SRAM macros, the register port, the command crossing, the load and unload streams, the round sum tree, the digest registers and the core reset synchronizer are black boxes whose outputs are cut free in every cycle.
+Only array_control, the command crossing, the bank controllers and their bank_ram wrappers are kept.
+The tiles, the SRAM macros, the register port, the load and unload streams, the round sum tree, the digest registers and the reset synchronizers are black boxes whose outputs are cut free in every cycle.
 A cut only makes inputs freer, so the proof holds for any tile behaviour, any SRAM read data and any command sequence.
-The only assumption is that the core reset is low in the first cycle; it is free after that, so a reset of any length at any time is covered, and flops without a reset start from any value.
+SymbiYosys steps every register on one clock, so the command crossing's hclk side runs at the core clock's rate in the model.
+Its request into the core stays as free as in silicon, because the register port's command write and the host reset are free inputs.
+The only assumption of the bus_index tasks is that the core reset is low in the first cycle; it is free after that, so a reset of any length at any time is covered, and flops without a reset start from any value.
 
 The property is proven by PDR (abc pdr) and again by k-induction (smtbmc with z3, depth 8), whose eleven strengthening invariants are proven with it, never assumed.
 A cover task shows every tile taking the last point beat of a load, so the proof is not vacuous.
-The three tasks take about 35 seconds, and CI runs them.
+The three tasks took 33 seconds with the command crossing in the model (prove 7 s, kind 3 s, cover 23 s), and CI runs them with the two tasks below.
 On the bank controller that offers the next beat without comparing bus_index, the proof fails with a five-cycle counterexample (``make scripts-fail``).
 
-The words that the bus carries have no such proof, so their paths keep one cycle.
-A second property was tried on the same model with the command crossing kept (its synchronizers cut free): at every bus beat that a tile takes, the command crossing's copied command registers and array_control's operation, round and rank registers equal their values in the cycle before.
-PDR found a 30-cycle counterexample: with the tiles cut free, a tile can flag the end of a fold before it takes the fold's configuration beat, the array returns to idle, the command crossing copies the next command, and the tile then takes the still-offered beat one cycle later.
-A real tile takes its configuration beat before it returns any result, but the proof would need that as an assumption proven on the tile, which was not written.
+A second property covers the held words of the bus, the registers other than bus_index whose values reach the tiles' operand inputs through the bank controllers' bus mux:
+
+===========================================================================  ===============================================
+Registers                                                                    Written
+===========================================================================  ===============================================
+``u_command_crossing.point``, ``challenge``, ``local_vars``, ``tile_vars``   when the command crossing copies a command,
+                                                                             only while the array is idle
+``u_array_control.op_load``, ``op_eval``, ``rank``                           in the cycle that the array takes a command
+``u_array_control.round``                                                    at the end of a load or fold, and at reset
+===========================================================================  ===============================================
+
+At every bus beat that a tile takes, each of them equals its value in the cycle before.
+The bank controllers' mode registers and beat count also reach the operand inputs, as the mux select, but a mode register takes its value in the cycle before the first beat, so they are not held words.
+
+With the tiles cut free the property is false.
+PDR finds a 27-cycle counterexample: a tile gives a result in the cycle of op_start that it was never asked for, the controller counts it as the only result of a one-pair fold, the fold ends and steps round, and the tile then takes the still-offered configuration beat one cycle later.
+The words tasks therefore assume the tiles' result protocol in every bank controller: with the core reset high, a tile gives no result in the cycle of op_start, nor in an evaluation or fold before it has taken the configuration beat.
+The assumption is not proven on the tile. The operand bus check asserts it over the bench's runs, which is all that checks it.
+
+The words task proves the property by k-induction (smtbmc with z3, depth 8) with the bus_index task's invariants and two more, proven with it: the bus is used only while array_control is in RUN, and an evaluation or fold that has a result, or is done, has taken its configuration beat.
+PDR gave no answer within 15 minutes on a first form of the harness, so the held words are left to k-induction.
+The words cover task (depth 26) shows every tile taking the configuration beat of an evaluation or fold under the assumption, at step 24.
+The words task took 3 seconds and its cover task 292 seconds, so the whole proof takes about 5.5 minutes.
+On a command crossing that copies a command whenever one is requested, even while the array runs, the words task fails in its base case (``make scripts-fail``).
 
 Not covered
 -----------
