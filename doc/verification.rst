@@ -208,16 +208,14 @@ Operand bus proof
 At every clock edge where a tile takes a bus beat (core reset high, ``opnd_in_valid && opnd_in_ready && need_bus``), bus_index equals its value in the cycle before.
 
 The model is the real top, read from the design's own sources with read_slang.
-Only array_control, the command crossing, the bank controllers and their bank_ram wrappers are kept.
-The tiles, the SRAM macros, the register port, the load and unload streams, the round sum tree, the digest registers and the reset synchronizers are black boxes whose outputs are cut free in every cycle.
+Only array_control, the bank controllers and their bank_ram wrappers are kept.
+The tiles, the SRAM macros, the register port, the command crossing, the load and unload streams, the round sum tree, the digest registers and the core reset synchronizer are black boxes whose outputs are cut free in every cycle.
 A cut only makes inputs freer, so the proof holds for any tile behaviour, any SRAM read data and any command sequence.
-SymbiYosys steps every register on one clock, so the command crossing's hclk side runs at the core clock's rate in the model.
-Its request into the core stays as free as in silicon, because the register port's command write and the host reset are free inputs.
-The only assumption of the bus_index tasks is that the core reset is low in the first cycle; it is free after that, so a reset of any length at any time is covered, and flops without a reset start from any value.
+The only assumption is that the core reset is low in the first cycle; it is free after that, so a reset of any length at any time is covered, and flops without a reset start from any value.
 
 The property is proven by PDR (abc pdr) and again by k-induction (smtbmc with z3, depth 8), whose eleven strengthening invariants are proven with it, never assumed.
 A cover task shows every tile taking the last point beat of a load, so the proof is not vacuous.
-The three tasks took 33 seconds with the command crossing in the model (prove 7 s, kind 3 s, cover 23 s), and CI runs them with the two tasks below.
+The three tasks take about 30 seconds, and CI runs them with the two tasks below.
 On the bank controller that offers the next beat without comparing bus_index, the proof fails with a five-cycle counterexample (``make scripts-fail``).
 
 A second property covers the held words of the bus, the registers other than bus_index whose values reach the tiles' operand inputs through the bank controllers' bus mux:
@@ -232,6 +230,9 @@ Registers                                                                    Wri
 ===========================================================================  ===============================================
 
 At every bus beat that a tile takes, each of them equals its value in the cycle before.
+The words tasks keep the command crossing in the model, with its reset synchronizers cut free.
+SymbiYosys steps every register on one clock, so the crossing's hclk side runs at the core clock's rate in the model.
+Its request into the core stays as free as in silicon, because the register port's command write and the host reset are free inputs.
 The bank controllers' mode registers and beat count also reach the operand inputs, as the mux select, but a mode register takes its value in the cycle before the first beat, so they are not held words.
 
 With the tiles cut free the property is false.
@@ -242,7 +243,7 @@ The assumption is not proven on the tile. The operand bus check asserts it over 
 The words task proves the property by k-induction (smtbmc with z3, depth 8) with the bus_index task's invariants and two more, proven with it: the bus is used only while array_control is in RUN, and an evaluation or fold that has a result, or is done, has taken its configuration beat.
 PDR gave no answer within 15 minutes on a first form of the harness, so the held words are left to k-induction.
 The words cover task (depth 26) shows every tile taking the configuration beat of an evaluation or fold under the assumption, at step 24.
-The words task took 3 seconds and its cover task 292 seconds, so the whole proof takes about 5.5 minutes.
+The words task takes 3 seconds and its cover task about 260 to 290 seconds, so the whole proof takes about 5 minutes.
 On a command crossing that copies a command whenever one is requested, even while the array runs, the words task fails in its base case (``make scripts-fail``).
 
 Not covered

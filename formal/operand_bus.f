@@ -2,7 +2,8 @@
 // into its work folder under their own names
 --top sumcheck_array
 
-// Blocks that the proof cuts to free outputs: read as black boxes, then cut by cutpoint -blackbox
+// Blocks that the proof cuts to free outputs: read as black boxes, then cut by cutpoint -blackbox.
+// The bus_index tasks cut the command crossing as well (operand_bus.sby).
 --blackboxed-module sumcheck_tile
 --blackboxed-module ICGx1_ASAP7_75t_R
 --blackboxed-module fakeram_256x128
