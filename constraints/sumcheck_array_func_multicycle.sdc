@@ -32,3 +32,33 @@ if {[get_property [lindex $operand_bus_pins 0] is_hierarchical]} {
   set_multicycle_path -setup 2 -from $bus_index_registers -to $operand_bus_pins
   set_multicycle_path -hold 1 -from $bus_index_registers -to $operand_bus_pins
 }
+
+# The held words of the bus: the command crossing's copy of the command, and array_control's
+# operation, round and tile ranks
+set held_word_registers [get_cells {
+  u_command_crossing.point*
+  u_command_crossing.challenge*
+  u_command_crossing.local_vars*
+  u_command_crossing.tile_vars*
+  u_array_control.op_load*
+  u_array_control.op_eval*
+  u_array_control.rank*
+}]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set held_word_registers [concat $held_word_registers [get_cells "u_array_control.round\[$bit\]*"]]
+}
+
+# Setup over two core cycles from the held words to the tiles' operand inputs, and the hold check
+# kept at the launch edge. The words change only while the array is idle, at the start of a
+# command or at its end, and never in the cycle before a tile takes a bus beat, so a beat is
+# taken at the earliest at the second clock edge after they changed (Shandur-SC sumcheck prover
+# array, Operand bus multicycle path). make operand-bus-proof proves it for all time, given that
+# a tile gives no result before it has taken the configuration beat of its pass, and make
+# operand-bus-check asserts both at every beat and result of the bench's runs.
+if {[get_property [lindex $operand_bus_pins 0] is_hierarchical]} {
+  set_multicycle_path -setup 2 -from $held_word_registers -through $operand_bus_pins
+  set_multicycle_path -hold 1 -from $held_word_registers -through $operand_bus_pins
+} else {
+  set_multicycle_path -setup 2 -from $held_word_registers -to $operand_bus_pins
+  set_multicycle_path -hold 1 -from $held_word_registers -to $operand_bus_pins
+}
