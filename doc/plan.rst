@@ -148,6 +148,15 @@ bus_index steps only once every active tile has taken the current beat, and is s
 A tile therefore takes a bus beat at the earliest at the second clock edge after bus_index changed, and the path from bus_index to the tiles' operand and kind inputs has two core cycles for setup, with its hold check at the launch edge.
 Paths into the same inputs from the SRAMs, the bank controllers' mode registers and the beat count keep one cycle.
 
+The words that the bus carries are held as long as bus_index is: the command crossing's copy of the command (point, challenge, local_vars and tile_vars) and array_control's operation, round and rank registers, 433 flops after synthesis.
+They change only while the array is idle, at the start of a command or at its end, and never in the cycle before a tile takes a bus beat, so their paths to the tiles' operand inputs take the same two cycles.
+In release 1.0 only bus_index had the exception, and these paths ran at one cycle across about 400 um from the command crossing to every tile: the flow's routed top missed setup by 86.6 ps on u_command_crossing.point[42] into tile 7, and the signed-off top kept 2.5 ps on point[203] into tile 0.
+The second period adds 893 ps to the required time of each such path.
+Registering the words at each bank controller would have cost about 1,050 flops with their scan, one more cycle in every configuration sequence and an RTL change after the freeze, so the exception was chosen once it could be proven.
+The proof of the words holds given one property of the tiles, that a tile gives no result before it has taken the configuration beat of its pass, nor in the cycle that starts an operation.
+Without it, a tile that answers in the first cycle of a one-pair fold lets round step while the configuration beat is still offered (doc/verification.rst, Operand bus proof).
+The tile side of that property is asserted at every result over the bench's runs, not proven on the tile.
+
 The functional constraints state this in a file of their own, read after the functional SDC at sign-off, by the flat timing check and by every stage of the top's flow from floorplan on.
 The property is proven for all time by SymbiYosys (make operand-bus-proof), by PDR and again by k-induction, in all eight bank controllers of the real top with every other block cut to free outputs (doc/verification.rst, Operand bus proof).
 The operand bus check (make operand-bus-check) also binds it as an assertion into every bank controller over the bench's eleven runs.
