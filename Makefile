@@ -248,6 +248,7 @@ include $(ROOT)/formal/formal.mk
 include $(ROOT)/scripts/power.mk
 include $(ROOT)/scripts/ir.mk
 include $(ROOT)/scripts/reports.mk
+include $(ROOT)/scripts/wire_rc.mk
 
 # Sign-off of every level from the committed files
 # The tile is built through its ECO and views, and its sign-off runs beside the top's flow on

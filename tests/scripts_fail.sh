@@ -116,6 +116,37 @@ printf 'net_a\nnet_b\n' > "$BAD/spef_nets.txt"
 expect_failure spef_subset "1 listed nets have no section" \
   python3 flow/common/spef_subset.py "$BAD/small.spef" "$BAD/spef_nets.txt" "$BAD/subset.spef"
 
+# Wire RC correlation on a level without its databases
+expect_failure wire_rc "missing or empty database .*missing_grt.odb" \
+  make --no-print-directory wire-rc WIRE_RC_GRT_ODB="$PWD/$BAD/missing_grt.odb" \
+  WIRE_RC_ROUTED_ODB="$PWD/$BAD/missing_final.odb" WIRE_RC_WORK="$PWD/$BAD/wire_rc"
+
+# Wire RC fit whose estimate and extraction share no net
+mkdir -p "$BAD/wire_rc_fit"
+printf '*SPEF "ieee 1481-1999"\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n\n*D_NET net_a 1.0\n*CAP\n1 net_a:1 1.0\n*RES\n1 net_a:1 net_a:2 0.1\n*END\n' \
+  > "$BAD/wire_rc_fit/placement_slow.spef"
+cp "$BAD/wire_rc_fit/placement_slow.spef" "$BAD/wire_rc_fit/global_routing_slow.spef"
+cp "$BAD/wire_rc_fit/placement_slow.spef" "$BAD/wire_rc_fit/extraction.spef"
+echo "$PWD/$BAD/wire_rc_fit/extraction.spef" > "$BAD/wire_rc_fit/extraction_source.txt"
+printf 'layer\tohm\nV1\t17.2\n' > "$BAD/wire_rc_fit/cut_resistance.tsv"
+printf 'net\ttype\tsignature\tplacement_delay\tglobal_route_delay\tM2\tV1\nnet_a\tsignal\tu1/Y\t5\t5\t10\t2\n' \
+  > "$BAD/wire_rc_fit/estimate.tsv"
+printf 'net\ttype\tsignature\textraction_delay\tM2\tV1\nnet_b\tsignal\tu2/Y\t5\t10\t2\n' \
+  > "$BAD/wire_rc_fit/extraction.tsv"
+expect_failure wire_rc_fit "no nets matched" \
+  python3 scripts/wire_rc_fit.py --work "$BAD/wire_rc_fit" --settings "$FLOW_HOME/platforms/asap7/setRC.tcl"
+
+# Slack after extraction without the final SPEF
+mkdir -p "$BAD/grt_slack"
+printf 'endpoint\tslack_ps\n' > "$BAD/grt_slack/global_route.tsv"
+expect_failure grt_slack "missing or empty SPEF .*missing.spef" \
+  env GRT_SLACK_STAGE=final GRT_SLACK_ODB="$PWD/$BAD/grt_slack/global_route.tsv" \
+  GRT_SLACK_SDC="$PWD/constraints/sumcheck_tile_func.sdc" GRT_SLACK_SPEF="$PWD/$BAD/missing.spef" \
+  GRT_SLACK_WORK="$PWD/$BAD/grt_slack" \
+  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/sumcheck_tile/config.mk" \
+  WORK_HOME="$PWD/$BAD/grt_slack/flow" NUM_CORES=1 run RUN_SCRIPT="$PWD/scripts/grt_slack_correlation.tcl" \
+  RUN_LOG_NAME_STEM=grt_slack_final
+
 if [ $failures -ne 0 ]; then
   echo "BAD INPUT TEST FAIL: $failures checks did not fail as expected"
   exit 1
