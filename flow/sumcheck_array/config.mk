@@ -70,6 +70,9 @@ export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Wire parasitics of placement, repair and global route, fitted to the tile's extraction
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
+
 # GDS: the tile's own, from its ECO variant, and none for the fakeram, whose kit has no layout
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sumcheck_tile/results/asap7/sumcheck_tile/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram_256x128
