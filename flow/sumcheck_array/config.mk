@@ -70,7 +70,8 @@ export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Wire parasitics of placement, repair and global route, fitted to the tile's extraction
+# Wire parasitics of placement, repair and global route, fitted to the tile's extraction.
+# The final stage returns to the kit's figures (layer_rc.tcl).
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 
 # GDS: the tile's own, from its ECO variant, and none for the fakeram, whose kit has no layout
