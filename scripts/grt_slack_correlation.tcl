@@ -49,11 +49,6 @@ puts "grt_slack: $stage on $odb"
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb
-set ::clock_tree_built 1
-foreach file $sdc {
-  read_sdc $file
-}
-set_propagated_clock [all_clocks]
 set corner_args [expr {[info exists ::env(CORNERS)] ? [list -corner [lindex $::env(CORNERS) 0]] : {}}]
 
 # Parasitics of the stage
@@ -68,6 +63,14 @@ if {$stage eq "global_route"} {
   puts "grt_slack: reading $spef"
   read_spef $spef
 }
+
+# Read the constraints on the stage's parasitics, since the port delays refer to the register
+# nearest the clock's mean arrival
+set ::clock_tree_built 1
+foreach file $sdc {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 
