@@ -255,3 +255,49 @@ The split of the budget into 0.4% for the tile and 2.0% for the top still holds 
 
 Every instance uses the tile's own virus run, so the eight tiles draw the same power in the same pattern.
 A tile whose activity in the array differs from the tile's bench is not covered.
+
+Wire parasitics
+---------------
+
+Placement, repair and global route time the wires with estimates, and the final stage and sign-off with OpenRCX and the platform's extraction rules.
+Placement multiplies each net's Steiner length by an average resistance and capacitance per um (set_wire_rc, one pair for signal and one for clock nets).
+Global route multiplies each route segment by its layer's figures (set_layer_rc) and adds the resistance of each via.
+OpenRCX takes wire resistance and capacitance from the rules and via resistance from the database's cut layers, since the rules hold none.
+set_layer_rc -via writes those cut layers, so the estimates and the extraction use the same via figures: 17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7 and 6.3 ohm for V8.
+A via figure changed for the estimates would move the extraction with it.
+
+The top's flow takes its estimates from flow/sumcheck_array/wire_rc.tcl, fitted to the tile's extraction by make wire-rc and named by LAYER_PARASITICS_FILE.
+Its final stage sources the kit's setRC.tcl again before it extracts (layer_rc.tcl), because set_layer_rc also writes each layer's sheet resistance into the database, where the drop analysis reads it.
+The final databases and the extraction are therefore the same as with the kit's figures.
+The tile keeps the kit's figures, and so do the closing ECO rounds and the flow's detailed placement, which source setRC.tcl themselves.
+
+======  =====  ===========  ========  =====  ========  ================  ==============
+Layer   R kit  R extracted  R fitted  C kit  C fitted  Length grt/route  Vias grt/route
+======  =====  ===========  ========  =====  ========  ================  ==============
+M2      46.2   31.6         38.5      0.185  0.172     2.28              0.45 (V2)
+M3      36.3   32.2         48.4      0.154  0.172     0.97              0.17 (V3)
+M4      20.3   18.2         19.4      0.189  0.184     0.66              0.52 (V4)
+M5      19.3   19.1         17.7      0.172  0.142     0.96              0.69 (V5)
+M6      11.9   11.9         11.3      0.176  0.176     0.98
+M7      12.5                11.9      0.147  0.176
+signal  32.3   64.2         56.1      0.173  0.180
+clock   51.4   69.9         56.2      0.145  0.144
+======  =====  ===========  ========  =====  ========  ================  ==============
+
+Resistance is in ohm/um and capacitance in fF/um.
+"R extracted" is the extraction's resistance over the routed length, which for the signal and clock rows includes the vias.
+The last two columns give the global route's length on each layer and its count of the vias above it, over the detailed route's.
+Capacitance is fitted on the routed lengths, since vias carry none in the extraction.
+Resistance is fitted on the global route's lengths and via counts with the vias at their fixed figures, so that the layers also carry the vias that the global route leaves out.
+The signal and clock averages are fitted against the placement's own Steiner lengths.
+M7, which the tile does not route, takes M6's capacitance, because the two layers have the same 64 nm pitch and 32 nm width in the technology LEF, and M6's resistance times 1.053, the ratio of the two layers' wire resistance in the extraction rules.
+
+On the tile (run record Wire parasitics: estimates against extraction) the placement estimate was 30% short in resistance at every length, because its average has no vias and more than half of the extracted resistance is in vias.
+Its stage delays on nets of 50 um or more were 6.5 ps short of the extraction on average and up to 63 ps, and with the fitted figures they are 1.3 ps over.
+The global route estimate was close on those nets (0.5 ps short) only because the kit's high M2 resistance made up for the vias that global route does not count, and with the fitted figures it is 0.1 ps over.
+Coupling to neighbours is 54% of the extracted capacitance of signal nets, and the figures carry it only as an average.
+The digest feedthrough wires that cross the tile side by side on M4 have 80% of their capacitance in coupling and stay about 20 ps short per stage.
+Clock nets were estimated pessimistically (15% over in capacitance at global route), and the clock tree stage estimates clock wires with M5's figures, whose kit capacitance is 21% above the extraction's.
+
+The fit comes from the tile alone.
+Run make wire-rc and make grt-slack on the top once its routed databases exist, to see how far its own estimates now fall from its extraction.
