@@ -4,6 +4,7 @@
 import argparse
 import csv
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -384,7 +385,6 @@ def write_settings(path, args, spef_path, fits, averages, layers, vias, cut_ohms
 
 def rules_resistance(layer):
     """Wire resistance of a minimum-width wire in the platform's extraction rules, ohm/um."""
-    import os
     rules = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/rcx_patterns.rules"
     lines = need_file(rules, "extraction rules").read_text().splitlines()
     number = layer[1:]
