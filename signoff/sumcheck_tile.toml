@@ -29,6 +29,10 @@ sdc = ["constraints/sumcheck_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/sumcheck_tile_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sumcheck_tile_capture.sdc"]
+
 # Port budgets of the tile, derived in the plan
 [[timing.port]]
 name = "*"
@@ -40,7 +44,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
