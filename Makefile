@@ -97,7 +97,7 @@ TILE_LOGS := $(BUILD)/sumcheck_tile/logs/asap7/sumcheck_tile/base
 
 .PHONY: flow-check-tile
 flow-check-tile: $(BUILD)/sumcheck_tile/stamps/global_place.done
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	  echo "flow check: $$mode mode on 3_3_place_gp.odb"; \
 	  $(call flow,sumcheck_tile) $(call flow_arguments,sumcheck_tile,global_place) run \
 	    RUN_SCRIPT=$(ROOT)/flow/common/flow_check.tcl RUN_LOG_NAME_STEM=flow_check_$$mode \

@@ -41,13 +41,13 @@ proc pick {variable candidates} {
 puts "flat_timing: $mode mode at $corner"
 if {$verdict eq "0"} {
   puts "flat_timing: $level level, reports only"
-  if {$level ni {tile array flat} || $corner ni {SS TT FF} || $mode ni {func shift}} {
-    fail "FLAT_LEVEL must be tile, array or flat, FLAT_CORNER SS, TT or FF and FLAT_MODE func or shift"
+  if {$level ni {tile array flat} || $corner ni {SS TT FF} || $mode ni {func shift capture}} {
+    fail "FLAT_LEVEL must be tile, array or flat, FLAT_CORNER SS, TT or FF and FLAT_MODE func, shift or capture"
   }
 } elseif {$verdict ne "1" || $level ne "flat"} {
   fail "the pass or fail verdict needs FLAT_LEVEL=flat, or FLAT_VERDICT=0 for reports only"
-} elseif {$corner ni {SS FF} || $mode ni {func shift}} {
-  fail "FLAT_CORNER must be SS or FF and FLAT_MODE func or shift"
+} elseif {$corner ni {SS FF} || $mode ni {func shift capture}} {
+  fail "FLAT_CORNER must be SS or FF and FLAT_MODE func, shift or capture"
 }
 
 # Find the inputs

@@ -1,7 +1,7 @@
 # Timing reports
 
 TIMING_REPORTS := $(BUILD)/timing_reports
-TIMING_CASES := func/SS func/TT func/FF shift/SS shift/TT shift/FF
+TIMING_CASES := func/SS func/TT func/FF shift/SS shift/TT shift/FF capture/SS capture/TT capture/FF
 TIMING_FLAT := $(foreach case,$(TIMING_CASES),$(TIMING_REPORTS)/flat/$(case)/session.log)
 TIMING_LEVELS := $(foreach level,tile array,$(foreach case,$(TIMING_CASES),$(TIMING_REPORTS)/$(level)/$(case)/session.log))
 
@@ -15,7 +15,7 @@ timing-reports:
 	$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) $(TIMING_FLAT) & flat=$$!; \
 	$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) $(TIMING_LEVELS); levels=$$?; \
 	wait $$flat; flat=$$?; \
-	echo "timing-reports: 18 sessions in $$(( $$(date +%s) - start )) s"; \
+	echo "timing-reports: 27 sessions in $$(( $$(date +%s) - start )) s"; \
 	if [ $$flat -ne 0 ] || [ $$levels -ne 0 ]; then echo "TIMING REPORTS FAIL: a session did not finish"; exit 1; fi; \
 	python3 $(ROOT)/scripts/timing_summary.py --reports $(TIMING_REPORTS) --out $(ROOT)/runs/timing_summary.rst
 

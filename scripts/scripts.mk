@@ -19,7 +19,7 @@ operand-bus-check:
 flat-timing:
 	@mkdir -p $(BUILD)/own_checks/flat_timing; \
 	failed=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  for corner in SS FF; do \
 	    log=$(BUILD)/own_checks/flat_timing/$$mode.$$corner.log; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit -threads $(NUM_CORES) \
@@ -27,8 +27,8 @@ flat-timing:
 	    grep "^flat_timing: \|^FLAT TIMING\|^Error" $$log; \
 	  done; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL: $$failed of 4 sessions"; exit 1; fi; \
-	echo "FLAT TIMING PASS: 4 sessions"
+	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL: $$failed of 6 sessions"; exit 1; fi; \
+	echo "FLAT TIMING PASS: 6 sessions"
 
 check-targets:
 	python3 $(ROOT)/scripts/check_targets.py

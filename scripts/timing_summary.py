@@ -13,7 +13,7 @@ LEVELS = {
     "array": "Array, tile by view",
     "flat": "Flat",
 }
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
 CHECKS = {"setup": "max", "hold": "min"}
 
@@ -245,6 +245,7 @@ def main():
     finished = max(os.path.getmtime(os.path.join(arguments.reports, *key, "session.log")) for key in rows)
     finished = datetime.datetime.fromtimestamp(finished, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     total = sum(row["elapsed"] for row in rows.values())
+    flat = [row for key, row in rows.items() if key[0] == "flat"]
     command = (f"python3 scripts/timing_summary.py --reports {shorten(os.path.abspath(arguments.reports), root)} "
                f"--out {shorten(os.path.abspath(arguments.out), root)}")
 
@@ -306,8 +307,8 @@ def main():
         ]
     lines += [
         "",
-        f"The 18 sessions took {total} s of run time in all, the flat ones about"
-        f" {round(sum(row['elapsed'] for key, row in rows.items() if key[0] == 'flat') / 6)} s each."
+        f"The {len(rows)} sessions took {total} s of run time in all, the flat ones about"
+        f" {round(sum(row['elapsed'] for row in flat) / len(flat))} s each."
         " The paths themselves are in build/timing_reports/LEVEL/MODE/CORNER (setup.rpt and hold.rpt).",
         "",
     ]
