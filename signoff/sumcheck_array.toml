@@ -25,6 +25,10 @@ sdc = ["constraints/sumcheck_array_func.sdc", "constraints/sumcheck_array_func_m
 name = "shift"
 sdc = ["constraints/sumcheck_array_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sumcheck_array_capture.sdc"]
+
 # Hardened tile
 [[macro]]
 name = "sumcheck_tile"
@@ -66,7 +70,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
@@ -91,17 +95,27 @@ scheme = "synchroniser"
 from = ["u_command_crossing.request", "u_command_crossing.acknowledge", "u_command_crossing.core_busy"]
 reason = "flags of the four-phase command handshake and the core's busy flag, each into a two-stage synchronizer"
 
+# The reset entries leave out capture, where the bypass takes both reset pins past the
+# synchronizers. Shift keeps them, since the scan flops take only their scan inputs then.
 [[crossing]]
 scheme = "reset"
+modes = ["func", "shift"]
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1", "u_command_crossing.u_core_reset_sync.stage1"]
 reason = "asynchronous core reset pin, into a two-stage reset synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func", "shift"]
 from = ["hresetn"]
 to = ["u_command_crossing.u_host_reset_sync.stage1"]
 reason = "hresetn is synchronous to hclk; it reaches the core clock only through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "hresetn"]
+reason = "reset bypass: with scan_mode high each reset pin drives its resets in both clocks directly, so that the tester controls them; the tester drives both pins on the 10 ns capture timing, and the capture constraints bound each path into the other clock to half the period"
 
 [[crossing]]
 scheme = "other"
