@@ -77,29 +77,30 @@ That latency is part of the commitment engine's budget of eleven cycles, so do n
 Clocks and port budgets
 -----------------------
 
-=======  ==========  ==============  ==========================================================
-Clock    Period      Shift period    Use
-=======  ==========  ==============  ==========================================================
-clk      893 ps      10 ns           Core, tiles, SRAMs, stream, digest and most scan ports
-hclk     2.0 ns      10 ns           AHB-Lite port and the top's last three scan chains
-=======  ==========  ==============  ==========================================================
+=======  ==========  ===========================  ==========================================================
+Clock    Period      Shift and capture period     Use
+=======  ==========  ===========================  ==========================================================
+clk      893 ps      10 ns                        Core, tiles, SRAMs, stream, digest and most scan ports
+hclk     2.0 ns      10 ns                        AHB-Lite port and the top's last three scan chains
+=======  ==========  ===========================  ==========================================================
 
 The clocks are unrelated.
 The constraints in constraints/ bound every path between them to one core period with set_max_delay and drop their hold checks, so your constraints must not time them as related.
 
-===========================  ==================================  ===============  ==========
-Ports                        Clock                               Functional (ps)  Shift (ps)
-===========================  ==================================  ===============  ==========
-s_axis_*, m_axis_*           clk                                 447              3,000
-digest_in_*, digest_out_*    clk                                 402              3,000
-AHB-Lite ports, hresetn      hclk                                800              3,000
-scan_in, scan_out            clk, and hclk for bits 152 to 154   100              3,000
-rst_n                        clk in shift mode                   Asynchronous     3,000
-===========================  ==================================  ===============  ==========
+===========================  ==================================  ===============  ==========  ============
+Ports                        Clock                               Functional (ps)  Shift (ps)  Capture (ps)
+===========================  ==================================  ===============  ==========  ============
+s_axis_*, m_axis_*           clk                                 447              3,000       3,000
+digest_in_*, digest_out_*    clk                                 402              3,000       3,000
+AHB-Lite ports, hresetn      hclk                                800              3,000       3,000
+scan_in, scan_out            clk, and hclk for bits 152 to 154   100              3,000       3,000
+rst_n                        clk in shift and capture modes      Asynchronous     3,000       3,000
+===========================  ==================================  ===============  ==========  ============
 
 Each figure is the maximum input delay of the group's inputs and the maximum output delay of its outputs, and every minimum delay is 0 ps.
 Inputs are taken as driven by a BUFx4 and outputs as loaded with 10 fF.
-scan_en and scan_mode have no budget, because they are held at 0 in functional mode and at 1 in shift mode.
+scan_en and scan_mode have no budget, because every mode holds them (both at 0 in functional mode, both at 1 in shift mode, and scan_mode at 1 with scan_en at 0 in capture mode).
+The tester applies and strobes the ports of a capture cycle on the shift timing, so capture keeps the shift budgets.
 
 The budgets count from the mean clock arrival at the block's own registers, not from the edge at the clock pin.
 The constraints take as reference the register whose clock arrival lies nearest that mean at each corner (at_mean_arrival), and the tiles and SRAMs are left out of the mean.
@@ -136,7 +137,7 @@ Both clocks must run while either reset is asserted.
 The effect of each reset is given in the Interface document, section Clock domains and resets.
 
 With scan_mode high, both resets act straight from their pins, without the synchronizers or the tile's reset register, so that the tester controls them.
-rst_n is then timed as a clk input with the 3,000 ps shift budget, so move it well away from the clk edges.
+rst_n is then timed as a clk input with the 3,000 ps budget of shift and capture, so move it well away from the clk edges.
 Enter and leave scan mode with both resets asserted, as the testbench does, to avoid glitches on the reset paths.
 
 Scan and test modes
@@ -154,10 +155,27 @@ scan_in and scan_out bits  Chains                               Clock
 
 Hold scan_en and scan_mode high to shift, with both clocks at 10 ns, and hold both low in functional mode.
 scan_en is also the test enable of the tiles' lane clock gates, which it opens during shift.
-Note that only these two modes are timed, so a capture cycle with scan_mode high and scan_en low has no timing check of its own.
 
 The scan flops invert from SI to QN, so a bit is stored inverted at every odd position of a chain, and a chain of odd length delivers its data inverted.
 The chain lists sumcheck_array_scan_chains.tsv (the top's own chains) and sumcheck_tile_scan_chains.tsv (one tile, the same for every instance) in build/views_handoff/ give every flop in shift order with its inversion, checked against the hand-off netlists.
+
+Capture
+~~~~~~~
+
+To capture, hold scan_mode high and scan_en low, and keep both clocks on the 10 ns shift timing.
+Every flop then takes its functional input, the lane clock gates follow their own enables, and both resets act straight from their pins.
+Pulse exactly one clock in each capture cycle, either clk or hclk, and keep the other clock stopped.
+If a pattern captures on both clocks, give each its own cycle, at least 10 ns after the other clock's pulse.
+
+A path between clk and hclk is then never launched and captured by pulses of the same cycle.
+While one clock captures, the registers of the other clock are not clocked, so the start of such a path has held its value for at least a tester cycle.
+The path therefore needs no hold check and no setup check at the capture period.
+The capture constraints therefore keep the functional 893 ps bound on every path between the clocks and drop their hold checks, as the other modes do.
+The reset bypass carries rst_n into hclk and hresetn into clk, and those two paths are bounded to 5 ns, half the capture period.
+Paths within one clock are timed in full at the 10 ns period, with the setup and hold uncertainty of the other modes.
+A pattern that pulses both clocks in one cycle is not covered by these constraints.
+
+The hand-off views carry no capture constraints yet.
 
 Hand-off views
 --------------

@@ -102,12 +102,12 @@ The goal of 10.5 leaves 128 cycles for filling and draining both passes, which b
 Clocks, resets and modes
 ------------------------
 
-==========  ===================  ===================  ===================================
-Clock       func                 shift                Notes
-==========  ===================  ===================  ===================================
-clk         0.893 ns             10 ns                Core, tiles and SRAMs
-hclk        2.0 ns               10 ns                AHB-Lite only, asynchronous to clk
-==========  ===================  ===================  ===================================
+==========  ===================  ===================  ===================  ===================================
+Clock       func                 shift                capture              Notes
+==========  ===================  ===================  ===================  ===================================
+clk         0.893 ns             10 ns                10 ns                Core, tiles and SRAMs
+hclk        2.0 ns               10 ns                10 ns                AHB-Lite only, asynchronous to clk
+==========  ===================  ===================  ===================  ===================================
 
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
 Uncertainty is 27 ps for setup and 8 ps for hold.
@@ -125,6 +125,9 @@ hresetn must stay low until its synchronized copy has cleared the core side, whi
 
 Scan is full, with chains of at most 250 flops and one clock domain per chain.
 Each lane's clock gate is an integrated clock-gating cell whose test enable is scan_en.
+Shift mode holds scan_mode and scan_en high, and capture mode holds scan_mode high and scan_en low, both with every clock at 10 ns.
+Every port keeps the same budget in both test modes, 4 ns at the tile and 3 ns at the top's pins, which leaves 1 ns for the top's wiring.
+A capture cycle pulses only one of clk and hclk, so a path between them is never launched and captured in one cycle, and it keeps only the functional bound of one core period without a hold check.
 
 Tile port budgets
 -----------------
