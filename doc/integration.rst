@@ -170,7 +170,7 @@ If a pattern captures on both clocks, give each its own cycle, at least 10 ns af
 A path between clk and hclk is then never launched and captured by pulses of the same cycle.
 While one clock captures, the registers of the other clock are not clocked, so the start of such a path has held its value for at least a tester cycle.
 The path therefore needs no hold check and no setup check at the capture period.
-The capture constraints therefore keep the functional 893 ps bound on every path between the clocks and drop their hold checks, as the other modes do.
+The capture constraints keep only the functional 893 ps bound on every path between the clocks and drop their hold checks, as the other modes do.
 The reset bypass carries rst_n into hclk and hresetn into clk, and those two paths are bounded to 5 ns, half the capture period.
 Paths within one clock are timed in full at the 10 ns period, with the setup and hold uncertainty of the other modes.
 A pattern that pulses both clocks in one cycle is not covered by these constraints.
