@@ -175,13 +175,13 @@ The reset bypass carries rst_n into hclk and hresetn into clk, and those two pat
 Paths within one clock are timed in full at the 10 ns period, with the setup and hold uncertainty of the other modes.
 A pattern that pulses both clocks in one cycle is not covered by these constraints.
 
-The hand-off views carry no capture constraints yet.
+The hand-off views carry constraints of the capture mode at each corner, as they do for func and shift.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into build/views_handoff/, one folder for each level, and lists them in its README.txt.
-For sumcheck_array they are the layout sumcheck_array.gds (with the tile's layout merged in), the abstract sumcheck_array.lef, the netlist sumcheck_array.v (with the tiles and SRAMs as macros), the scan chain list, and for each of the slow, typical and fast corners a timing model (sumcheck_array_slow.lib), parasitics (sumcheck_array_slow.spef) and the constraints of both modes (sumcheck_array_func_slow.sdc, sumcheck_array_shift_slow.sdc).
+For sumcheck_array they are the layout sumcheck_array.gds (with the tile's layout merged in), the abstract sumcheck_array.lef, the netlist sumcheck_array.v (with the tiles and SRAMs as macros), the scan chain list, and for each of the slow, typical and fast corners a timing model (sumcheck_array_slow.lib), parasitics (sumcheck_array_slow.spef) and the constraints of each mode (sumcheck_array_func_slow.sdc, sumcheck_array_shift_slow.sdc, sumcheck_array_capture_slow.sdc).
 The tile's views are named alike.
 Release 1.0's views come from ``make signoff`` at commit 4355cf9 (runs/release_run.rst), and their README.txt names that commit.
 

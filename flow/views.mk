@@ -12,7 +12,7 @@ HANDOFF_EXTRACTION ?= $(BUILD)/signoff
 HANDOFF := $(BUILD)/views_handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_LEVELS := sumcheck_tile sumcheck_array
 HANDOFF_COMMIT := $(shell git -C $(ROOT) describe --always --dirty)
 
@@ -35,6 +35,8 @@ HANDOFF_SDC_sumcheck_tile_shift := $(ROOT)/constraints/sumcheck_tile_shift.sdc
 HANDOFF_SDC_sumcheck_array_func := $(ROOT)/constraints/sumcheck_array_func.sdc \
   $(ROOT)/constraints/sumcheck_array_func_multicycle.sdc
 HANDOFF_SDC_sumcheck_array_shift := $(ROOT)/constraints/sumcheck_array_shift.sdc
+HANDOFF_SDC_sumcheck_tile_capture := $(ROOT)/constraints/sumcheck_tile_capture.sdc
+HANDOFF_SDC_sumcheck_array_capture := $(ROOT)/constraints/sumcheck_array_capture.sdc
 
 # Run one session in the flow's environment, with its logs in the work folder
 handoff_run = $(call flow,$(1)) WORK_HOME=$(HANDOFF_WORK)/flow_$(1) NUM_CORES=2 FLOW_VARIANT=handoff run \

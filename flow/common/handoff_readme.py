@@ -8,7 +8,7 @@ from pathlib import Path
 
 LEVELS = {"sumcheck_tile": "tile", "sumcheck_array": "top"}
 CORNERS = {"slow": "slow (SS)", "typical": "typical (TT)", "fast": "fast (FF)"}
-MODES = {"func": "functional", "shift": "scan shift"}
+MODES = {"func": "functional", "shift": "scan shift", "capture": "scan capture"}
 
 
 def describe(name, level):
@@ -29,7 +29,7 @@ def describe(name, level):
     match = re.fullmatch(r"_(slow|typical|fast)\.spef", suffix)
     if match:
         return f"parasitics of the sign-off extraction, {CORNERS[match.group(1)]} corner"
-    match = re.fullmatch(r"_(func|shift)_(slow|typical|fast)\.sdc", suffix)
+    match = re.fullmatch(r"_(func|shift|capture)_(slow|typical|fast)\.sdc", suffix)
     if match:
         return f"{MODES[match.group(1)]} constraints at the {CORNERS[match.group(2)]} corner"
     return None

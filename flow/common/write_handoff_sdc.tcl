@@ -132,7 +132,7 @@ if {![regexp {\ncreate_clock } $text] || ![regexp {\nset_input_delay } $text] ||
 
 # Write the hand-off constraints
 set file [open $::env(VIEW_OUT) w]
-set mode_names {func functional shift "scan shift"}
+set mode_names {func functional shift "scan shift" capture "scan capture"}
 puts $file "# [string totitle [string map {_ " "} $design]], [dict get $mode_names $mode] mode, $corner corner"
 puts $file "# Written by flow/common/write_handoff_sdc.tcl at commit $::env(VIEW_COMMIT), from"
 foreach sdc $::env(VIEW_SDC) {
