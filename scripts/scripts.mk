@@ -49,3 +49,9 @@ own-checks:
 # Each check on a bad input, which it must reject
 scripts-fail:
 	$(ROOT)/tests/scripts_fail.sh
+
+# Cells, buffers, hold cells and their area on the top's final database
+CELL_MIX_ODB ?= $(BUILD)/sumcheck_array/results/asap7/sumcheck_array/eco/6_final.odb
+.PHONY: cell-mix
+cell-mix:
+	CELL_MIX_ODB=$(CELL_MIX_ODB) openroad -no_init -no_splash -exit -threads 1 $(ROOT)/scripts/cell_mix.tcl
