@@ -198,3 +198,53 @@ These cases were found by reading the sign-off results of both levels as a block
      - minor
      - No change to the flow: the tile's sign-off already runs beside the top's flow, and every stage's thread count is pinned. Run from a clean checkout on an otherwise idle machine, the same stages need 4 hours 30 minutes, the top's detailed route 29 minutes with the same result.
      - The release run at commit 4355cf9 (runs/release_run.rst): every stage repeated its earlier result, and both levels pass sign-off and their release bars.
+
+Release 1.1 review
+------------------
+
+These cases were found by reading release 1.0's run records against its flow, before the top's flow was changed for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Only bus_index had the operand bus multicycle path, while the words that the bus carries are held as long as bus_index. Their paths ran at one cycle across about 400 um, and the flow's routed top missed setup by 86.6 ps on u_command_crossing.point[42] into tile 7 (runs/array_reflow.rst).
+     - serious
+     - The held words (433 flops of the command crossing and array_control) take the same two-cycle setup in every stage, at sign-off and in flat timing. The proof holds given that a tile gives no result before it has taken its configuration beat, which the bench asserts at every result but no proof covers on the tile.
+     - make operand-bus-proof and make operand-bus-check, each seen failing on a bad input (make scripts-fail); the top's release 1.1 run (runs/release_1_1.rst).
+   * - R2
+     - The flow's wire estimates ran short of the extraction on long nets (+56 ps estimated against -24 ps extracted, C10), so every repair before detailed route worked on the wrong delays. On the tile, placement estimates are 30% short in resistance at every length, because the kit's average figures leave out the vias, which carry more than half of the extracted resistance.
+     - serious
+     - The top's flow takes per-layer and average wire RC fitted to the tile's extraction (doc/plan.rst, Wire parasitics). The tile keeps the kit's figures, because it is signed off with +28.7 ps of setup and its global route estimates are within 0.5 ps of the extraction on average.
+     - make wire-rc and make grt-slack (runs/wire_rc_correlation.rst), and the top's global route against its extraction in runs/release_1_1.rst.
+   * - R3
+     - set_layer_rc also writes each layer's sheet resistance into the database, and the drop analysis reads it there, so the fitted figures would have moved the IR results of the final databases (M2 from 0.832 to 0.693 ohm a square).
+     - moderate
+     - The top's final stage sources the kit's figures again before it extracts and analyses the grid.
+     - runs/wire_rc_correlation.rst, and the IR figures of runs/release_1_1.rst.
+   * - R4
+     - The flow's timing repair spent its passes on scan_en's setup paths at the core period (-38 ps at global route in runs/array_reflow.rst), which sign-off never times, since it holds scan_en constant in func and capture mode.
+     - minor
+     - The top's flow constraints leave scan_en's setup paths out, as the closing ECO already did. Its hold budget stays.
+     - The tree stage of runs/release_1_1.rst.
+   * - R5
+     - Capture mode (scan_mode high, scan_en low) was not timed, so the reset bypass and the clock gates' test enables, which switch only there, had no hold check.
+     - moderate
+     - Both levels have a capture mode at 10 ns with the shift budgets. A capture cycle pulses one clock, so paths between clk and hclk keep their functional bound without a hold check (doc/integration.rst, Capture).
+     - Sign-off in all three modes, flat timing and the timing reports in runs/release_1_1.rst.
+   * - R6
+     - The stage digests covered only the files that a flow variable names, so a change to the top's functional or multicycle constraints, which its flow SDC sources, reran no stage.
+     - moderate
+     - The digest also counts every project file that a counted file sources from the checkout.
+     - The tile's digests are unchanged by the fix, and the top's stages ran from synthesis in runs/release_1_1.rst.
+   * - R7
+     - Release 1.0's make signoff ran twice as slowly on another host of the same kind and did not reach the top's sign-off in seven hours, with two closing ECO rounds that route about 12,000 nets again.
+     - moderate
+     - The tile's flow runs on twelve threads while the top waits for it, and one closing ECO stage takes the place of the two rounds.
+     - The timeline of runs/release_1_1.rst.
