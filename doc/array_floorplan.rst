@@ -156,13 +156,8 @@ array-floorplan           Floorplan with macros, pins, taps and grid (2_floorpla
 array-place               Placed design (3_place.odb), and so on to array-final
 array-bumps               signoff/sumcheck_array.bumps.toml for sign-off
 array-grid-check          Drop per rail in the log 2_6_grid_check.log
-array-eco                 First ECO on the routed top (flow variant eco)
-array-eco-timing          Timing ECO on the first one's result (eco_timing)
-array-eco-route           Routing of the nets left without wires (eco_route)
-array-eco-close           Slew, setup and hold repair with the operand bus multicycle path
-                          (eco_close)
-array-eco-vt              RVT swap of scan input buffers short of shift-mode hold, the
-                          database that sign-off reads (eco_vt)
+array-eco                 Closing ECO on the routed top (flow variant eco), the database
+                          that sign-off reads
 array-place-timing        Placed timing at SS with the operand bus multicycle path
 ========================  ====================================================================
 

@@ -281,7 +281,7 @@ A via figure changed for the estimates would move the extraction with it.
 The top's flow takes its estimates from flow/sumcheck_array/wire_rc.tcl, fitted to the tile's extraction by make wire-rc and named by LAYER_PARASITICS_FILE.
 Its final stage sources the kit's setRC.tcl again before it extracts (layer_rc.tcl), because set_layer_rc also writes each layer's sheet resistance into the database, where the drop analysis reads it.
 The final databases and the extraction are therefore the same as with the kit's figures.
-The tile keeps the kit's figures, and so do the closing ECO rounds and the flow's detailed placement, which source setRC.tcl themselves.
+The closing ECO estimates the nets that it changes with the same fitted figures. The tile keeps the kit's figures, and so does the flow's detailed placement, which sources setRC.tcl itself.
 
 ======  =====  ===========  ========  =====  ========  ================  ==============
 Layer   R kit  R extracted  R fitted  C kit  C fitted  Length grt/route  Vias grt/route
