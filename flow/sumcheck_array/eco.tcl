@@ -242,11 +242,6 @@ proc report_port_skew {clk_sinks port_pins} {
 }
 lassign [report_port_skew $clk_sinks [dict values $port_clock_pins]] sink_mean arrivals
 
-# Give the latest port registers an earlier clock: those more than 80% of the limit (5% of the
-# period, 44.65 ps) after the mean move from their leaf to a BUFx12f of their own, placed at the
-# leaf's buffer and fed from the same net, so that it drives a few registers where the leaf's
-# buffer drives twenty. Hung on that net without a buffer, the six registers of the first round's
-# layout met the skew at sign-off, but their clock pins saw 139 ps against 60 ps at TT.
 proc db_inst {name} {
   # The database escapes the brackets of bus bits in flop names
   set inst [[ord::get_db_block] findInst $name]
@@ -258,54 +253,77 @@ proc db_inst {name} {
   }
   return $inst
 }
-set late_limit [expr {$sink_mean + 0.8 * 44.65}]
-set late_pins {}
-foreach pin [dict values $port_clock_pins] arrival $arrivals {
-  if {$arrival > $late_limit} {
-    dict lappend late_pins [get_full_name [get_nets -of_objects $pin]] $pin
-    progress [format "port skew: %s at %.1f ps, %.1f ps after the mean" [get_full_name $pin] $arrival \
-      [expr {$arrival - $sink_mean}]]
-  }
-}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set late_moved 0
-set late_buffers 0
-dict for {leaf pins} $late_pins {
-  # The leaf's driver and the net at its input
-  set driver [lindex [get_pins -of_objects [get_nets $leaf] -filter "direction == output"] 0]
-  set driver_cell [get_cells -of_objects $driver]
-  set driver_input [get_pins -of_objects $driver_cell -filter "direction == input"]
-  set feed [get_nets -of_objects $driver_input]
-  set feed_net [$block findNet [get_full_name $feed]]
-  if {$feed_net eq "NULL"} {
-    error "eco: no net [get_full_name $feed] in the database"
-  }
-  lassign [[db_inst [get_full_name $driver_cell]] getLocation] x y
-  progress [format "port skew: %s, fed by %s at %.1f ps" $leaf [get_full_name $feed] [slow_arrival $driver_input]]
-  foreach pin $pins {
-    set iterm [[db_inst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]
-    $iterm disconnect
-    $iterm connect $feed_net
-  }
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $feed -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_late_$late_buffers \
-    -net_name port_late_net_$late_buffers
-  progress "port skew: [llength $pins] registers of $leaf moved behind port_late_$late_buffers on [get_full_name $feed]"
-  incr late_buffers
-  incr late_moved [llength $pins]
+
+# Give the latest port registers an earlier clock: those more than 80% of the limit (5% of the
+# period, 44.65 ps) after the mean move to the nearest leaf within 40 um whose registers arrive
+# within 10 ps of the mean and which drives fewer than 32 of them. Release 1.0 moved them one
+# level up the tree behind a BUFx12f of their own, but on this layout the level above is a
+# trunk net that drives the leaf buffers, and the three new loads made the moved registers later
+# (508 to 585 ps) and pushed the trunk's edge over the slew bound.
+set sink_arrival {}
+set leaf_sinks {}
+foreach pin $clk_sinks {
+  dict set sink_arrival [get_full_name $pin] [slow_arrival $pin]
+  dict lappend leaf_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
 }
-# insert_buffer appends a number to the net name that it is given
-foreach net [$block getNets] {
-  if {[string match port_late_net_* [$net getName]]} {
-    $net setSigType CLOCK
+set leaves {}
+dict for {leaf names} $leaf_sinks {
+  set db_net [$block findNet $leaf]
+  if {$db_net eq "NULL" || [llength $names] >= 32} {
+    continue
   }
-}
-if {$late_moved > 0} {
-  report_port_skew $clk_sinks [dict values $port_clock_pins]
-  dict for {leaf pins} $late_pins {
-    foreach pin $pins {
-      progress [format "port skew: %s now at %.1f ps" [get_full_name $pin] [slow_arrival $pin]]
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [dict get $sink_arrival $name]}]
+  }
+  set leaf_mean [expr {$sum / [llength $names]}]
+  if {abs($leaf_mean - $sink_mean) > 10} {
+    continue
+  }
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend leaves [list $leaf $db_net $x $y $leaf_mean]
     }
+  }
+}
+progress "port skew: [llength $leaves] leaves within 10 ps of the mean with room for a register"
+set late_limit [expr {$sink_mean + 0.8 * 44.65}]
+set late_moved {}
+foreach pin [dict values $port_clock_pins] arrival $arrivals {
+  if {$arrival <= $late_limit} {
+    continue
+  }
+  set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set nearest_distance [expr {40.0 * $dbu}]
+  foreach leaf $leaves {
+    lassign $leaf name db_net leaf_x leaf_y leaf_mean
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance && $name ne [get_full_name [get_nets -of_objects $pin]]} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    progress [format "port skew: %s at %.1f ps, %.1f ps after the mean, has no leaf near it" \
+      [get_full_name $pin] $arrival [expr {$arrival - $sink_mean}]]
+    continue
+  }
+  lassign $nearest name db_net
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $db_net
+  lappend late_moved $pin
+  progress [format "port skew: %s at %.1f ps, %.1f ps after the mean, moved to %s %.1f um away" \
+    [get_full_name $pin] $arrival [expr {$arrival - $sink_mean}] $name [expr {$nearest_distance / double($dbu)}]]
+}
+if {[llength $late_moved] > 0} {
+  report_port_skew $clk_sinks [dict values $port_clock_pins]
+  foreach pin $late_moved {
+    progress [format "port skew: %s now at %.1f ps" [get_full_name $pin] [slow_arrival $pin]]
   }
 }
 
@@ -477,6 +495,11 @@ foreach line [split $text "\n"] {
   }
   if {$db_net eq "NULL"} {
     error "eco: no net [get_full_name $net] in the database"
+  }
+  # Leave clock nets to the tree, since a data buffer in a trunk would move every leaf below it
+  if {[$db_net getSigType] eq "CLOCK"} {
+    progress "slew: $name on clock net [get_full_name $net] over 85% of its limit, left to the tree"
+    continue
   }
   set ends {}
   foreach iterm [$db_net getITerms] {
