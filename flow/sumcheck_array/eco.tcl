@@ -256,8 +256,8 @@ proc db_inst {name} {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Give the latest port registers an earlier clock: those more than 80% of the limit (5% of the
-# period, 44.65 ps) after the mean move to the nearest leaf within 40 um whose registers arrive
-# within 10 ps of the mean and which drives fewer than 32 of them. Release 1.0 moved them one
+# period, 44.65 ps) after the mean move to the nearest leaf within 40 um (80 um beyond the limit)
+# whose registers arrive within 10 ps of the mean and which drives fewer than 32 of them. Release 1.0 moved them one
 # level up the tree behind a BUFx12f of their own, but on this layout the level above is a
 # trunk net that drives the leaf buffers, and the three new loads made the moved registers later
 # (508 to 585 ps) and pushed the trunk's edge over the slew bound.
@@ -297,8 +297,9 @@ foreach pin [dict values $port_clock_pins] arrival $arrivals {
   }
   set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
   lassign [$inst getLocation] x y
+  # Look up to 80 um away for a register beyond the limit itself
   set nearest ""
-  set nearest_distance [expr {40.0 * $dbu}]
+  set nearest_distance [expr {($arrival > $sink_mean + 44.65 ? 80.0 : 40.0) * $dbu}]
   foreach leaf $leaves {
     lassign $leaf name db_net leaf_x leaf_y leaf_mean
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
