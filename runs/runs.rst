@@ -41,6 +41,11 @@ array, extraction read back, v4      3101330         sign-off          +1.2     
 array, halfway buffers, PASS         1668bb0         sign-off          +2.5       0         +0.6      0         0       6,539                eco_trim.rst
 tile, release run, clean checkout    4355cf9         sign-off          +28.7      0         +6.0      0         0       3,734                release_run.rst
 array, release run, clean checkout   4355cf9         sign-off          +2.5       0         +0.6      0         0       6,539                release_run.rst
+tile, twelve threads, capture mode   2e87a45         sign-off          +28.7      0         +6.0      0         0       3,734                release_1_1.rst
+array, held words, fitted wire RC    20f568d         detailed place    -66.8      -1,444    n/a       n/a       n/a     n/a                  release_1_1.rst
+array, same run                      20f568d         global route      +10.3      0         +15.0     0         n/a     n/a                  release_1_1.rst
+array, same run, flow as it leaves   20f568d         detailed route    -18.9      -51.5     n/a       0         0       n/a                  release_1_1.rst
+array, single closing ECO            a412a0f         ECO route stop    n/a        n/a       n/a       0         n/a     n/a                  release_1_1.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

@@ -29,11 +29,11 @@ sumcheck_tile,cell_area_um2,3733.87
 sumcheck_tile,core_area_um2,6263.83
 sumcheck_tile,die_area_um2,6619.93
 sumcheck_tile,excepted_endpoints,0
-sumcheck_tile,exceptions,2
+sumcheck_tile,exceptions,4
 sumcheck_tile,hold_slack_ns,0.005962
 sumcheck_tile,period_ns,0.893
 sumcheck_tile,power_mw,15.6556
 sumcheck_tile,setup_slack_ns,0.028725
 sumcheck_tile,synth_cells,26856
-sumcheck_tile,timed_endpoints,14898
+sumcheck_tile,timed_endpoints,22347
 sumcheck_tile,wire_length_um,136084
