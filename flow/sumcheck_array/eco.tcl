@@ -11,6 +11,7 @@ proc progress {message} {
   puts "eco: [clock format [clock seconds] -format %T] $message"
 }
 
+set eco_dir [file dirname [file normalize [info script]]]
 progress "reading $::env(ECO_SOURCE)/6_final.odb"
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -627,7 +628,9 @@ if {[llength $unguided] > 0} {
 # clock and scan enable nets of those cells in place. With every net of the changed nets' cells
 # unrouted, the first pass went through (11,431 nets besides the changed ones on the first round's
 # layout). ECO_FULL_ROUTE=1 takes the wires off every net instead, which routes clean but
-# moves every net.
+# moves every net. Where the router still finds a pin without an access point, as on
+# u_bank_ctrl_6.write_data_q[13]/SI in its third pass on release 1.1's layout, eco_route.tcl routes
+# again without that cell's wires (level.mk).
 # The clock nets of those cells go too. Kept, u_bank_ctrl_5.write_data_q[116]/SE had no access
 # point again (DRT-1231) once its scan enable net was routed beside its kept clock wire. Routed
 # again, the clock leaves of the digest port registers moved by up to 12 ps, and the scan hop
@@ -666,39 +669,4 @@ dict for {name net} $neighbours {
 }
 progress "routing [dict size $nets] changed nets, and $kept_guides nets of their cells again along their guides"
 write_db $::env(RESULTS_DIR)/eco_route_start.odb
-file delete -force $::env(REPORTS_DIR)/eco_drc.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Stop on any violation that the router leaves in its report, which it writes empty when clean
-if {![file exists $::env(REPORTS_DIR)/eco_drc.rpt]} {
-  error "eco: detailed route wrote no violation report"
-}
-set drc_file [open $::env(REPORTS_DIR)/eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $drc_file]]
-close $drc_file
-progress "$violations violations after detailed route"
-if {$violations > 0} {
-  error "eco: detailed route left $violations violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
-}
-
-# List every net that is still without wires
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-progress "[llength $unrouted] nets without wires after detailed route: [lrange $unrouted 0 9]"
-if {[llength $unrouted] > 0} {
-  error "eco: [llength $unrouted] nets without wires"
-}
-
-# Fill the rows again, connect the new cells, and save the database for the final report of this
-# variant, which extracts it again
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-progress "wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+source [file join $eco_dir eco_route.tcl]

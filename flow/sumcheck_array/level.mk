@@ -47,9 +47,12 @@ clean-array:
 
 # Closing ECO on the flow's routed top. It writes the fill stage of the flow variant eco, whose
 # final report and GDS the flow then makes as usual, and reruns when its script or constraints
-# change. Sign-off and the hand-off views read its final database.
+# change. Sign-off and the hand-off views read its final database. When detailed route stops with
+# DRT-1231, the pins that the router names go to eco_retry_pins.txt and eco_route.tcl routes again
+# from the saved start of the route without the wires of those pins' cells, twice at most.
 ARRAY_ECO_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco
-ARRAY_ECO_INPUTS := flow/sumcheck_array/eco.tcl flow/common/spef_subset.py flow/sumcheck_array/flow.sdc \
+ARRAY_ECO_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco
+ARRAY_ECO_INPUTS := flow/sumcheck_array/eco.tcl flow/sumcheck_array/eco_route.tcl flow/common/spef_subset.py flow/sumcheck_array/flow.sdc \
   constraints/sumcheck_array_func.sdc constraints/sumcheck_array_func_multicycle.sdc
 
 .PHONY: array-eco
@@ -63,10 +66,23 @@ $(ARRAY_BUILD)/stamps/eco.digest: FORCE
 $(ARRAY_BUILD)/stamps/eco.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_BUILD)/stamps/eco.digest
 	@echo "array eco: repairing $(ARRAY_RESULTS)/6_final.odb"
 	@rm -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb
-	$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco run \
+	@rm -f $(ARRAY_ECO_RESULTS)/eco_retry_pins.txt
+	-$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(ARRAY_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(ARRAY_RESULTS) > /dev/null
-	@test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb || \
-	  { echo "array eco: failed, see $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco/5_4_eco.log"; exit 1; }
+	@log=$(ARRAY_ECO_LOGS)/5_4_eco.log; \
+	for retry in 1 2; do \
+	  test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb && break; \
+	  grep -q "^Error: eco.*DRT-1231" $$log || break; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
+	    >> $(ARRAY_ECO_RESULTS)/eco_retry_pins.txt; \
+	  echo "array eco: DRT-1231, routing again without the wires of the cells of `sort -u \
+	    $(ARRAY_ECO_RESULTS)/eco_retry_pins.txt | tr '\n' ' '`"; \
+	  log=$(ARRAY_ECO_LOGS)/5_4_eco_retry$$retry.log; \
+	  $(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(ARRAY_LEVEL)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_retry$$retry \
+	    ECO_SOURCE=$(ARRAY_RESULTS) ECO_RETRY_FILE=$(ARRAY_ECO_RESULTS)/eco_retry_pins.txt > /dev/null; \
+	done; \
+	test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb || { echo "array eco: failed, see $$log"; exit 1; }
 	$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco do-6_report do-gds
 	@touch $@
 
