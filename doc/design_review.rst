@@ -248,3 +248,38 @@ These cases were found by reading release 1.0's run records against its flow, be
      - moderate
      - The tile's flow runs on twelve threads while the top waits for it, and one closing ECO stage takes the place of the two rounds.
      - The timeline of runs/release_1_1.rst.
+
+Release 1.1 run
+---------------
+
+These cases were found in release 1.1's own run (runs/release_1_1.rst) and in reading its reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R8
+     - The closing ECO's detailed route stopped with DRT-1231 (a pin without an access point) on u_bank_ctrl_6.write_data_q[13]/SI in its third pass, a flop whose clock and scan enable nets were routed again while its D, SI and QN wires were kept. The router stops the whole session, so the stage wrote no database, and the release 1.1 run ended there.
+     - serious
+     - The stage collects the pins that the router names from its log and routes again from the database saved at the start of the route, with the wires of every net of those pins' cells taken off and their guides kept, twice at most (flow/sumcheck_array/eco_route.tcl).
+     - The resumed release run: the first route stopped on the same pin, the second routed clean with 0 violations in 30 minutes.
+   * - R9
+     - The top's sign-off setup is +9.1 ps at SS, under the release's +10 ps target. The worst path runs from u_bank_ctrl_3.eval_mode through a BUFx6f with 62 loads into tile 3's opnd_in_data[83]. The ECO read it at +13.1 ps before its route with the changed nets estimated by the tile's wire fit, which gives the top's long nets too little capacitance (R2).
+     - moderate
+     - None in release 1.1; listed in tb/pending. A second attempt, the ECO with wire RC fitted to the top's own extraction and its repair passes ending at +14 ps, is recorded in runs/release_1_1.rst.
+     - The top's sign-off in runs/release_1_1.rst.
+   * - R10
+     - The top's worst signal slew, 305.2 ps at _59249_/B1 against the 320 ps limit, is 4.6% under it, short of the 5% target. The ECO's halfway buffers act only on pins above 85% of the limit in its own estimate, and this pin was under that before the route.
+     - minor
+     - None in release 1.1; listed in tb/pending.
+     - The electrical check of the top's sign-off in runs/release_1_1.rst.
+   * - R11
+     - The README named a tag release-1.0 that the repository did not hold, so release 1.0 could not be built from its tag as the README said.
+     - minor
+     - The tag release-1.0 now marks commit a41c90b, which records the run of commit 4355cf9 and changes no input of that run.
+     - git tag -l; the release-1.0 column of the README.

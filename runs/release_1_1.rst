@@ -1,8 +1,11 @@
 Release 1.1 run: the top's own flow with the held words and fitted wire RC
-=========================================================================
+==========================================================================
 
-``make tile-views`` and then ``make signoff SIGNOFF_RECORD=1`` ran in a clean clone with an empty build on 28 December 2026, the tile at commit 2e87a45 and the top from commit 20f568d on (the later commits change no input of the tile's stages, whose digests stayed equal).
-The run did not reach the top's sign-off: the closing ECO stopped in detailed route, so release 1.1 is not cut, and release 1.0 stays the signed-off release.
+``make tile-views`` and then ``make signoff SIGNOFF_RECORD=1`` ran in a clean clone with an empty build on 28 December 2026, the tile at commit 2e87a45 and the top from commit 20f568d to a412a0f (the later commits change no input of the tile's stages, whose digests stayed equal).
+That run stopped in the top's closing ECO, whose detailed route ended with DRT-1231.
+Commit 91d8d0c then made the ECO stage route again without the wires of the cells that the router names, and ``make signoff SIGNOFF_RECORD=1`` was started again in the same clone, pulled to 91d8d0c, with its build kept, as a stopped run resumes: only the ECO stage's digest had changed, so the tile's and the top's flow stages stood, and the ECO, both sign-offs, the own checks, the views and the timing reports ran.
+It ended with ``signoff: every level and script passed``: **SIGNOFF PASS** at both levels, in func, shift and capture mode.
+Release 1.1 is cut from this run.
 
 Timeline
 --------
@@ -20,9 +23,18 @@ top, detailed route                    08:32       09:23
 top, final report                      09:23       09:32
 top, closing ECO, first version        09:32       09:46 (stopped)
 top, closing ECO, second version       11:23       12:04 (DRT-1231)
+resumed at 91d8d0c: tile sign-off      14:56       15:18
+top, closing ECO: repair               14:57       15:02
+top, closing ECO: first route          15:02       15:34 (DRT-1231)
+top, closing ECO: route again          15:34       16:05
+top, ECO's final report and GDS        16:05       16:12
+top sign-off (14 threads)              16:12       16:38
+own checks, views, timing reports      16:38       17:23
 =====================================  ==========  ==========
 
-The detailed route took 51 minutes on twelve threads, against 29 in release 1.0's run, with the tile's sign-off and two helper sessions running beside it part of the time.
+Counted as one run from an empty build, without the stopped ECO attempts, the parts add up to about 5 h 10 min on this host (tile 55 min, top flow 1 h 49 min, ECO 1 h 15 min, top sign-off 26 min, own checks and views 45 min), against the aim of about three and a half hours: the top's detailed route (51 min, 29 in release 1.0's run) and the ECO's second route are most of the difference.
+
+The detailed route took 51 minutes on twelve threads, against 29 in release 1.0's run, with the tile's sign-off and other sessions running beside it part of the time.
 
 Tile
 ----
@@ -35,19 +47,19 @@ Only the recorded exceptions (4 against 2) and timed endpoints (22,347 against 1
 Top, stage by stage
 -------------------
 
-==========================================  ===================  ===================
-Figure                                      Release 1.0          This run
-==========================================  ===================  ===================
-Placed setup WNS at SS (make array-place-timing)  -62.2 ps       -66.8 ps
-Tree stage after repair, setup / hold       -48.5 / +14.6 ps     +1.6 / +13.5 ps
-Hold buffers of the tree stage              2,756                2,823
-Global route, setup WNS after repair        -65.6 ps             +10.3 ps
-Global route overflow                       0                    0
-Global route wire length                    980,696 um           988,101 um
-Detailed route violations                   0                    0
-Routed and extracted, setup WNS / TNS       -86.6 / -10,622 ps   -18.9 / -51.5 ps
-Routed, pins over their slew limit          34                   3
-==========================================  ===================  ===================
+==================================================  ===================  ===================
+Figure                                              Release 1.0          This run
+==================================================  ===================  ===================
+Placed setup WNS at SS (make array-place-timing)    -62.2 ps             -66.8 ps
+Tree stage after repair, setup / hold               -48.5 / +14.6 ps     +1.6 / +13.5 ps
+Hold buffers of the tree stage                      2,756                2,823
+Global route, setup WNS after repair                -65.6 ps             +10.3 ps
+Global route overflow                               0                    0
+Global route wire length                            980,696 um           988,101 um
+Detailed route violations                           0                    0
+Routed and extracted, setup WNS / TNS               -86.6 / -10,622 ps   -18.9 / -51.5 ps
+Routed, pins over their slew limit                  34                   3
+==================================================  ===================  ===================
 
 The placed figure misses the aim of -45 ps. Its worst path runs from bank 0's SRAM read data through an OA22x2 that drives 24 fF at a 189 ps edge into u_stream_unload.beat_data[53]; the fitted wire RC times it more slowly than the kit's figures did, and the tree stage's repair mends it.
 The held operand words no longer appear among the worst paths.
@@ -83,10 +95,61 @@ Its detailed route of 2,382 changed nets and 13,248 nets of their cells then sto
 
    [ERROR DRT-1231] Pin u_bank_ctrl_6.write_data_q\[13\]$_DFFE_PP_/SI does not have access point
 
-So no ECO database, no top sign-off, flat timing, IR, views or timing reports exist from this run.
-ECO_FULL_ROUTE=1, which routes every net again and routed clean in release 1.0, was not tried for lack of time.
+ECO_FULL_ROUTE=1, which routes every net again, was not tried.
+Instead the stage now takes the pins that the router names from its log, reads the database saved at the start of the route (eco_route_start.odb) again, takes the wires off every net of those pins' cells, keeping their guides, and routes once more, twice at most (flow/sumcheck_array/eco_route.tcl, level.mk).
+
+The resumed run at 91d8d0c repeated the repair exactly (restore passes -1.4 and +13.1 ps of setup, +11.9 ps of hold; 1,147 new, moved or resized cells, 169 of them changing flavour only; 2,382 changed nets and 13,248 nets of their cells routed again).
+Its first route stopped with DRT-1231 on the same pin in the same pass.
+The second route, with the wires of that flop's three nets (D, SI, QN) taken off too, ended with 0 violations in 30 minutes, and the final report read +9.12 ps of setup at SS with no TNS.
+
+Top sign-off
+------------
+
+``signoff run signoff/sumcheck_array.toml -j 14 --record``: **SIGNOFF PASS sumcheck_array**, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable), drc taking 1,554 s.
+The verdict lines of both levels are in runs/release_1_1_signoff.txt, and both levels' figures in runs/signoff.csv.
+
+===========================================  ===================  ===================
+Figure                                       Release 1.0          Release 1.1
+===========================================  ===================  ===================
+Setup at SS, func (worst mode)               +2.5 ps              +9.1 ps
+Setup at SS, shift and capture               shift only           +399.4 ps
+Hold, worst over modes and corners           +0.6 ps              +8.8 ps (FF)
+Clock pin slew at TT (limit 60 ps)           n/a                  51.3 ps
+Port register skew, clk at SS (44.65 ps)     n/a                  37.4 ps
+Worst signal slew (limit 320 ps)             n/a                  305.2 ps, _59249_/B1 at SS
+Standard-cell area                           6,539.4 um2          6,472.0 um2
+Wire length                                  878,213 um           888,563 um
+Power on the fold window                     235.605 mW           235.468 mW
+Static IR of the top (signoff)               n/a                  1.81%
+Timed endpoints / exceptions                 37,285 / 17          55,927 / 27
+===========================================  ===================  ===================
+
+The worst setup path runs from u_bank_ctrl_3.eval_mode through a BUFx6f that drives 62 loads (54 fF) into tile 3's opnd_in_data[83] (+9.1 ps); the ECO's repair read +13.1 ps on it before its route, with the changed nets estimated by the tile's wire fit, and the route took 4 ps.
+The worst signal slew, 305.2 ps against 320 ps, is 4.6% under the limit: the ECO splits pins above 85% of the limit in its own estimate, and this one was under that before its route.
+Both miss the release's margin targets (setup +10 ps, 5% under the slew limit) and are listed in tb/pending.
+
+``make cell-mix`` on the top's databases (release 1.0's final database was not kept on this machine, so only its recorded area stands beside them):
+
+=====================  ===========================  ===========================
+Class                  Flow's routed top (base)     After the closing ECO
+=====================  ===========================  ===========================
+logic                  29,050 cells, 4,737.5 um2    29,050 cells, 4,737.6 um2
+buffers                11,733 cells, 1,198.6 um2    11,851 cells, 1,216.4 um2
+of them clock buffers  391                          406
+inverters              2,997 cells, 143.8 um2       2,997 cells, 143.8 um2
+hold cells (HB*)       2,830 cells, 288.5 um2       3,670 cells, 374.2 um2
+all standard cells     46,610 cells, 6,368.5 um2    47,568 cells, 6,472.0 um2
+=====================  ===========================  ===========================
+
+Own checks and views
+--------------------
+
+``make own-checks`` passed: xcheck, the operand bus check over the eleven runs and its proof (every task, words_cover 385 s), flat timing in six sessions, IR per tile instance, the targets and the scan shift of every chain.
+Flat timing, both netlists with their extractions: func setup +15.9 ps at SS, hold +17.0 ps at SS and +5.8 ps at FF; shift and capture setup +399.4 ps at SS, hold +5.8 ps at FF.
+IR per tile instance at 1.25 times the virus power: worst 1.681% on u_tile_0's VDD (release 1.0: 1.677%), the top's own grid 2.16% VDD and 2.12% VSS; every instance within 3%. The maps of this run were not committed; runs/ir_vdd.png and runs/ir_vss.png stay release 1.0's.
+All 38 hand-off views were written and checked (build/views_handoff/README.txt), and the timing reports of 27 sessions, summarised in runs/timing_summary.rst.
 
 CI
 --
 
-``make ci`` passed in a clean clone at commit a412a0f with an empty HOME (ci: pass), beside the run.
+``make ci`` passed in a clean clone at commit a412a0f with an empty HOME (ci: pass), beside the first run.
