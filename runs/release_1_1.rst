@@ -149,7 +149,19 @@ Flat timing, both netlists with their extractions: func setup +15.9 ps at SS, ho
 IR per tile instance at 1.25 times the virus power: worst 1.681% on u_tile_0's VDD (release 1.0: 1.677%), the top's own grid 2.16% VDD and 2.12% VSS; every instance within 3%. The maps of this run were not committed; runs/ir_vdd.png and runs/ir_vss.png stay release 1.0's.
 All 38 hand-off views were written and checked (build/views_handoff/README.txt), and the timing reports of 27 sessions, summarised in runs/timing_summary.rst.
 
+Release bars
+------------
+
+``signoff run --release`` then ran on each level in the same clone, with the run's runs/signoff.csv in place and its own --out, beside the last records of this file:
+
+- ``signoff run signoff/sumcheck_tile.toml --release -j 3 --out build/release/sumcheck_tile``, 18:00 to 18:31: **SIGNOFF PASS sumcheck_tile**, 28 checks passed, the lock compared (3 of 3) and the record check comparing all 20 figures with runs/signoff.csv.
+- ``signoff run signoff/sumcheck_array.toml --release -j 8 --out build/release/sumcheck_array``, 18:00 to 18:52: **SIGNOFF PASS sumcheck_array**, 30 checks passed, the lock compared (3 of 3) and the record check comparing all 22 figures; frozen, antenna, rebuilt and faults not applicable.
+
+Release 1.1 is tagged on the commit that records this run.
+
 CI
 --
+
+``make ci`` passed (ci: pass) through .ci/run in a fresh clone at commit 19bcec7, run with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, from 18:30 to 18:50 beside the release bars and a flow session.
 
 ``make ci`` passed in a clean clone at commit a412a0f with an empty HOME (ci: pass), beside the first run.
