@@ -16,7 +16,13 @@ progress "reading $::env(ECO_SOURCE)/6_final.odb"
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-source $::env(LAYER_PARASITICS_FILE)
+# The changed nets are estimated with wire RC fitted to the top's own extraction (eco_wire_rc.tcl,
+# make wire-rc on the base flow's routed top), since the fit to the tile that the flow's stages
+# use gives the top's long nets too little capacitance (M5 0.142 against 0.183 fF/um) and the
+# placement average too much resistance (56.1 against 29.8 ohm/um): with it, release 1.1's
+# closing ECO read +13.1 ps before its route and +9.1 ps at sign-off. With this file and the
+# passes below ending at +14 ps, the sign-off's timing read +11.4 ps (runs/release_1_1.rst).
+source [file join $eco_dir eco_wire_rc.tcl]
 read_spef $::env(ECO_SOURCE)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
@@ -450,7 +456,7 @@ proc restore_extraction {} {
   read_spef $subset
   progress "extraction read back for [llength $keep] nets whose pins did not change"
 }
-# Each pass reads the extraction back and ends when setup and hold keep 10 ps; otherwise it
+# Each pass reads the extraction back and ends when setup keeps 14 ps and hold 10 ps; otherwise it
 # repairs setup and hold again, and the next pass reads back again. At most five passes; the
 # round goes on with what the last reading gives. On release 1.0's layout the third pass read
 # +10.7 ps, and the route then left +1.2 ps, where the changed nets' estimates gave way to their
@@ -461,7 +467,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   progress [format "restore pass %d: setup %.1f ps, hold %.1f ps" $pass $setup $hold]
-  if {($setup >= 10 && $hold >= 10) || $pass == 5} {
+  if {($setup >= 14 && $hold >= 10) || $pass == 5} {
     break
   }
   repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose

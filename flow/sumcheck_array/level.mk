@@ -52,7 +52,7 @@ clean-array:
 # from the saved start of the route without the wires of those pins' cells, twice at most.
 ARRAY_ECO_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco
 ARRAY_ECO_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco
-ARRAY_ECO_INPUTS := flow/sumcheck_array/eco.tcl flow/sumcheck_array/eco_route.tcl flow/common/spef_subset.py flow/sumcheck_array/flow.sdc \
+ARRAY_ECO_INPUTS := flow/sumcheck_array/eco.tcl flow/sumcheck_array/eco_route.tcl flow/sumcheck_array/eco_wire_rc.tcl flow/common/spef_subset.py flow/sumcheck_array/flow.sdc \
   constraints/sumcheck_array_func.sdc constraints/sumcheck_array_func_multicycle.sdc
 
 .PHONY: array-eco
