@@ -271,13 +271,13 @@ These cases were found in release 1.1's own run (runs/release_1_1.rst) and in re
    * - R9
      - The top's sign-off setup is +9.1 ps at SS, under the release's +10 ps target. The worst path runs from u_bank_ctrl_3.eval_mode through a BUFx6f with 62 loads into tile 3's opnd_in_data[83]. The ECO read it at +13.1 ps before its route with the changed nets estimated by the tile's wire fit, which gives the top's long nets too little capacitance (R2).
      - moderate
-     - None in release 1.1; listed in tb/pending. A second attempt, the ECO with wire RC fitted to the top's own extraction and its repair passes ending at +14 ps, is recorded in runs/release_1_1.rst.
+     - None in release 1.1; listed in tb/pending. After the release, the ECO estimates its changed nets with the fit to the top's own extraction and ends its repair passes at +14 ps: on release 1.1's routed top the sign-off's timing then read +11.4 ps of setup and +5.0 ps of hold (not a full sign-off).
      - The top's sign-off in runs/release_1_1.rst.
    * - R10
      - The top's worst signal slew, 305.2 ps at _59249_/B1 against the 320 ps limit, is 4.6% under it, short of the 5% target. The ECO's halfway buffers act only on pins above 85% of the limit in its own estimate, and this pin was under that before the route.
      - minor
-     - None in release 1.1; listed in tb/pending.
-     - The electrical check of the top's sign-off in runs/release_1_1.rst.
+     - None in release 1.1; listed in tb/pending. The ECO after the release (R9) left every slew at least 5% under its limit on release 1.1's routed top.
+     - The electrical check of the top's sign-off, and the second attempt, in runs/release_1_1.rst.
    * - R11
      - The README named a tag release-1.0 that the repository did not hold, so release 1.0 could not be built from its tag as the README said.
      - minor

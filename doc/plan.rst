@@ -312,4 +312,6 @@ The digest feedthrough wires that cross the tile side by side on M4 have 80% of 
 Clock nets were estimated pessimistically (15% over in capacitance at global route), and the clock tree stage estimates clock wires with M5's figures, whose kit capacitance is 21% above the extraction's.
 
 The fit comes from the tile alone.
-Run make wire-rc and make grt-slack on the top once its routed databases exist, to see how far its own estimates now fall from its extraction.
+On release 1.1's routed top, make wire-rc shows it short for the top's long nets: M4, M5 and M7 capacitance 0.184, 0.142 and 0.176 fF/um against 0.198, 0.183 and 0.193 extracted, and the placement average 56.1 ohm/um and 0.180 fF/um against 29.8 and 0.209 (run record Release 1.1 run, Estimates against the extraction).
+The top's wires run longer side by side in the channels than the tile's, so coupling is a larger share.
+Since release 1.1 the closing ECO estimates its changed nets with the fit to the top's own extraction instead (flow/sumcheck_array/eco_wire_rc.tcl, written by make wire-rc with WIRE_RC_LEVEL=sumcheck_array and WIRE_RC_WRITE); the earlier stages keep the tile's fit until a run of the whole top with the new figures has been judged at placement and global route.

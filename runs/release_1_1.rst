@@ -149,6 +149,22 @@ Flat timing, both netlists with their extractions: func setup +15.9 ps at SS, ho
 IR per tile instance at 1.25 times the virus power: worst 1.681% on u_tile_0's VDD (release 1.0: 1.677%), the top's own grid 2.16% VDD and 2.12% VSS; every instance within 3%. The maps of this run were not committed; runs/ir_vdd.png and runs/ir_vss.png stay release 1.0's.
 All 38 hand-off views were written and checked (build/views_handoff/README.txt), and the timing reports of 27 sessions, summarised in runs/timing_summary.rst.
 
+Second attempt at the top's margins
+-----------------------------------
+
+After the run, the closing ECO was run again on the same routed top (the base variant of this run, copied to a build of its own) at commit 8433c00, with two changes aimed at the causes above: the changed nets are estimated with wire RC fitted to the top's own extraction (``make wire-rc WIRE_RC_LEVEL=sumcheck_array`` on this run's base databases, written to flow/sumcheck_array/eco_wire_rc.tcl: M5 0.183 fF/um, signal average 29.8 ohm/um and 0.209 fF/um), and the repair passes end at +14 ps of setup in place of +10 ps, for the 4 ps that the route took.
+It ran on eight threads, not the stage's fourteen, beside the records of this run, 16:50 to 19:18.
+
+- Repair: passes read -2.1, +13.1, +13.9, +14.1 and +15.8 ps of setup, hold staying at +4.1 ps with the flow's 16 ps hold uncertainty at the tile boundary; 1,024 new, moved or resized cells and 2,122 changed nets.
+- Route: DRT-1231 on u_round_sum_tree.level1[116]/SI in the first route and on u_bank_ctrl_4.fetch[8]/SI in the second; the third, the last that the stage allows, ended with 0 violations (50 minutes a route on eight threads).
+- Final report: setup +11.37 ps, no TNS, worst slew 19.4 ps under its limit.
+- ``signoff run signoff/sumcheck_array.toml --only parasitics,slack,electrical,clocks -j 12`` with its own --out: the four checks pass (SIGNOFF PARTIAL, not signed off), setup +11.4 ps at SS, hold +5.0 ps at FF and +14.4 ps at SS, clock pin slew 51.3 ps, port register skew 34.7 ps at SS, and the worst pin against its slew limit is a tile input at 60.6 of 80 ps, so every signal slew is at least 5% under its limit.
+- ``make cell-mix``: 47,561 standard cells, 6,475.1 um2, of them 3,659 hold cells (373.1 um2).
+
+So this attempt meets the setup and slew margins that the release misses, with hold at +5.0 ps against +8.8 ps.
+It was not taken through the full sign-off, flat timing, the own checks or the views, and the release is not cut from it; the branch after release 1.1 carries it, and tb/pending keeps the release's figures.
+That the stage needed all three of its routes is a weakness: each DRT-1231 costs a whole route, and a third stop would end the stage.
+
 Release bars
 ------------
 

@@ -47,6 +47,7 @@ array, same run                      20f568d         global route      +10.3    
 array, same run, flow as it leaves   20f568d         detailed route    -18.9      -51.5     n/a       0         0       n/a                  release_1_1.rst
 array, single closing ECO            a412a0f         ECO route stop    n/a        n/a       n/a       0         n/a     n/a                  release_1_1.rst
 array, ECO routed again, PASS        91d8d0c         sign-off          +9.1       0         +8.8      0         0       6,472                release_1_1.rst
+array, ECO with the top's wire fit   8433c00         sign-off timing   +11.4      0         +5.0      0         0       6,475                release_1_1.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

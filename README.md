@@ -39,7 +39,7 @@ Closed in release 1.1:
 - The release bars (`signoff run --release`) pass at both levels, and CI (`make ci`) passed in a clean clone at commit 19bcec7 (runs/release_1_1.rst).
 
 Open (tb/pending lists them; doc/design_review.rst, Release 1.1 run):
-- Top setup +9.1 ps and signal slew 4.6% under the limit, against margins of +10 ps and 5%.
+- Top setup +9.1 ps and signal slew 4.6% under the limit, against margins of +10 ps and 5%. The closing ECO on the branch after the release (commit 8433c00) estimates with the top's own wire fit and read +11.4 ps and every slew 5% under on the same layout, in the sign-off's timing checks only.
 - The fit to the tile gives the top's long nets too little capacitance, so global route and the ECO's estimates run optimistic (correlation aim missed) and placed setup misses -45 ps.
 - `make signoff` from an empty build adds up to about 5 h 10 min on this host, against an aim of about 3 h 30 min.
 - The held-word proof's tile property is asserted, not proven; the SRAM has a typical view only (10% derate); the views' output arcs are nominal.
