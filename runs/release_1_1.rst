@@ -178,6 +178,7 @@ Release 1.1 is tagged on the commit that records this run.
 CI
 --
 
-``make ci`` passed (ci: pass) through .ci/run in a fresh clone at commit 19bcec7, run with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, from 18:30 to 18:50 beside the release bars and a flow session.
+``make ci`` passed (ci: pass) through .ci/run in a fresh clone at commit ed8f1a2, after the second attempt's commits, in the same environment, from 19:36 to 19:48.
+It passed before that at commit 19bcec7, run with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, from 18:30 to 18:50 beside the release bars and a flow session.
 
 ``make ci`` passed in a clean clone at commit a412a0f with an empty HOME (ci: pass), beside the first run.
