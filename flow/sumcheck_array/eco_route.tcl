@@ -7,7 +7,10 @@
 # enable nets routed again and its D, SI and QN wires kept. Run alone with ECO_RETRY_FILE, which
 # lists the pins that the router named, one a line, this reads eco_route_start.odb again, takes
 # the wires off every net of those pins' cells, keeping their guides, and routes once more. The
-# stage's rule in level.mk collects the pins from the log and runs it.
+# stage's rule in level.mk collects the pins from the log and runs it. With ECO_RETRY_ALL=1, its
+# last attempt, it takes the wires off every signal and clock net instead, as ECO_FULL_ROUTE does in
+# eco.tcl: a route of the whole top along its guides, which no kept wire can block, but which moves
+# every net and so its clock wires too.
 
 if {[info exists ::env(ECO_RETRY_FILE)]} {
   proc progress {message} {
@@ -46,6 +49,20 @@ if {[info exists ::env(ECO_RETRY_FILE)]} {
   }
   progress "routing again: [dict size $unrouted] nets of the cells of [llength $pins] pins without an access\
     point lost their wires ([join $pins {, }])"
+  if {[info exists ::env(ECO_RETRY_ALL)] && $::env(ECO_RETRY_ALL) == 1} {
+    set all 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getGuides]] == 0} {
+        error "eco: net [$net getName] has wires but no guide"
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+    progress "routing again: the wires of all $all other routed nets taken off too, along their guides"
+  }
 }
 file delete -force $::env(REPORTS_DIR)/eco_drc.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -49,7 +49,8 @@ clean-array:
 # final report and GDS the flow then makes as usual, and reruns when its script or constraints
 # change. Sign-off and the hand-off views read its final database. When detailed route stops with
 # DRT-1231, the pins that the router names go to eco_retry_pins.txt and eco_route.tcl routes again
-# from the saved start of the route without the wires of those pins' cells, twice at most.
+# from the saved start of the route without the wires of those pins' cells, twice at most, and a
+# third time, should the router stop so again, without the wires of every net (ECO_RETRY_ALL).
 ARRAY_ECO_RESULTS := $(ARRAY_BUILD)/results/asap7/sumcheck_array/eco
 ARRAY_ECO_LOGS := $(ARRAY_BUILD)/logs/asap7/sumcheck_array/eco
 ARRAY_ECO_INPUTS := flow/sumcheck_array/eco.tcl flow/sumcheck_array/eco_route.tcl flow/sumcheck_array/eco_wire_rc.tcl flow/common/spef_subset.py flow/sumcheck_array/flow.sdc \
@@ -70,17 +71,19 @@ $(ARRAY_BUILD)/stamps/eco.done: $(ARRAY_BUILD)/stamps/final.done $(ARRAY_BUILD)/
 	-$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(ARRAY_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(ARRAY_RESULTS) > /dev/null
 	@log=$(ARRAY_ECO_LOGS)/5_4_eco.log; \
-	for retry in 1 2; do \
+	for retry in 1 2 3; do \
 	  test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb && break; \
 	  grep -q "^Error: eco.*DRT-1231" $$log || break; \
 	  sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log \
 	    >> $(ARRAY_ECO_RESULTS)/eco_retry_pins.txt; \
+	  all=`test $$retry = 3 && echo 1 || echo 0`; \
 	  echo "array eco: DRT-1231, routing again without the wires of the cells of `sort -u \
-	    $(ARRAY_ECO_RESULTS)/eco_retry_pins.txt | tr '\n' ' '`"; \
+	    $(ARRAY_ECO_RESULTS)/eco_retry_pins.txt | tr '\n' ' '`, of every net: $$all"; \
 	  log=$(ARRAY_ECO_LOGS)/5_4_eco_retry$$retry.log; \
 	  $(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(ARRAY_LEVEL)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_retry$$retry \
-	    ECO_SOURCE=$(ARRAY_RESULTS) ECO_RETRY_FILE=$(ARRAY_ECO_RESULTS)/eco_retry_pins.txt > /dev/null; \
+	    ECO_SOURCE=$(ARRAY_RESULTS) ECO_RETRY_FILE=$(ARRAY_ECO_RESULTS)/eco_retry_pins.txt \
+	    ECO_RETRY_ALL=$$all > /dev/null; \
 	done; \
 	test -f $(ARRAY_ECO_RESULTS)/6_1_fill.odb || { echo "array eco: failed, see $$log"; exit 1; }
 	$(call flow,sumcheck_array) $(call flow_arguments,sumcheck_array,eco) FLOW_VARIANT=eco do-6_report do-gds
