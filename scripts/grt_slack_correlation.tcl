@@ -80,10 +80,16 @@ set ends [find_timing_paths -path_delay max {*}$corner_args -group_path_count 10
 if {![llength $ends]} {
   fail "no constrained endpoint in $odb"
 }
+# The start's arrival holds the launch clock and the clock-to-output delay, the capture clock its
+# insertion at the endpoint, so that a change of slack splits into clock and data path
 set out [open $work/$stage.tsv w]
-puts $out "endpoint\tslack_ps"
+puts $out "endpoint\tslack_ps\tarrival_ps\tstart_arrival_ps\tcapture_clock_ps\tstart"
 foreach end $ends {
-  puts $out "[get_full_name [$end pin]]\t[format %.2f [sta::time_sta_ui [$end slack]]]"
+  set start [[$end path] start_path]
+  puts $out [format "%s\t%.2f\t%.2f\t%.2f\t%.2f\t%s" [get_full_name [$end pin]] \
+    [sta::time_sta_ui [$end slack]] [sta::time_sta_ui [$end data_arrival_time]] \
+    [sta::time_sta_ui [$start arrival]] [sta::time_sta_ui [$end target_clk_delay]] \
+    [get_full_name [$start pin]]]
 }
 close $out
 puts "grt_slack: [llength $ends] endpoints written to $work/$stage.tsv"
@@ -94,16 +100,22 @@ if {$stage eq "final"} {
   gets $input
   set grt_rank 0
   while {[gets $input line] >= 0} {
-    lassign [split $line \t] pin slack
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+      fail "unparsed line in $work/global_route.tsv: $line"
+    }
+    lassign $fields pin slack arrival start_arrival capture start
     set grt_slack($pin) $slack
+    set grt_parts($pin) [list [expr {$arrival - $start_arrival}] $start_arrival $capture]
     set grt_order($pin) [incr grt_rank]
   }
   close $input
 
   # Compare the worst endpoints after extraction
   set out [open $work/comparison.tsv w]
-  puts $out "rank\tendpoint\tglobal_route_ps\tfinal_ps\tdifference_ps\tglobal_route_rank"
+  puts $out "rank\tendpoint\tglobal_route_ps\tfinal_ps\tdifference_ps\tglobal_route_rank\tdata_path_change_ps\tstart_arrival_change_ps\tcapture_clock_change_ps"
   set differences {}
+  set part_changes {{} {} {}}
   set missing 0
   set shared 0
   set rank 0
@@ -121,7 +133,17 @@ if {$stage eq "final"} {
     if {$grt_order($pin) <= $count} {
       incr shared
     }
-    puts $out [format "%d\t%s\t%.2f\t%.2f\t%+.2f\t%d" $rank $pin $grt_slack($pin) $slack $difference $grt_order($pin)]
+    set start_arrival [sta::time_sta_ui [[[$end path] start_path] arrival]]
+    set parts [list [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start_arrival}] $start_arrival \
+      [sta::time_sta_ui [$end target_clk_delay]]]
+    set changes {}
+    foreach part $parts grt_part $grt_parts($pin) index {0 1 2} {
+      set change [expr {$part - $grt_part}]
+      lappend changes [format %+.2f $change]
+      lset part_changes $index [concat [lindex $part_changes $index] $change]
+    }
+    puts $out [format "%d\t%s\t%.2f\t%.2f\t%+.2f\t%d\t%s" $rank $pin $grt_slack($pin) $slack $difference \
+      $grt_order($pin) [join $changes \t]]
   }
   close $out
   if {![llength $differences]} {
@@ -149,6 +171,11 @@ if {$stage eq "final"} {
     $rank $n $missing]
   puts [format "grt_slack: final less global route slack: mean %+.1f ps, median %+.1f ps, std %.1f ps, min %+.1f ps, max %+.1f ps" \
     $mean $median $deviation [lindex $sorted 0] [lindex $sorted end]]
+  set means {}
+  foreach values $part_changes {
+    lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  puts [format "grt_slack: mean change from global route: data path %+.1f ps, start arrival (launch clock and clock-to-output) %+.1f ps, capture clock %+.1f ps" {*}$means]
   puts "grt_slack: $optimistic of $n endpoints have less slack after extraction than at global route"
   puts "grt_slack: $shared of them are among the global route's $count worst"
   puts "grt_slack: comparison written to $work/comparison.tsv"
