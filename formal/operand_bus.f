@@ -14,7 +14,8 @@
 --blackboxed-module round_sum_tree
 --blackboxed-module digest_port_register
 
-// The design's sources (designs/sumcheck_array.json), the kit cells' ports and the harness
+// The design's sources (designs/sumcheck_array.json), the kit cells' ports, the operand link
+// monitor and the harness
 sumcheck_pkg.sv
 clock_gate.sv
 sync_2ff.sv
@@ -40,4 +41,5 @@ stream_load.sv
 stream_unload.sv
 sumcheck_array.sv
 kit_cells_blackbox.sv
+operand_link_monitor.sv
 operand_bus_harness.sv

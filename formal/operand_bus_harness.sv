@@ -211,6 +211,13 @@ module operand_bus_words_property (
   input logic              op_eval,
   input logic [3:0]        round,
   input logic [2:0]        rank,
+  input logic              active,
+  input logic              op_fold,
+  input logic [8:0]        word_count,
+  input logic [8:0]        word_count_copy,
+  input logic              tile_running,
+  input logic              tile_reset_seen,
+  input logic [9:0]        results_owed,
   input logic [11:0][30:0] point_before,
   input logic [30:0]       challenge_before,
   input logic [3:0]        local_vars_before,
@@ -220,27 +227,29 @@ module operand_bus_words_property (
   input logic [3:0]        round_before
 );
 
+  localparam logic [2:0] LAUNCH = 3'd1;
   localparam logic [2:0] RUN = 3'd2;
 
-  logic [2:0] rank_before;
-  logic       seen_cycle = 1'b0;
-  logic       bus_beat;
+  logic [2:0]  rank_before;
+  logic        seen_cycle = 1'b0;
+  logic        seen_two_cycles = 1'b0;
+  logic        bus_beat;
+  logic [10:0] results_accounted;
 
   always_ff @(posedge clk) begin
     rank_before <= rank;
     seen_cycle <= 1'b1;
+    seen_two_cycles <= seen_cycle;
   end
 
   assign bus_beat = rst_n && seen_cycle && opnd_in_valid && opnd_in_ready && need_bus;
 
-  // The tiles are cut to free outputs, so their protocol is assumed: a tile gives no result in
-  // the cycle of op_start, nor in an evaluation or fold before it has taken the configuration
-  // beat. Without this a free tile can end a fold with a result that was never asked for, and
-  // take the configuration beat after round has stepped. make operand-bus-check asserts it at
-  // every result of the bench's runs.
+  // A tile gives no result in the cycle of op_start, nor in an evaluation or fold before it has
+  // taken the configuration beat. The tiles are cut to free outputs, and this follows from the
+  // operand link monitor's guarantee, which the tile's own proof (operand_link.sby) covers.
   always_comb begin
     if (rst_n && (op_start || (need_bus && (eval_mode || fold_mode)))) begin
-      no_result_before_config: assume (!opnd_out_valid);
+      no_result_before_config: assert (!opnd_out_valid);
     end
   end
 
@@ -270,12 +279,124 @@ module operand_bus_words_property (
     end
   end
 
+  // Strengthening invariants on the results that the link monitor counts as owed: none outside
+  // a running evaluation or fold, and in one, those asked for less those already captured
+  assign results_accounted = 11'(results_owed) + 11'(received) + 11'(capture_valid);
+
+  always_comb begin
+    if (seen_two_cycles) begin
+      monitor_reset_seen: assert (tile_reset_seen);
+    end
+    if (seen_cycle && tile_running) begin
+      if (array_state != RUN || need_bus || !(eval_mode || fold_mode)) begin
+        none_owed: assert (results_owed == 10'd0);
+      end else if (eval_mode) begin
+        eval_results: assert (results_accounted == 11'd2);
+      end else begin
+        fold_results: assert (results_accounted == 11'(word_count_copy));
+      end
+      if (done && (eval_mode || fold_mode)) begin
+        none_owed_when_done: assert (results_owed == 10'd0);
+      end
+    end
+    if (seen_cycle && (array_state == LAUNCH || array_state == RUN)) begin
+      if (op_eval || op_fold) begin
+        word_count_of_pass: assert (word_count == 9'd1 << (local_vars - round));
+      end
+      if (array_state == RUN && active) begin
+        word_count_copied: assert (word_count_copy == word_count);
+      end
+    end
+  end
+
   // Not vacuous: a tile takes the configuration beat of an evaluation or fold
   always_comb begin
     config_beat_of_pass: cover (bus_beat && (eval_mode || fold_mode));
   end
 
 endmodule
+
+// Strengthening invariants of the command crossing, proven with the property: a start is on its
+// way only while the crossing runs a command and the array is idle, so the copy holds still
+module operand_bus_crossing_invariants (
+  input logic       clk,
+  input logic [1:0] core_state,
+  input logic [2:0] launch,
+  input logic       array_busy
+);
+
+  // command_crossing's states (core_state_t)
+  localparam logic [1:0] RUN = 2'd2;
+
+  logic seen_cycle = 1'b0;
+
+  always_ff @(posedge clk) begin
+    seen_cycle <= 1'b1;
+  end
+
+  always_comb begin
+    if (seen_cycle) begin
+      launch_one_hot: assert ((launch & (launch - 3'd1)) == 3'b000);
+      if (launch != 3'b000) begin
+        launch_in_run: assert (core_state == RUN);
+        launch_while_idle: assert (!array_busy);
+      end
+    end
+  end
+
+endmodule
+
+bind command_crossing operand_bus_crossing_invariants u_operand_bus_crossing_invariants (
+  .clk        (clk),
+  .core_state (core_state),
+  .launch     (launch),
+  .array_busy (array_busy)
+);
+
+// The scan pins are held in one mode. A scan_mode that changes while the core runs can reset a
+// bank controller without its tile, which would then give a stale result in a later command.
+module operand_bus_test_pins (
+  input logic clk,
+  input logic scan_mode
+);
+
+  logic scan_mode_before;
+  logic seen_cycle = 1'b0;
+
+  always_ff @(posedge clk) begin
+    scan_mode_before <= scan_mode;
+    seen_cycle <= 1'b1;
+  end
+
+  always_comb begin
+    if (seen_cycle) begin
+      scan_mode_held: assume (scan_mode == scan_mode_before);
+    end
+  end
+
+endmodule
+
+bind sumcheck_array operand_bus_test_pins u_operand_bus_test_pins (
+  .clk       (clk),
+  .scan_mode (scan_mode)
+);
+
+// The operand link monitor on every tile's ports, taking the tile's side as given
+bind bank_controller operand_link_monitor #(
+  .PROVE_TILE (1'b0)
+) u_operand_link_monitor (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .scan_mode      (sumcheck_array.scan_mode),
+  .opnd_in_valid  (opnd_in_valid),
+  .opnd_in_ready  (opnd_in_ready),
+  .opnd_in_kind   (opnd_in_kind),
+  .opnd_in_fields (opnd_in_data[9:0]),
+  .opnd_out_valid (opnd_out_valid),
+  .opnd_out_ready (opnd_out_ready),
+  .tile_running   (),
+  .results_owed   ()
+);
 
 bind sumcheck_array operand_bus_words_before u_operand_bus_words_before (
   .clk               (clk),
@@ -317,6 +438,13 @@ bind bank_controller operand_bus_words_property u_operand_bus_words_property (
   .op_eval           (op_eval),
   .round             (u_array_control.round),
   .rank              (rank),
+  .active            (active),
+  .op_fold           (op_fold),
+  .word_count        (u_array_control.word_count),
+  .word_count_copy   (word_count_copy),
+  .tile_running      (u_operand_link_monitor.tile_running),
+  .tile_reset_seen   (u_operand_link_monitor.reset_seen),
+  .results_owed      (u_operand_link_monitor.results_owed),
   .point_before      (u_operand_bus_words_before.point_before),
   .challenge_before  (u_operand_bus_words_before.challenge_before),
   .local_vars_before (u_operand_bus_words_before.local_vars_before),
