@@ -90,6 +90,18 @@ expect_failure operand_bus_results "gave a result before the configuration beat"
   env OPERAND_BUS_SWAP="rtl/tile/round_sequencer.sv=$BAD/round_sequencer_endless_sums.sv" \
   OPERAND_BUS_WORK="$BAD/operand_bus_results" scripts/operand_bus_check.sh
 
+# Tile whose result buffer is never reset, so that it can come out of reset showing a result before
+# it has taken any configuration beat
+perl -0pe 's/(u_out_buffer \(\n\s*\.clk\s*\(clk\),\n\s*\.reset_n\s*)\(reset_n\)/$1(1'"'"'b1)/' \
+  rtl/tile/operand_stage.sv > "$BAD/operand_stage_result_unreset.sv"
+if cmp -s rtl/tile/operand_stage.sv "$BAD/operand_stage_result_unreset.sv"; then
+  echo "scripts_fail: the operand stage's result buffer reset was not found to change"
+  failures=$((failures + 1))
+fi
+expect_failure operand_bus_proof_tile "failed assertion .*result_when_owed" \
+  env OPERAND_BUS_PROOF_SWAP="rtl/tile/operand_stage.sv=$BAD/operand_stage_result_unreset.sv" \
+  OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof_tile" scripts/operand_bus_proof.sh
+
 # Timing summary on a report cut short, copied from the last make timing-reports
 for file in build/timing_reports/*/*/*/{session.log,setup.rpt,hold.rpt,slack.rpt}; do
   copy="$BAD/timing_reports/${file#build/timing_reports/}"
