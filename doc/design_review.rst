@@ -216,8 +216,8 @@ These cases were found by reading release 1.0's run records against its flow, be
    * - R1
      - Only bus_index had the operand bus multicycle path, while the words that the bus carries are held as long as bus_index. Their paths ran at one cycle across about 400 um, and the flow's routed top missed setup by 86.6 ps on u_command_crossing.point[42] into tile 7 (runs/array_reflow.rst).
      - serious
-     - The held words (433 flops of the command crossing and array_control) take the same two-cycle setup in every stage, at sign-off and in flat timing. The proof holds given that a tile gives no result before it has taken its configuration beat, which the bench asserts at every result but no proof covers on the tile.
-     - make operand-bus-proof and make operand-bus-check, each seen failing on a bad input; the top's global route in runs/release_1_1.rst, where no held word is among the worst paths.
+     - The held words (433 flops of the command crossing and array_control) take the same two-cycle setup in every stage, at sign-off and in flat timing. The proof rests on a tile giving no result before it has taken its configuration beat, which the tile's operand link proof covers on sumcheck_tile and the words proof derives from it, with scan_mode held at one value.
+     - make operand-bus-proof, with its tile proof, and make operand-bus-check, each seen failing on a bad input; the top's global route in runs/release_1_1.rst, where no held word is among the worst paths.
    * - R2
      - The flow's wire estimates ran short of the extraction on long nets (+56 ps estimated against -24 ps extracted, C10), so every repair before detailed route worked on the wrong delays. On the tile, placement estimates are 30% short in resistance at every length, because the kit's average figures leave out the vias, which carry more than half of the extracted resistance.
      - serious

@@ -156,9 +156,11 @@ They change only while the array is idle, at the start of a command or at its en
 In release 1.0 only bus_index had the exception, and these paths ran at one cycle across about 400 um from the command crossing to every tile: the flow's routed top missed setup by 86.6 ps on u_command_crossing.point[42] into tile 7, and the signed-off top kept 2.5 ps on point[203] into tile 0.
 The second period adds 893 ps to the required time of each such path.
 Registering the words at each bank controller would have cost about 1,050 flops with their scan, one more cycle in every configuration sequence and an RTL change after the freeze, so the exception was chosen once it could be proven.
-The proof of the words holds given one property of the tiles, that a tile gives no result before it has taken the configuration beat of its pass, nor in the cycle that starts an operation.
+The proof of the words rests on one property of the tiles, that a tile gives no result before it has taken the configuration beat of its pass, nor in the cycle that starts an operation.
 Without it, a tile that answers in the first cycle of a one-pair fold lets round step while the configuration beat is still offered (doc/verification.rst, Operand bus proof).
-The tile side of that property is asserted at every result over the bench's runs, not proven on the tile.
+A proof on sumcheck_tile covers the tile's side, with its arithmetic cut free and its lane clock gate modelled: the tile gives a result only while its configuration beats still owe one, as counted by a monitor of its operand link ports.
+The words proof takes that monitor's guarantee on every tile's ports and derives the property from it, by k-induction with smtbmc and z3 in both jobs (doc/verification.rst, Operand link proof).
+The tile proof and its cover task took about a minute in the run at commit 874a6e1, and the words proof holds with scan_mode held at one value.
 
 The functional constraints state this in a file of their own, read after the functional SDC at sign-off, by the flat timing check and by every stage of the top's flow from floorplan on.
 The property is proven for all time by SymbiYosys (make operand-bus-proof), by PDR and again by k-induction, in all eight bank controllers of the real top with every other block cut to free outputs (doc/verification.rst, Operand bus proof).

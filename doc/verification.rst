@@ -196,7 +196,7 @@ CI runs the check over the bench's runs, and the proof below covers every input.
 The same checker asserts two more things at every beat and result of those runs.
 At every bus beat, the held words of the bus (listed under Operand bus proof) hold the values of the cycle before.
 At every result that a tile gives, the bank controller is not in the cycle of op_start, and in an evaluation or fold its tile has already taken the configuration beat.
-The second is the tiles' protocol that the proof of the held words assumes, and this check is the only place where it is checked against the real tiles.
+The second is the tiles' protocol that the proof of the held words rests on, which the tile's own proof (below) covers for every input.
 The check also fails when no tile gives a result.
 ``make scripts-fail`` runs it on an array_control that steps the round as a fold starts rather than as it ends, where every run stops on the held-word assertion, and on a tile that repeats its round sums without end, where every run stops on the result assertion.
 The eleven runs with all three assertions took 34 seconds.
@@ -215,7 +215,7 @@ The only assumption is that the core reset is low in the first cycle; it is free
 
 The property is proven by PDR (abc pdr) and again by k-induction (smtbmc with z3, depth 8), whose eleven strengthening invariants are proven with it, never assumed.
 A cover task shows every tile taking the last point beat of a load, so the proof is not vacuous.
-The three tasks take about 30 seconds, and CI runs them with the two tasks below.
+The three tasks take about 30 seconds, and CI runs them with the tasks below.
 On the bank controller that offers the next beat without comparing bus_index, the proof fails with a five-cycle counterexample (``make scripts-fail``).
 
 A second property covers the held words of the bus, the registers other than bus_index whose values reach the tiles' operand inputs through the bank controllers' bus mux:
@@ -237,18 +237,61 @@ The bank controllers' mode registers and beat count also reach the operand input
 
 With the tiles cut free the property is false.
 PDR finds a 27-cycle counterexample: a tile gives a result in the cycle of op_start that it was never asked for, the controller counts it as the only result of a one-pair fold, the fold ends and steps round, and the tile then takes the still-offered configuration beat one cycle later.
-The words tasks therefore assume the tiles' result protocol in every bank controller: with the core reset high, a tile gives no result in the cycle of op_start, nor in an evaluation or fold before it has taken the configuration beat.
-The assumption is not proven on the tile. The operand bus check asserts it over the bench's runs, which is all that checks it.
+The words tasks therefore need the tiles' result protocol: with the core reset high, a tile gives no result in the cycle of op_start, nor in an evaluation or fold before it has taken the configuration beat.
+They take it from the operand link proof below, and prove the protocol itself as ``no_result_before_config`` in every bank controller.
 
-The words task proves the property by k-induction (smtbmc with z3, depth 8) with the bus_index task's invariants and two more, proven with it: the bus is used only while array_control is in RUN, and an evaluation or fold that has a result, or is done, has taken its configuration beat.
+The words task proves the property by k-induction (smtbmc with z3, depth 8) with the bus_index task's invariants and further ones, all proven with it.
+The bus is used only while array_control is in RUN, and an evaluation or fold that has a result, or is done, has taken its configuration beat.
+Outside a running evaluation or fold, and before its configuration beat, no result is owed on the link; after it, the results owed and the results captured add up to two for an evaluation and to the copied word count for a fold.
+The word count equals 2^(local_vars - round) while a command runs, and a start is on its way from the command crossing only while the crossing runs a command and the array is idle.
 PDR gave no answer within 15 minutes on a first form of the harness, so the held words are left to k-induction.
-The words cover task (depth 26) shows every tile taking the configuration beat of an evaluation or fold under the assumption, at step 24.
-The words task takes 3 seconds and its cover task about 260 to 290 seconds, so the whole proof takes about 5 minutes.
+The words cover task (depth 26) shows every tile taking the configuration beat of an evaluation or fold, at step 24.
+In the run of ``make operand-bus-proof`` at commit 874a6e1 the words task took 10 seconds and its cover task 266 seconds, and the whole target, with the operand link proof below, about 6 minutes.
+The words tasks also assume that scan_mode holds its value.
+A scan_mode that changes while the core runs could reset a bank controller without its tile, whose stale results would then break the protocol, so the proof covers functional operation and scan with the mode pin held.
 On a command crossing that copies a command whenever one is requested, even while the array runs, the words task fails in its base case (``make scripts-fail``).
+
+Operand link proof
+------------------
+
+The operand link proof (``formal/operand_link.sby``, run first by ``make operand-bus-proof``) shows the tiles' side of that protocol on sumcheck_tile itself.
+A monitor of the tile's operand link ports, ``formal/operand_link_monitor.sv``, counts the results owed:
+
+=============================================  ==============================================
+Event on the link                              Results owed
+=============================================  ==============================================
+Configuration beat taken, PASS_EVAL            plus 2
+Configuration beat taken, PASS_FOLD            plus 2^(locals - round), as the tile decodes it
+Configuration beat taken, any other pass       unchanged
+Result taken (opnd_out_valid, opnd_out_ready)  minus 1
+Tile in reset                                  set to 0
+=============================================  ==============================================
+
+The monitor follows the tile's own reset, which lags rst_n by a cycle unless scan_mode is high.
+It makes two claims from the first reset on.
+The tile raises opnd_out_valid only while a result is owed (``result_when_owed``), and the link offers a configuration beat only while none is owed (``config_when_owed_none``).
+
+The same module sits in both jobs.
+On the tile the first claim is asserted and the second assumed, and in the words tasks, bound into every bank controller on the nets of its tile's ports, the reverse.
+Proving each side under the other is sound here.
+The tile's opnd_out_valid and the count are registers, so the first claim at a clock edge depends only on the link's beats before it, and the link can always satisfy the second claim by holding its beat back.
+A first cycle in which either claim fails would thus contradict one of the two proofs.
+
+The tile job reads the tile's own sources (designs/sumcheck_tile.json) with read_slang.
+mersenne_multiplier, mersenne_adder, eq_factor_pipeline and digest_feedthrough are black boxes cut to free outputs, so tables_ready and every value are free.
+The lane's clock gate is read with the kit cell's behavioural model (``tests/icg_model.sv``), and the job runs with multiclock on and a free clock, so the lane's registers step only when their gate is open.
+scan_en and scan_mode are free.
+The proof is by k-induction (smtbmc with z3, depth 4), with seven strengthening invariants proven with it.
+The main one states that the count covers every result that the tile holds or can still make, counting configuration beats in the input buffer, the sequencer's pass (two results in an evaluation, the pairs left and those in the lane in a fold) and the result buffer.
+PDR gave no answer within 8 minutes, so the tile is left to k-induction.
+The cover task (depth 28, with the clock toggling in every step and the scan pins low) shows the tile giving the last result of an evaluation at step 15 and of a fold at step 27.
+In the same run the proof took 13 seconds and its cover task 49 seconds.
+On a tile whose result buffer is never reset, the proof fails at step 1 of its base case on ``result_when_owed`` (``make scripts-fail``).
 
 Not covered
 -----------
 
+- The held words with a scan_mode that changes while the core runs, and the kit's clock gate beyond its behavioural model in the operand link proof.
 - The saturation of PASS_CYCLES at 65,535 cycles.
 - Scan shift in the benches; the chains are flushed by the scan shift script on the gate-level netlists.
 - The tile bench's own checks of its reruns against the first run were never seen to fail alone, since every fault tried broke the model check first.

@@ -33,7 +33,7 @@ Bold figures miss their aim; tb/pending lists them.
 ## Status
 
 Closed in release 1.1:
-- The held operand words (433 flops) take the two-cycle setup of bus_index in every stage, at sign-off and in flat timing, proven by `make operand-bus-proof` given a tile property that `make operand-bus-check` asserts (doc/plan.rst, Operand bus multicycle path).
+- The held operand words (433 flops) take the two-cycle setup of bus_index in every stage, at sign-off and in flat timing, proven by `make operand-bus-proof` together with the tile's result protocol, which the same target proves on the tile (doc/plan.rst, Operand bus multicycle path).
 - Capture mode at both levels: constraints, sign-off modes, flat timing, timing reports and hand-off views (doc/integration.rst, Capture).
 - Wire RC of the top's flow fitted to the tile's extraction (doc/plan.rst, Wire parasitics); one closing ECO stage, which routes again past DRT-1231.
 - The release bars (`signoff run --release`) pass at both levels, and CI (`make ci`) passed in clean clones at commits 19bcec7 and ed8f1a2 (runs/release_1_1.rst).
@@ -42,7 +42,7 @@ Open (tb/pending lists them; doc/design_review.rst, Release 1.1 run):
 - Top setup +9.1 ps and signal slew 4.6% under the limit, against margins of +10 ps and 5%. The closing ECO on the branch after the release (commit 8433c00) estimates with the top's own wire fit and read +11.4 ps and every slew 5% under on the same layout, in the sign-off's timing checks only.
 - The fit to the tile gives the top's long nets too little capacitance, so global route and the ECO's estimates run optimistic (correlation aim missed) and placed setup misses -45 ps.
 - `make signoff` from an empty build adds up to about 5 h 10 min on this host, against an aim of about 3 h 30 min.
-- The held-word proof's tile property is asserted, not proven; the SRAM has a typical view only (10% derate); the views' output arcs are nominal.
+- The SRAM has a typical view only (10% derate); the views' output arcs are nominal.
 
 ## Using the repository
 
