@@ -527,6 +527,41 @@ foreach line [split $text "\n"] {
   progress "slew: $name on [get_full_name $net] driven by slew_split_$split_buffers"
   incr split_buffers
 }
+
+# Delay cells in front of the registers that capture tile outputs
+# The repair passes left u_bank_ctrl_0.capture_data[13] at +4.1 ps of hold, with the boundary's
+# 16 ps uncertainty, and inserted nothing there in any pass, after the first setup repair had
+# taken out the delay cell in front of it. Sign-off then read +5.0 ps at FF and flat timing
+# +0.7 ps, under the +3 ps target. A delay cell on the register's side gives each such register
+# under 10 ps of hold about 10 ps more at FF, where its setup slack leaves room for it.
+set boundary_hold_cells 0
+foreach pin [get_pins {u_bank_ctrl_*.capture_*/D u_digest_out.*/D}] {
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$hold >= 10} {
+    continue
+  }
+  if {$setup < 100} {
+    progress [format "boundary hold: %s at %.1f ps of hold has %.1f ps of setup, left as it is" \
+      [get_full_name $pin] $hold $setup]
+    continue
+  }
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no cell for the pin [get_full_name $pin] in the database"
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name boundary_hold_$boundary_hold_cells -net_name boundary_hold_net_$boundary_hold_cells
+  progress [format "boundary hold: %s at %.1f ps of hold and %.1f ps of setup, behind boundary_hold_%d, now %.1f ps" \
+    [get_full_name $pin] $hold $setup $boundary_hold_cells [get_property $pin slack_min]]
+  incr boundary_hold_cells
+}
+progress "boundary hold: $boundary_hold_cells delay cells"
 report_state
 if {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) == 1} {
   progress "stopping after the repair, as ECO_REPAIR_ONLY asks"
