@@ -271,15 +271,45 @@ These cases were found in release 1.1's own run (runs/release_1_1.rst) and in re
    * - R9
      - The top's sign-off setup is +9.1 ps at SS, under the release's +10 ps target. The worst path runs from u_bank_ctrl_3.eval_mode through a BUFx6f with 62 loads into tile 3's opnd_in_data[83]. The ECO read it at +13.1 ps before its route with the changed nets estimated by the tile's wire fit, which gives the top's long nets too little capacitance (R2).
      - moderate
-     - None in release 1.1; listed in tb/pending. After the release, the ECO estimates its changed nets with the fit to the top's own extraction and ends its repair passes at +14 ps: on release 1.1's routed top the sign-off's timing then read +11.4 ps of setup and +5.0 ps of hold (not a full sign-off).
-     - The top's sign-off in runs/release_1_1.rst.
+     - None in release 1.1. After it, the ECO estimates its changed nets with the fit to the top's own extraction and ends its repair passes at +14 ps; through the full make signoff on release 1.1's routed top, sign-off read +11.4 ps (run A) and +13.7 ps (run B) of setup at SS.
+     - The top's sign-off in runs/release_1_1.rst, and runs A and B in runs/eco_own_fit.rst.
    * - R10
      - The top's worst signal slew, 305.2 ps at _59249_/B1 against the 320 ps limit, is 4.6% under it, short of the 5% target. The ECO's halfway buffers act only on pins above 85% of the limit in its own estimate, and this pin was under that before the route.
      - minor
-     - None in release 1.1; listed in tb/pending. The ECO after the release (R9) left every slew at least 5% under its limit on release 1.1's routed top.
-     - The electrical check of the top's sign-off, and the second attempt, in runs/release_1_1.rst.
+     - None in release 1.1. The ECO after the release (R9) left every signal pin's slew at least 24% under its limit in runs A and B.
+     - The electrical check of the top's sign-off in runs/release_1_1.rst and in runs A and B of runs/eco_own_fit.rst.
    * - R11
      - The README named a tag release-1.0 that the repository did not hold, so release 1.0 could not be built from its tag as the README said.
      - minor
      - The tag release-1.0 now marks commit a41c90b, which records the run of commit 4355cf9 and changes no input of that run.
      - git tag -l; the release-1.0 column of the README.
+
+After release 1.1
+-----------------
+
+These cases were found in the two runs of the closing ECO with the top's own wire fit (runs/eco_own_fit.rst) and in reading their reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R12
+     - In run A, flat timing read +0.7 ps of hold at FF in every mode, under the +3 ps target, from tile 0's opnd_out_data[13] into u_bank_ctrl_0.capture_data[13], while sign-off read +5.0 ps on the same path. The ECO's first setup pass had removed five buffers on that path and its hold passes left the register at +4.1 ps in their estimate, which times the tile by its view; the tile's own netlist and clock tree give this path 4.3 ps less hold than the view.
+     - moderate
+     - The ECO's repair ends by putting an HB1xp67 in front of every register that captures a tile output with under 10 ps of hold in its estimate and at least 100 ps of setup (commit f289f95).
+     - Run B: one cell placed, the register off the worst paths, flat hold +5.8 ps at FF in every mode.
+   * - R13
+     - The ECO's route stopped with DRT-1231 twice in run A, on flops whose wires it had not changed (u_round_sum_tree.level1[116]/SI, u_bank_ctrl_4.fetch[8]/SI). With two retries, a third stop would have ended the stage without a database after about 1.5 hours.
+     - moderate
+     - A third retry routes from the saved start with the wires of every routed net taken off and their guides kept; it first checks that every such net has a guide (commit 78b0ff7).
+     - Not covered by a run: neither run A nor run B stopped a third time, so the third retry has not been run.
+   * - R14
+     - The top's global route is optimistic by 20.4 ps on average on its 100 worst paths, and a wire fit to the top's own extraction leaves 17.9 ps. The shortfall is in the data paths of long buses that run side by side, whose capacitance the estimate gives 30% to 40% short; coupling is 63% of the extracted capacitance of the top's long nets, and no per-layer figure expresses one net's neighbours.
+     - moderate
+     - None: the flow's 10 ps setup margin at global route covers about half of it and the closing ECO the rest. The correlation aim stays listed in tb/pending.
+     - make grt-slack's split of each endpoint's change into data path, start and capture clock (runs/eco_own_fit.rst), and make wire-rc on the top's databases.

@@ -317,3 +317,8 @@ The fit comes from the tile alone.
 On release 1.1's routed top, make wire-rc shows it short for the top's long nets: M4, M5 and M7 capacitance 0.184, 0.142 and 0.176 fF/um against 0.198, 0.183 and 0.193 extracted, and the placement average 56.1 ohm/um and 0.180 fF/um against 29.8 and 0.209 (run record Release 1.1 run, Estimates against the extraction).
 The top's wires run longer side by side in the channels than the tile's, so coupling is a larger share.
 Since release 1.1 the closing ECO estimates its changed nets with the fit to the top's own extraction instead (flow/sumcheck_array/eco_wire_rc.tcl, written by make wire-rc with WIRE_RC_LEVEL=sumcheck_array and WIRE_RC_WRITE); the earlier stages keep the tile's fit until a run of the whole top with the new figures has been judged at placement and global route.
+
+make grt-slack splits each endpoint's change of slack from global route to the extraction into its data path, its start's arrival and its capture clock (run record Closing ECO with the top's own wire fit, Estimates against the extraction, split).
+On release 1.1's top, with the tile's fit, the 100 worst endpoints lose 20.4 ps on average, nearly all in the data paths, which extract 15.4 ps slower than estimated, and with the top's own fit 17.9 ps: the data paths are then estimated faster still (25.0 ps slower once extracted), while the clock edges are estimated 11 to 19 ps later, which partly cancels.
+The worst nets are buses that run side by side over 60 to 160 um into tile 3's operand inputs; their resistance is estimated within a few percent and their capacitance 30% to 40% short, and coupling is 63% of the extracted capacitance of the top's long nets.
+A per-layer average cannot express the neighbours of one net, so no wire RC setting brings these paths within 10 ps; the flow's 10 ps setup margin at global route covers about half of the loss, and the closing ECO, which times the unchanged nets on their extraction, the rest.

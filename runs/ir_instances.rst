@@ -2,7 +2,24 @@ Static drop per tile instance on the flat grid
 ==============================================
 
 This record is written by hand from the runs below.
-The maps runs/ir_vdd.png and runs/ir_vss.png are now copied unchanged from the work folder of the release run, in the own scripts of ``make signoff`` at commit 4355cf9 from a clean checkout (runs/release_run.rst), and each names its run in its PNG text (Source).
+The maps runs/ir_vdd.png and runs/ir_vss.png are copied unchanged from the work folder of run B in runs/eco_own_fit.rst, the own scripts of ``make signoff`` at commit f289f95, and each names its run in its PNG text (Source: top database md5 52fac60de4f4, tile faf527181d39).
+That run's table, from the same script on the top after the closing ECO with the top's own wire fit:
+
+::
+
+   u_tile_0   VDD    1.681   11.77    u_tile_0   VSS    1.086    7.60
+   u_tile_1   VDD    1.130    7.91    u_tile_1   VSS    1.247    8.73
+   u_tile_2   VDD    1.023    7.16    u_tile_2   VSS    1.342    9.39
+   u_tile_3   VDD    1.187    8.31    u_tile_3   VSS    1.051    7.36
+   u_tile_4   VDD    1.155    8.08    u_tile_4   VSS    1.148    8.04
+   u_tile_5   VDD    1.003    7.02    u_tile_5   VSS    1.320    9.24
+   u_tile_6   VDD    1.047    7.33    u_tile_6   VSS    1.322    9.25
+   u_tile_7   VDD    1.202    8.41    u_tile_7   VSS    1.400    9.80
+   top        VDD    2.164   15.15    top        VSS    2.115   14.81
+   ir_instances: both solves drew the 294.32 mW applied
+   IR INSTANCES PASS: 8 instances, both rails within 3.0% at 1.25x the virus power
+
+The rest of this record is the release 1.0 run's, whose maps these replace; against its table below, the instance figures moved by at most 0.02 points and the top's own worst VSS node by 0.08.
 
 Release run at commit 4355cf9, on the same databases as the run at 1668bb0 (the top's and the tile's sign-off databases have the same MD5, 43d9f399b273 and faf527181d39), with the same table: IR INSTANCES PASS, worst VDD drop 1.677% (11.7 mV) in u_tile_0 and worst VSS drop 1.369% (9.6 mV) in u_tile_7, against 3%; the top's own worst nodes read 2.082% on VDD and 2.032% on VSS.
 On the second round's database of commit 71d92ab the same run gave the same instance figures and 2.087% on the top's VDD; on the first round's database (inside make signoff at commit fb29170, runs/signoff_clean.rst) the same run gave 1.676% and 1.369%.

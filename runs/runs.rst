@@ -48,6 +48,9 @@ array, same run, flow as it leaves   20f568d         detailed route    -18.9    
 array, single closing ECO            a412a0f         ECO route stop    n/a        n/a       n/a       0         n/a     n/a                  release_1_1.rst
 array, ECO routed again, PASS        91d8d0c         sign-off          +9.1       0         +8.8      0         0       6,472                release_1_1.rst
 array, ECO with the top's wire fit   8433c00         sign-off timing   +11.4      0         +5.0      0         0       6,475                release_1_1.rst
+array, own-fit ECO, PASS (run A)     78b0ff7         sign-off          +11.4      0         +5.0      0         0       6,475                eco_own_fit.rst
+tile, sign-off beside run B          f289f95         sign-off          +28.7      0         +6.0      0         0       3,734                eco_own_fit.rst
+array, boundary hold cell, PASS (B)  f289f95         sign-off          +13.7      0         +5.8      0         0       6,475                eco_own_fit.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.
