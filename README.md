@@ -35,7 +35,7 @@ Closed:
 - The held operand words (433 flops) take bus_index's two-cycle setup in every stage, at sign-off and in flat timing, proven by `make operand-bus-proof` with the tile's result protocol, proven on the tile (doc/plan.rst, Operand bus multicycle path).
 - Capture mode at both levels: constraints, sign-off modes, flat timing, timing reports, views (doc/integration.rst, Capture).
 - One closing ECO stage, which routes again past DRT-1231; since run B, the release's margin targets at the top.
-- Release bars (`signoff run --release`) and CI (`make ci`) passed for release 1.1 (runs/release_1_1.rst).
+- Release bars (`signoff run --release`) and CI (`make ci`) pass, for release 1.1 and again after run B (CI at commit 94d1ba9; runs/eco_own_fit.rst).
 
 Open (tb/pending; doc/design_review.rst):
 - Global route is optimistic on the top's long buses, whose coupling a per-layer estimate cannot express (mean -20.4 ps against the 10 ps aim); placed setup misses -45 ps.
