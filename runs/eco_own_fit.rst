@@ -114,7 +114,7 @@ In the same clone, with run B's runs/signoff.csv in place, each on its own --out
 - ``signoff run signoff/sumcheck_tile.toml --release -j 3 --out build/release/sumcheck_tile``, 05:55 to 06:19: **SIGNOFF PASS sumcheck_tile**, 28 checks passed, the lock compared (3 of 3) and the record check comparing all 20 figures with runs/signoff.csv.
 - ``signoff run signoff/sumcheck_array.toml --release -j 8 --out build/release/sumcheck_array``, 05:55 to 06:33: **SIGNOFF PASS sumcheck_array**, 30 checks passed, the lock compared (3 of 3) and the record check comparing all 22 figures; frozen, antenna, rebuilt and faults not applicable.
 - ``make scripts-fail`` on run B's build, 05:55 to 06:04: ``BAD INPUT TEST PASS: every check failed on its bad input``, the tile's operand link proof on a tile whose result buffer is never reset included. In the working copy, whose build holds no routed database, the same target failed five of its cases for want of their inputs (timing reports, views, flat timing, IR per instance, the SLVT case), as it should.
-- ``make ci`` through .ci/run in a fresh clone at commit 94d1ba9, which records this run, with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, 06:07 to 06:23: ``ci: pass`` in 16 minutes.
+- ``make ci`` through .ci/run in a fresh clone at commit 94d1ba9, which records this run, with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, 06:08 to 06:24: ``ci: pass`` in 16 minutes.
 
 Estimates against the extraction, split
 ---------------------------------------
