@@ -24,9 +24,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Shift mode
-# Hold scan_en and scan_mode high, which selects every scan input, opens the lane clock gates and
-# takes the core reset straight from rst_n.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Hold scan_mode high, which takes the core reset straight from rst_n. scan_en stays free and is
+# timed as a port below, since it falls before every capture pulse and rises after it.
+set_case_analysis 1 [get_ports scan_mode]
 
 # Each port keeps 3 ns of the 10 ns shift period outside the die. The tiles budget 4 ns at their
 # own pins, which leaves 1 ns for the top's wiring.
@@ -50,6 +50,12 @@ set_input_delay {*}$bus_outside -max 3000 [get_ports {scan_in[152] scan_in[153] 
 set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[152] scan_in[153] scan_in[154]}]
 set_output_delay {*}$bus_outside -max 3000 [get_ports {scan_out[152] scan_out[153] scan_out[154]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[152] scan_out[153] scan_out[154]}]
+
+# Scan enable, driven by the tester
+# It must hold until 200 ps after the clock reaches the registers, the figure to which the flow
+# repairs its hold. Its paths into hclk's chains are bounded at the end of this file.
+set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 200 [get_ports scan_en]
 
 # Core reset, driven by the tester
 set_input_delay {*}$core_outside -max 3000 [get_ports rst_n]
@@ -85,3 +91,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 5000
 # Bound rst_n into hclk at half the shift period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk] 5000
+
+# Scan enable into hclk
+# scan_en counts from clk, as rst_n does, so the crossing bound above would leave it no time into
+# the top's hclk chains. Bound it at half the shift period.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk] 5000

@@ -18,17 +18,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Shift mode
-# Hold scan_en and scan_mode high, which selects every scan input, opens the lane clock gates and
-# takes the internal reset straight from rst_n.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Hold scan_mode high, which takes the internal reset straight from rst_n. scan_en stays free and
+# is timed as a port below, since it falls before every capture pulse and rises after it.
+set_case_analysis 1 [get_ports scan_mode]
 
 # The tester's 100 MHz shift clock leaves 4 ns to each side of a port. The top spends up to 1 ns
 # of that on its own wiring and keeps 3 ns at its pins.
 set outside [at_mean_arrival clk]
 
-# Scan chains
-set_input_delay {*}$outside -max 4000 [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+# Scan chains and enable
+set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 

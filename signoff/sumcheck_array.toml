@@ -68,6 +68,15 @@ output_ns = [0.0, 0.447]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# scan_en holds until 200 ps after the clock in shift mode, the figure that the flow repairs hold to
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.2, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]

@@ -399,9 +399,9 @@ report_checks -path_delay min -corner fast -group_path_count 30 -endpoint_path_c
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
 
-# Time scan_en for hold from 200 ps after the clock. The flow leaves scan_en free only so that
-# the shift paths get hold repair, and sign-off holds it constant in both modes. At 0 ps, hold
-# repair stalled on the scan enable tree and left the stream and digest inputs unrepaired.
+# Time scan_en for hold from 200 ps after the clock, its shift-mode budget. The flow leaves
+# scan_en free only so that the shift paths get hold repair. At 0 ps, hold repair stalled on the
+# scan enable tree and left the stream and digest inputs unrepaired.
 set_input_delay {*}[at_mean_arrival clk] -min 200 [get_ports scan_en]
 
 # Time rst_n for hold as the shift mode does. The tester drives it there as data into the core

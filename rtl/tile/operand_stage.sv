@@ -3,6 +3,7 @@
 module operand_stage (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         link_open,
 
   // Tile ports
   input  logic         opnd_in_valid,
@@ -46,6 +47,7 @@ module operand_stage (
   ) u_in_buffer (
     .clk       (clk),
     .reset_n   (reset_n),
+    .in_open   (link_open),
     .in_valid  (opnd_in_valid),
     .in_ready  (opnd_in_ready),
     .in_kind   (opnd_in_kind),
@@ -63,6 +65,7 @@ module operand_stage (
   ) u_out_buffer (
     .clk       (clk),
     .reset_n   (reset_n),
+    .in_open   (link_open),
     .in_valid  (result_valid),
     .in_ready  (result_ready),
     .in_kind   (result_kind),

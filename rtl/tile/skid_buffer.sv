@@ -6,6 +6,7 @@ module skid_buffer #(
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  in_open,
   input  logic                  in_valid,
   output logic                  in_ready,
   input  logic [KIND_WIDTH-1:0] in_kind,
@@ -25,8 +26,10 @@ module skid_buffer #(
   logic                  take;
   logic                  main_free;
 
-  assign in_ready = !spare_valid;
-  assign take = in_valid && !spare_valid;
+  // Take beats only while in_open is high, so that no beat moves in a cycle whose edge the reset
+  // clears. The reset empties the spare entry, so the entry alone would show ready during it.
+  assign in_ready = in_open && !spare_valid;
+  assign take = in_valid && in_ready;
   assign main_free = !main_valid || out_ready;
 
   // Move beats between the entries.

@@ -84,6 +84,9 @@ module sumcheck_tile #(
 
   // Register the reset.
   // Scan mode takes it straight from the pin so that the tester controls it.
+  // The operand link takes beats only while the register is high: in functional mode that is every
+  // cycle whose edge the reset does not clear, so opnd_in_ready stays low from the cycle after
+  // rst_n falls to the first cycle after it rises, and every beat that moves is kept.
   always_ff @(posedge clk) begin
     reset_pin_q <= rst_n;
   end
@@ -97,6 +100,7 @@ module sumcheck_tile #(
   operand_stage u_operand_stage (
     .clk            (clk),
     .reset_n        (reset_n),
+    .link_open      (reset_pin_q),
     .opnd_in_valid  (opnd_in_valid),
     .opnd_in_ready  (opnd_in_ready),
     .opnd_in_data   (opnd_in_data),
