@@ -116,6 +116,10 @@ In the same clone, with run B's runs/signoff.csv in place, each on its own --out
 - ``make scripts-fail`` on run B's build, 05:55 to 06:04: ``BAD INPUT TEST PASS: every check failed on its bad input``, the tile's operand link proof on a tile whose result buffer is never reset included. In the working copy, whose build holds no routed database, the same target failed five of its cases for want of their inputs (timing reports, views, flat timing, IR per instance, the SLVT case), as it should.
 - ``make ci`` through .ci/run in a fresh clone at commit 94d1ba9, which records this run, with an empty HOME and an environment holding only PATH, FLOW_HOME and PYTHON_EXE, 06:08 to 06:24: ``ci: pass`` in 16 minutes.
 
+The ECO's third retry (``ECO_RETRY_ALL=1``) was then started on a copy of run B's saved ECO start, at 06:35 on fourteen threads, to see it route once.
+It took the wires off all 39,322 routed nets and began the detailed route, which stood at 1,036 violations at 80% of its first iteration at 07:01.
+The stop of that session ended it, so it gave no result, and the third retry stays untested.
+
 Estimates against the extraction, split
 ---------------------------------------
 
