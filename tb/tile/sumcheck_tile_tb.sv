@@ -785,6 +785,60 @@ module sumcheck_tile_tb;
     end
   endtask
 
+  // Offer a setup in the first cycle after a reset
+  task automatic test_reset_release();
+    int lengths[2] = '{1, 10};
+    run_label = "reset release";
+    set_link(READY_ALWAYS, 100, 0);
+    #(DRIVE);
+    scan_mode = 0;
+    foreach (lengths[k]) begin
+      int tiles;
+      int ready_high;
+      int first_high;
+      tiles = random_range(0, 3);
+      job_draw(random_range(2, 5), tiles, random_range(0, (1 << tiles) - 1));
+      $display("[%0d] %s: n %0d, t %0d, rank %0d, whole job before the reset", cycle, run_label, job_locals, job_tiles, job_rank);
+      run_job(0);
+
+      // draw the job of the next setup
+      job_draw(job_locals, job_tiles, job_rank);
+      host_restart();
+      $display("[%0d] %s: reset length %0d, new setup offered as rst_n rises", cycle, run_label, lengths[k]);
+
+      // Hold rst_n low with the link idle and check ready from the second low cycle on, because
+      // the tile's reset register takes effect one cycle after the pin. Queue the setup in the
+      // last low cycle so that the source offers it in the cycle in which rst_n rises.
+      ready_high = 0;
+      first_high = -1;
+      for (int c = 0; c <= lengths[k]; c++) begin
+        @(posedge clk);
+        #(DRIVE);
+        rst_n = (c == lengths[k]);
+        #(DRIVE);
+        if (c > 0 && opnd_in_ready !== 1'b0) begin
+          ready_high++;
+          if (first_high < 0)
+            first_high = c;
+        end
+        if (c == lengths[k] - 1)
+          run_setup(0);
+      end
+      if (ready_high > 0)
+        report_error($sformatf("%s: opnd_in_ready high in %0d of %0d cycles held in reset, first in cycle %0d after rst_n fell",
+                               run_label, ready_high, lengths[k], first_high));
+      if (!opnd_in_valid || opnd_in_kind != KIND_CONFIG)
+        report_error($sformatf("%s: setup beat not offered in the cycle in which rst_n rose", run_label));
+
+      // check the round sums of the new setup
+      run_eval(1);
+      drain_source();
+      wait_cycles(4);
+      start_pass({run_label, " end"});
+      $display("[%0d] %s: round 1 sums checked after a %0d-cycle reset", cycle, run_label, lengths[k]);
+    end
+  endtask
+
   // Run control
   task automatic finish_run();
     $display("checks: %0d digest cycles, %0d stalled result cycles, %0d clk cycles", digest_compared, stalled_cycles, cycle);
@@ -827,6 +881,7 @@ module sumcheck_tile_tb;
     test_backpressure();
     test_setups();
     test_sizes();
+    test_reset_release();
     test_digest_resets();
     finish_run();
   end
