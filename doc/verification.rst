@@ -158,7 +158,8 @@ Each of its two runs (``+seed=1`` and ``+seed=2``) takes under half a second:
 - resets of 1 to 8 cycles with digest_in_valid held high, in and out of scan mode;
 - one n = 9 job run five times, with ready always high, with random ready and input gaps, with stalls of 16 to 160 cycles, with a receiver that raises ready only after valid, and with a reset in the middle of a stalled fold; every rerun must give exactly the beats of the first;
 - setups with gaps of 0 to 12 cycles between the beats, cut short by a reset or replaced before any pass, over several (n, t) shapes;
-- n = 1 to 9 under random back-pressure.
+- n = 1 to 9 under random back-pressure;
+- resets of 1 and 10 cycles after a whole job, with opnd_in_ready checked low from the second reset cycle to the cycle in which rst_n rises, and a setup offered in that cycle whose round 1 sums are checked.
 
 The sign-off configuration of the tile lists it as an extra bench, so it counts in the mutant check, but not in the bench check or at a release.
 
