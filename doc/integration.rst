@@ -95,11 +95,15 @@ digest_in_*, digest_out_*    clk                                 402            
 AHB-Lite ports, hresetn      hclk                                800              3,000       3,000
 scan_in, scan_out            clk, and hclk for bits 152 to 154   100              3,000       3,000
 rst_n                        clk in shift and capture modes      Asynchronous     3,000       3,000
+scan_en                      clk in shift mode                   Held at 0        3,000       Held at 0
 ===========================  ==================================  ===============  ==========  ============
 
-Each figure is the maximum input delay of the group's inputs and the maximum output delay of its outputs, and every minimum delay is 0 ps.
+Each figure is the maximum input delay of the group's inputs and the maximum output delay of its outputs, and every minimum delay is 0 ps except that of scan_en.
 Inputs are taken as driven by a BUFx4 and outputs as loaded with 10 fF.
-scan_en and scan_mode have no budget, because every mode holds them (both at 0 in functional mode, both at 1 in shift mode, and scan_mode at 1 with scan_en at 0 in capture mode).
+scan_mode has no budget, because every mode holds it (at 0 in functional mode and at 1 in shift and capture modes).
+scan_en is held at 0 in functional and capture modes, and shift mode times it as a clk input, so its fall before each capture pulse and its rise after it are timed on the 10 ns tester cycle.
+Its minimum input delay is 200 ps, so scan_en must not change before 200 ps after the clock reaches the block's registers, the figure to which the block's own flow repairs hold.
+Into the registers of hclk (the top's last three scan chains) scan_en is bounded at 5,000 ps from its pin, as rst_n is, and its hold there is not timed, because the two tester clocks are not aligned.
 The tester applies and strobes the ports of a capture cycle on the shift timing, so capture keeps the shift budgets.
 
 The budgets count from the mean clock arrival at the block's own registers, not from the edge at the clock pin.
@@ -153,7 +157,9 @@ scan_in and scan_out bits  Chains                               Clock
 152 to 154                 The top's own 3 chains               hclk
 =========================  ===================================  ==========
 
-Hold scan_en and scan_mode high to shift, with both clocks at 10 ns, and hold both low in functional mode.
+To shift, hold scan_mode and scan_en high with both clocks at 10 ns.
+Lower scan_en before each capture cycle and raise it after, within its shift budget (Clocks and port budgets).
+Hold both low in functional mode.
 scan_en is also the test enable of the tiles' lane clock gates, which it opens during shift.
 
 The scan flops invert from SI to QN, so a bit is stored inverted at every odd position of a chain, and a chain of odd length delivers its data inverted.

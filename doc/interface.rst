@@ -10,7 +10,7 @@ Values
 
 A field value is 31 bits in a 32-bit slot.
 On input, bit 31 of a slot is ignored, and 2^31 - 1 is accepted as a second encoding of zero.
-On output, bit 31 is zero and every value is reduced to 0 ... p - 1.
+On output, bit 31 is zero, and every result and unloaded value is reduced to 0 ... p - 1.
 
 A table entry x holds A(x) and B(x).
 Entry 2k and entry 2k + 1 form pair k, which is stored in one 128-bit bank word:
@@ -102,7 +102,7 @@ Registers
 ---------
 
 Every register is 32 bits at a word address.
-Reads of an unlisted address return zero; writes to one are ignored.
+Reads of an unlisted address return zero, and writes of a word to one are ignored.
 Both complete with OKAY.
 
 =======  ===========  ======  =======================================================================
@@ -122,8 +122,8 @@ Offset   Name         Access  Fields
 0x6C     POINT11      RW      30:0 z(11)
 =======  ===========  ======  =======================================================================
 
-Unused bits of RW registers read as zero.
-All registers reset to zero on hresetn.
+Unused bits of every register read as zero.
+POINT and CHALLENGE read back bits 30:0 as written.
 
 STATUS:
 
@@ -135,12 +135,12 @@ Bit    Name            Meaning
 2      aborted         A core reset ended the last command before it completed
 3      sequence_error  The last command was not executed (see Commands)
 4      tlast_error     The last load saw s_axis_tlast on a beat other than the last
-8      loaded          A load has completed since the core's reset
+8      loaded          The core was loaded when the last command completed
 15:12  round           The round that the next EVAL or FOLD runs (1 ... n + 1), zero before a load
 =====  ==============  ==========================================================================
 
-Bits 3, 4, 8 and 15:12 and PASS_CYCLES take their new values together when a command completes, no later than busy clears, and keep them otherwise.
-Q0 to Q2 change only when an EVAL completes without sequence_error.
+Bits 3, 4, 8 and 15:12 and PASS_CYCLES take their new values together when a command completes, no later than busy clears.
+Q0 to Q2 take new values when an EVAL completes without sequence_error.
 tlast_error describes the last LOAD, and other commands leave it as it is.
 Bit 2 is set when a command ends by a core reset and cleared by the next accepted command write.
 
@@ -159,6 +159,9 @@ A transfer gets ERROR when:
 - it writes COMMAND, SIZE, RANGE, CHALLENGE or a POINT register while STATUS.busy or STATUS.core_reset is set;
 - it writes COMMAND with a code other than 1 to 4.
 
+A COMMAND write gets its ERROR after its one wait state when its code is not 1 to 4 or the core enters reset during that wait state.
+Every other ERROR comes at once.
+
 Reads never get ERROR, whatever their size, and return the whole word. STATUS may be polled at any time.
 A read of a register in the same transfer that completes a command returns the value before the command's results.
 A STATUS read in the transfer that follows a command write shows busy.
@@ -170,6 +173,7 @@ Commands
 --------
 
 Only one command runs at a time.
+A command can start, and move the stream ports, before its COMMAND write's data phase ends.
 The core side holds the round counter, the current bank of each tile and the loaded flag; all three are cleared by a core reset.
 
 ========  ===========================================================================================
@@ -188,9 +192,10 @@ UNLOAD    Reads unload words per tile from each active tile's current bank, in t
           m_axis.
 ========  ===========================================================================================
 
-EVAL and FOLD complete at once with sequence_error set, and change nothing, when loaded is clear or the round is above n.
+EVAL and FOLD complete at once with sequence_error set, and leave the core's state as it was, when loaded is clear or the round is above n.
 UNLOAD does the same when loaded is clear.
-Every command checks SIZE and RANGE first: a zero tile mask, n outside 1 ... 9, or a load or unload count of zero or above 256 makes it complete at once with sequence_error set, and it then changes nothing else.
+Every command checks SIZE and RANGE first: a zero tile mask, n outside 1 ... 9, or a load or unload count of zero or above 256 makes it complete at once with sequence_error set, and it then leaves the core's state as it was.
+A SIZE write after a LOAD leaves the round sums and folded values undefined until the next LOAD, and every command still completes.
 
 A load beat carries two consecutive words of the load sequence, the earlier one in tdata 127:0.
 When the total word count is odd, the last beat carries one word, and tdata 255:128 is ignored.
@@ -206,7 +211,7 @@ With m_axis_tready held high, once its first beat is out it gives one beat exact
 The last beat has m_axis_tlast, and with an odd total its tdata 255:128 is zero.
 m_axis_tvalid is low whenever no unload is running, and a beat is held until m_axis_tready takes it.
 
-PASS_CYCLES counts core cycles from the cycle in which the core starts the command to the cycle in which it completes.
+PASS_CYCLES counts the core cycles from the start of the command to its completion, both included, also for a command that ends in sequence_error.
 The sustained workload uses it for the throughput figure.
 
 Digest feedthrough
@@ -219,21 +224,27 @@ digest_out_valid is low during a core reset and for ten cycles after it; digest_
 Clock domains and resets
 ------------------------
 
-The clocks are unrelated; both must run while either reset is asserted.
+The clocks are unrelated, and in functional mode clk's period must be at most half of hclk's.
+Both clocks must run while either reset is asserted.
+Either clock may stop while both resets are high, and a command then waits for it.
 
 rst_n is asynchronous and passes through a two-stage synchronizer into clk.
 Hold it low for at least 16 clk cycles and 8 hclk cycles.
 It clears the core, the tiles, the stream ports, the bank controllers' state, the core side of the command crossing and the digest valid bits.
 SRAM contents and the tiles' point and tables are left as they were, but loaded is cleared, so a new LOAD is needed.
-While the core is in reset, s_axis_tready and m_axis_tvalid are low, STATUS.core_reset is set, and register writes get ERROR.
-A command in progress is abandoned: STATUS.busy clears and STATUS.aborted is set, without any results.
+While the core is in reset, s_axis_tready and m_axis_tvalid are low, STATUS.core_reset is set, and writes to COMMAND, SIZE, RANGE, CHALLENGE and the POINT registers get ERROR.
+A command in progress is abandoned, so STATUS.busy clears and STATUS.aborted is set, without any results.
 The command is never replayed after the reset.
+STATUS bits 3, 4, 8 and 15:12 and PASS_CYCLES keep their values until the next command completes.
 
 hresetn is synchronous to hclk, and is used directly as that domain's reset.
 Hold it low for at least 4 hclk cycles.
-It clears the registers and the hclk side of the command crossing, and its synchronized copy clears the core side of the crossing.
+It clears the RW registers, Q0 to Q2, STATUS.aborted and the hclk side of the command crossing, and its synchronized copy clears the core side of the crossing.
+STATUS bits 3, 4, 8 and 15:12 and PASS_CYCLES then read zero until a command written after hresetn completes, which shows the core's loaded, round and the last LOAD's tlast_error again.
 It does not stop a command that the core is running, and does not reset the stream ports or the tiles.
-After hresetn, STATUS.busy stays set until the core has finished that command, whose results are discarded, and writes get ERROR until then.
+After hresetn, STATUS.busy stays set until the core has finished that command, whose results are discarded, and writes to COMMAND, SIZE, RANGE, CHALLENGE and the POINT registers get ERROR until then.
+If a core reset ends that command, aborted stays clear.
+A command written just before hresetn either runs, with STATUS.busy set from the first transfer after hresetn until it ends, or is dropped, with busy clear.
 An AHB transfer in the first cycle after hresetn rises is taken as usual.
 
 With both resets asserted together, both sides are cleared and no command is pending.
@@ -255,7 +266,7 @@ rst_n                  in     1          Synchronous reset, active low
 opnd_in_valid          in     1          Operand beat valid
 opnd_in_ready          out    1          Operand beat ready
 opnd_in_data           in     128        Operand beat
-opnd_in_kind           in     2          0 pair, 1 configuration, 2 point, 3 reserved (taken and dropped)
+opnd_in_kind           in     2          0 pair, 1 configuration, 2 point, 3 reserved
 opnd_out_valid         out    1          Result beat valid
 opnd_out_ready         in     1          Result beat ready
 opnd_out_data          out    64         Result beat
@@ -273,6 +284,7 @@ scan_out               out    CHAINS     Scan chain outputs
 A beat moves in a cycle in which valid and ready are both high.
 Valid, once high, stays high with its data unchanged until the beat moves.
 A sender never waits for ready before it raises valid, and a receiver may wait for valid before it raises ready.
+A reserved beat (kind 3) is taken and dropped at any time, also inside a sequence.
 
 Configuration beat (opnd_in_kind 1):
 
@@ -298,4 +310,11 @@ Unused bits of result beats are zero.
 
 A tile's tables are for the round of its last setup beat, advanced by one at the end of each fold pass.
 A pass waits for its tables. The tile takes at most two pair beats into its input buffer before they are ready, and opnd_in_ready then stays low until they are.
+The tables are ready at most 69 cycles after the cycle in which the third point beat moves, and at most 52 cycles after the cycle in which the last folded beat of a fold pass moves.
 The tile has one product lane. At full rate it takes a pair every eight cycles in the evaluation pass and a pair every two cycles in the fold pass, and then needs opnd_out_ready held high.
+
+The tile registers rst_n once and, in functional mode, resets from that register, so it leaves reset one cycle after rst_n rises.
+Hold rst_n low for at least one clk cycle.
+opnd_in_ready is low in every cycle in which that register holds the tile in reset, from the cycle after rst_n falls to the first cycle after rst_n rises.
+A beat offered in the first cycle after rst_n rises therefore waits one cycle, and every beat that moves is kept.
+A beat that moves in the cycle in which rst_n falls is cleared with the rest of the job.

@@ -121,12 +121,20 @@ Every register uses a synchronous reset or none.
 The minimum reset lengths follow from the crossing.
 rst_n must stay low long enough for the hclk side to see the core's reset through its synchronizer (up to three hclk cycles) and drop its request, and for the core side to see that request low (two clk cycles) before the reset ends.
 That is under 8 hclk cycles plus 4 clk cycles, so the specification asks for 16 clk cycles and 8 hclk cycles.
-hresetn must stay low until its synchronized copy has cleared the core side, which takes three clk cycles, well inside the 4 hclk cycles asked for.
+hresetn must stay low until the first transfer after it finds STATUS.busy in its final state.
+A start that hresetn cancels has already set the core's busy flag, which hresetn does not clear.
+The copy of hresetn into clk takes two clk edges, the core side of the crossing returns to idle at the third, and the busy flag falls at the fourth.
+The flag reaches hclk through a two-stage synchronizer, whose output the first transfer after hresetn reads as it stands after hresetn's fourth hclk edge.
+Counted from the hclk edge before hresetn falls, 4 clk cycles and 2 hclk cycles must therefore fit in hresetn's 4 hclk cycles, so clk's period must be at most half of hclk's.
+At 893 ps and 2 ns that is 7.6 ns within 8 ns.
+In the test modes the copy bypasses its synchronizer, which removes two of those clk cycles, but no bench has cut a command with hresetn at the 10 ns of both clocks.
 
 Scan is full, with chains of at most 250 flops and one clock domain per chain.
 Each lane's clock gate is an integrated clock-gating cell whose test enable is scan_en.
-Shift mode holds scan_mode and scan_en high, and capture mode holds scan_mode high and scan_en low, both with every clock at 10 ns.
-Every port keeps the same budget in both test modes, 4 ns at the tile and 3 ns at the top's pins, which leaves 1 ns for the top's wiring.
+Shift mode holds scan_mode high and times scan_en with the tester's budget, and the tester holds scan_en high while it shifts.
+Capture mode holds scan_mode high and scan_en low.
+Both run every clock at 10 ns.
+Every timed port keeps the same budget in both test modes, 4 ns at the tile and 3 ns at the top's pins, which leaves 1 ns for the top's wiring.
 A capture cycle pulses only one of clk and hclk, so a path between them is never launched and captured in one cycle, and it keeps only the functional bound of one core period without a hold check.
 
 Tile port budgets
