@@ -20,13 +20,9 @@ report_check_types -max_slew -max_cap -max_fanout -violators -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Remove the fill and record where every cell stands
+# Remove the fill
 set block [ord::get_db_block]
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
 
 # Repair slew with a margin. Two long nets on BUFx10 drivers (a scan_en branch and a lane
 # select, fanout 93 and 74) met the limit on global route parasitics and broke it by up to
@@ -34,79 +30,55 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -verbose
+
+# Repair setup and hold on the extracted parasitics, with the changed nets estimated from
+# placement. The base flow can leave a path short of setup once extracted (-6.9 ps at SS into
+# product_lane.a0[19], through a BUFx10 that drives 90 loads over a long net).
+est::set_parasitics_src placement
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 4 -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 
-# Collect the nets on every new or moved cell
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+# Close the incremental global route
+global_route -end_incremental
+
+# Route the whole tile again along new guides, as the flow's route stage does. A route of the
+# changed nets and of every net of the cells within 2 um of them, among the wires of the others,
+# stopped with DRT-1231 (g_lane[0].u_product_lane.q0[22]/SE without an access point).
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-
-# Add the nets of the cells beside each of their pins. The router finds no access point on a
-# rerouted pin whose neighbours keep their wires (DRT-1231), so those are rerouted too.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {2 * $dbu}]
-set bucket_size [expr {4 * $dbu}]
-set buckets {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
-}
-set cells {}
-dict for {name net} $nets {
-  foreach iterm [$net getITerms] {
-    dict set cells [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
-set neighbours {}
-dict for {name inst} $cells {
-  set box [$inst getBBox]
-  set x0 [expr {([$box xMin] - $halo) / $bucket_size - 1}]
-  set x1 [expr {([$box xMax] + $halo) / $bucket_size}]
-  set y0 [expr {([$box yMin] - $halo) / $bucket_size - 1}]
-  set y1 [expr {([$box yMax] + $halo) / $bucket_size}]
-  for {set x $x0} {$x <= $x1} {incr x} {
-    for {set y $y0} {$y <= $y1} {incr y} {
-      if {[dict exists $buckets "$x,$y"]} {
-        foreach other [dict get $buckets "$x,$y"] {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-
-# Rip up their wires
-dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
 }
-progress "rerouting [dict size $nets] nets around [dict size $cells] cells"
-
-# Route the changed nets
-global_route -end_incremental
+progress "routing every net again"
+pin_access
+set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -verbose"}]
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$route_args
+file delete -force $::env(REPORTS_DIR)/eco_route_drc.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Stop on any violation left in the router's report
+if {![file exists $::env(REPORTS_DIR)/eco_route_drc.rpt]} {
+  error "eco: detailed route wrote no violation report"
+}
+set drc_file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+progress "$violations violations after detailed route"
+if {$violations > 0} {
+  error "eco: detailed route left $violations violations, see $::env(REPORTS_DIR)/eco_route_drc.rpt"
+}
 
 # Fill the rows again and connect the new cells
 filler_placement $::env(FILL_CELLS)
