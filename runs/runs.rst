@@ -51,6 +51,8 @@ array, ECO with the top's wire fit   8433c00         sign-off timing   +11.4    
 array, own-fit ECO, PASS (run A)     78b0ff7         sign-off          +11.4      0         +5.0      0         0       6,475                eco_own_fit.rst
 tile, sign-off beside run B          f289f95         sign-off          +28.7      0         +6.0      0         0       3,734                eco_own_fit.rst
 array, boundary hold cell, PASS (B)  f289f95         sign-off          +13.7      0         +5.8      0         0       6,475                eco_own_fit.rst
+tile, reset fix, own flow            f670891         final report      -6.9       -49       +4.0      0         0       n/a                  tile_reset_scan_enable.rst
+tile, setup repair, routed again     bd7bf5d         tile ECO          +1.9       n/a       +4.1      0         0       n/a                  tile_reset_scan_enable.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

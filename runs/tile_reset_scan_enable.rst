@@ -1,0 +1,95 @@
+Tile reset at the operand link, and scan_en in shift mode
+==========================================================
+
+Two faults needed a change of the tile's RTL and of both levels' constraints, to be laid out and signed off once.
+
+Cause and fix
+-------------
+
+The tile registers rst_n and, in functional mode, resets every unit from that register, so it leaves reset one cycle after its pin.
+The operand input's skid buffer drove its ready from its spare entry alone, which the reset clears, so opnd_in_ready was high all through a reset, and a setup beat offered in the first cycle after rst_n rose moved at the edge at which the register still cleared the buffer.
+The jobs that followed ran without their setup.
+Commit f670891 gives the skid buffer an enable, driven by the tile's reset register, so that it takes beats only in cycles whose edge the reset does not clear.
+A combinational gate from rst_n would have covered the first cycle of a reset too, but it puts a path from rst_n to opnd_in_ready through the tile, which the tile's port budgets (450 ps in, 500 ps out of 893 ps) cannot carry; a beat that moves in the cycle in which rst_n falls is cleared with the job, as the Interface document states.
+
+Sign-off timed scan_en in no mode: shift mode held it at 1 and functional and capture mode at 0.
+The same commit leaves it free in shift mode at both levels, with the tester's budget of the other shift ports (3,000 ps at the top's pins and 4,000 ps at the tile's) and, at the top, a minimum of 200 ps, the figure to which the top's flow repairs its hold.
+Into the top's hclk chains it is bounded at 5,000 ps, as rst_n is.
+
+Checks before layout
+--------------------
+
+The tile bench's new reset-release test (commit c597a02) fails on the tile before the fix at one lane and at two (opnd_in_ready high in every reset cycle, wrong round 1 sums) and passes after it, with both seeds.
+At commit f670891, ``signoff run signoff/sumcheck_array.toml --only bench`` passed its 15 items with lane_cycles_per_pair 10.184, as before, the tile's operand link proof passed (k-induction), and the tile's design check passed.
+``make ci`` through .ci/run in a fresh clone at commit a6aaefd, with an empty HOME, passed in 19 minutes (21:24 to 21:43): the function checks of both levels with their mutants, and the early sign-off of both levels with the new shift constraints (sdc, constrained and exceptions pass).
+
+Layout
+------
+
+``make signoff SIGNOFF_RECORD=1`` started at 21:02 in a clean clone at commit f670891 with an empty build; the clone was pulled to c597a02 (the bench) at 21:15 and to a6aaefd (documents) at 21:24, before anything read those files.
+
+=========================================  ==========  ==========
+Part                                       Start       End
+=========================================  ==========  ==========
+tile, synthesis to final (12 threads)      21:02       21:32
+tile ECO, three attempts (DRT-1231)        21:32       22:13
+tile ECO at bd7bf5d, 0 violations          01:07       01:30
+tile views                                 01:30       01:34
+tile sign-off (12 threads, own --out)      01:34       01:48
+=========================================  ==========  ==========
+
+The tile's own flow ended at -6.92 ps of setup at SS (TNS -49.4 ps) and +4.0 ps of hold, where releases 1.0 and 1.1 read +28.7 ps.
+The worst path runs from u_round_sequencer.slot[0] into g_lane[0].u_product_lane.a0[19] through a BUFx10 that drives 90 loads, whose far end sees 83 ps of wire delay and a 256 ps edge.
+It is not on the changed logic: the new enable moved the placement of the whole tile.
+The tile's ECO, which repaired only slew, then stopped its route three times with DRT-1231, the third time on g_lane[0].u_product_lane.q0[22]/SE; the log of the first two was written over by the next attempt, so their pins are not known.
+``make signoff`` ran the ECO again from each of its later steps and went on to the own checks and timing reports, which failed for want of databases; it was stopped at 22:01.
+
+Commit bd7bf5d makes the tile's ECO repair setup (15 ps margin) and hold (4 ps) on the extracted parasitics after the slew repair, and route the whole tile again instead of the changed nets among kept wires.
+Its repair read +15.3 ps of setup and +4.0 ps of hold in its estimate, after resizing six cells, and its route of every net ended with 0 violations in 16 minutes.
+The final report of the ECO variant, on its own extraction, reads:
+
+::
+
+   worst slack max -2.22
+   tns max -23.18
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: g_lane[0].u_product_lane.u_multiplier.stage3_sum[23]$_DFF_P_
+   Startpoint: u_round_sequencer.slot[0]$_SDFFE_PN0P_
+   Endpoint: g_lane[0].u_product_lane.a0[18]$_DFFE_PP_     1.90   slack (MET)
+
+The flow times scan_en at the core period with 450 ps of input delay, which sign-off does not (held at 0 in func mode, 10 ns in shift mode), so the functional worst path is the one at +1.9 ps, short of the +10 ps aim: the new routes of every net took the repair's 15 ps.
+
+Tile sign-off
+-------------
+
+``signoff run signoff/sumcheck_tile.toml -j 12 --out build/signoff_check/sumcheck_tile`` in the same clone, at bd7bf5d with the new views, passed 26 checks and failed one, the record check, whose runs/signoff.csv still holds the tile that run B signed off:
+
+::
+
+   FAIL  record       18 of 20 items passed, 0 s
+           fail setup_slack_ns: 0.001898, recorded as 0.028725 (within 0.0179)
+           fail timed_endpoints: 25903, recorded as 22347 (within 447)
+   SIGNOFF FAIL sumcheck_tile (not signed off): 26 passed; failed: record; ...
+
+==================================================  ===================  ===================
+Figure (tile, sign-off)                             Run B, f289f95       bd7bf5d
+==================================================  ===================  ===================
+Setup at SS, func                                   +28.7 ps             +1.9 ps
+Hold, worst corner (FF)                             +6.0 ps              +5.0 ps
+Setup, shift mode at SS                             not timed (scan_en)  +5,561 ps
+Timed endpoints                                     22,347               25,903
+Cell area                                           3,734 um2            3,751 um2
+Power, fold window                                  15.66 mW             15.50 mW
+lane_cycles_per_pair                                10.184               10.184
+==================================================  ===================  ===================
+
+The timed endpoints grow by the scan enable pins, which shift mode now times.
+Every other check passed, the tile bench with the reset-release test, the mutants, gate-level simulation, equivalence, LVS, DRC, IR and every mode's slack among them.
+The tile's setup is +1.9 ps against the +10 ps aim, which is missed.
+This is not SIGNOFF PASS: with ``--record`` the record check would take the new figures, but the level above was not run, so runs/signoff.csv was left as it stands.
+
+What was not run
+----------------
+
+The top was not laid out with the new tile, and neither level was signed off from this commit.
+The whole flow from this point takes about 4 h 30 min on this host, which did not fit in the time left, so the signed-off layout stays run B's at commit f289f95 (runs/eco_own_fit.rst), made before both fixes.

@@ -6,6 +6,8 @@ Eight identical hardened tiles (level `sumcheck_tile`) compute the equality fact
 **Release 1.1 (tag release-1.1) is the signed-off release**: `make signoff` gave SIGNOFF PASS at both levels in func, shift and capture mode, with every own script passing, in a clean clone at commit 91d8d0c (runs/release_1_1.rst). Release 1.0's figures come from commit 4355cf9 (tag release-1.0, runs/release_run.rst).
 Since then the closing ECO estimates with the top's own wire fit and adds delay cells at the tile boundary: `make signoff` on release 1.1's routed top at commit f289f95 (run B, runs/eco_own_fit.rst) gave SIGNOFF PASS at both levels in every mode, with every own script passing, and meets every margin target.
 
+**The current commit has no signed-off layout.** Commit f670891 keeps the tile's opnd_in_ready low while its reset register holds it in reset, and times scan_en in shift mode at both levels. Commit bd7bf5d makes the tile's ECO repair setup and route the whole tile again. The new tile has been through its own flow and ECO, and its sign-off passed every check but the record check, which holds run B's tile, with setup at +1.9 ps against the +10 ps aim (runs/tile_reset_scan_enable.rst). The top has not been laid out with it, and neither level is signed off. The figures below are those of run B. Check out f289f95 to rebuild run B's layout; its tile ECO still routes only the changed nets.
+
 ![Routed array](runs/array_own_fit.png)
 
 The top of run B: eight tiles along the north edge, the SRAM pairs under them, stream and register logic along the south edge.
@@ -36,8 +38,10 @@ Closed:
 - Capture mode at both levels: constraints, sign-off modes, flat timing, timing reports, views (doc/integration.rst, Capture).
 - One closing ECO stage, which routes again past DRT-1231; since run B, the release's margin targets at the top.
 - Release bars (`signoff run --release`) and CI (`make ci`) pass, for release 1.1 and again after run B (CI at commit 94d1ba9; runs/eco_own_fit.rst).
+- In the RTL, the tile takes no operand beat while its reset register holds it in reset, which the tile bench's reset-release test checks; CI passes with it and with scan_en timed in shift mode, at commit a6aaefd (runs/tile_reset_scan_enable.rst).
 
 Open (tb/pending; doc/design_review.rst):
+- The tile's reset fix and the shift-mode timing of scan_en are not signed off: `make signoff` at the current commit has not been run through the top.
 - Global route is optimistic on the top's long buses, whose coupling a per-layer estimate cannot express (mean -20.4 ps against the 10 ps aim); placed setup misses -45 ps.
 - `make signoff` from an empty build takes about 5 h on this host, against about 3 h 30 min.
 - The ECO's last fallback route (all wires off) has not been run. The SRAM has a typical view only (10% derate); the views' output arcs are nominal.
