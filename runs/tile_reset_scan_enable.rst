@@ -32,7 +32,7 @@ Layout
 Part                                       Start       End
 =========================================  ==========  ==========
 tile, synthesis to final (12 threads)      21:02       21:32
-tile ECO, three attempts (DRT-1231)        21:32       22:13
+tile ECO, three attempts, each stopped     21:32       22:13
 tile ECO at bd7bf5d, 0 violations          01:07       01:30
 tile views                                 01:30       01:34
 tile sign-off (12 threads, own --out)      01:34       01:48
