@@ -104,27 +104,28 @@ scheme = "synchroniser"
 from = ["u_command_crossing.request", "u_command_crossing.acknowledge", "u_command_crossing.core_busy"]
 reason = "flags of the four-phase command handshake and the core's busy flag, each into a two-stage synchronizer"
 
-# The reset entries leave out capture, where the bypass takes both reset pins past the
-# synchronizers. Shift keeps them, since the scan flops take only their scan inputs then.
+# The reset entries hold in functional mode only. In capture and shift mode scan_mode is high and
+# the bypass takes both reset pins past the synchronizers; shift mode leaves scan_en free, so the
+# flops' functional inputs are traced there as in capture.
 [[crossing]]
 scheme = "reset"
-modes = ["func", "shift"]
+modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage1", "u_command_crossing.u_core_reset_sync.stage1"]
 reason = "asynchronous core reset pin, into a two-stage reset synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func", "shift"]
+modes = ["func"]
 from = ["hresetn"]
 to = ["u_command_crossing.u_host_reset_sync.stage1"]
 reason = "hresetn is synchronous to hclk; it reaches the core clock only through a two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["rst_n", "hresetn"]
-reason = "reset bypass: with scan_mode high each reset pin drives its resets in both clocks directly, so that the tester controls them; the tester drives both pins on the 10 ns capture timing, and the capture constraints bound each path into the other clock to half the period"
+reason = "reset bypass: with scan_mode high each reset pin drives its resets in both clocks directly, so that the tester controls them; the tester drives both pins on the 10 ns tester timing, and the shift and capture constraints bound each path into the other clock to half the period"
 
 [[crossing]]
 scheme = "other"
