@@ -313,3 +313,28 @@ These cases were found in the two runs of the closing ECO with the top's own wir
      - moderate
      - None: the flow's 10 ps setup margin at global route covers about half of it and the closing ECO the rest. The correlation aim stays listed in tb/pending.
      - make grt-slack's split of each endpoint's change into data path, start and capture clock (runs/eco_own_fit.rst), and make wire-rc on the top's databases.
+
+Tile reset fix
+--------------
+
+These cases were found in the run of ``make signoff`` at the tile's reset fix and the shift-mode timing of scan_en (runs/tile_reset_scan_enable.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R15
+     - With scan_en free in shift mode, the top's crossing check traced the flops' functional inputs in shift mode and found 426 paths from rst_n and hresetn that no entry listed: the reset bypass takes both pins past the synchronizers, whose entries named shift mode on the ground that the scan flops then take only their scan inputs.
+     - minor
+     - The bypass entry names shift and capture mode, and the synchronizer entries functional mode only (commit bc1ad50).
+     - The top's crossing check on that run's layout, and its sign-off at bc1ad50 (13 of 13 items).
+   * - R16
+     - The top's port-skew limit (44.65 ps) is missed by one register, u_round_sum_tree.level1[5], whose clock arrives 118.6 ps after the mean at SS. Its leaf buffer gets a 222 ps edge from clkbuf_5_9_0_clk, whose net is the slow branch of the tree although its loads lie within about 20 um. The closing ECO moves a late port register only to a nearby leaf near the mean with room, found none, and left it.
+     - major
+     - None yet: the closing ECO is to repair a slow tree branch, or give such a register a clock of its own, before its repair passes.
+     - Not covered: the top is not signed off at bc1ad50 (tb/pending, layout_current).

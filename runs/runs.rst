@@ -53,6 +53,9 @@ tile, sign-off beside run B          f289f95         sign-off          +28.7    
 array, boundary hold cell, PASS (B)  f289f95         sign-off          +13.7      0         +5.8      0         0       6,475                eco_own_fit.rst
 tile, reset fix, own flow            f670891         final report      -6.9       -49       +4.0      0         0       n/a                  tile_reset_scan_enable.rst
 tile, setup repair, routed again     bd7bf5d         tile ECO          +1.9       n/a       +4.1      0         0       n/a                  tile_reset_scan_enable.rst
+tile, reset fix, clean checkout      bc1ad50         sign-off          +1.9       0         +5.0      0         0       3,751                tile_reset_scan_enable.rst
+array, reset fix, flow as it leaves  a076906         detailed route    -25.3      -206      n/a       0         0       n/a                  tile_reset_scan_enable.rst
+array, reset fix, ECO, port skew     bc1ad50         sign-off          +10.0      0         +6.0      0         0       6,503                tile_reset_scan_enable.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

@@ -25,15 +25,15 @@ sumcheck_tile,bench_eval_window_start_ns,1089.71
 sumcheck_tile,bench_fold_window_end_ns,3393.78
 sumcheck_tile,bench_fold_window_start_ns,2993.71
 sumcheck_tile,bench_lane_cycles_per_pair,10.184
-sumcheck_tile,cell_area_um2,3733.87
-sumcheck_tile,core_area_um2,6263.83
-sumcheck_tile,die_area_um2,6619.93
+sumcheck_tile,cell_area_um2,3750.76
+sumcheck_tile,core_area_um2,6296.99
+sumcheck_tile,die_area_um2,6654.02
 sumcheck_tile,excepted_endpoints,0
 sumcheck_tile,exceptions,4
-sumcheck_tile,hold_slack_ns,0.005962
+sumcheck_tile,hold_slack_ns,0.00501
 sumcheck_tile,period_ns,0.893
-sumcheck_tile,power_mw,15.6556
-sumcheck_tile,setup_slack_ns,0.028725
-sumcheck_tile,synth_cells,26856
-sumcheck_tile,timed_endpoints,22347
-sumcheck_tile,wire_length_um,136084
+sumcheck_tile,power_mw,15.4989
+sumcheck_tile,setup_slack_ns,0.001898
+sumcheck_tile,synth_cells,27037
+sumcheck_tile,timed_endpoints,25903
+sumcheck_tile,wire_length_um,135894

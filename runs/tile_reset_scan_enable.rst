@@ -88,8 +88,86 @@ Every other check passed, the tile bench with the reset-release test, the mutant
 The tile's setup is +1.9 ps against the +10 ps aim, which is missed.
 This is not SIGNOFF PASS: with ``--record`` the record check would take the new figures, but the level above was not run, so runs/signoff.csv was left as it stands.
 
-What was not run
-----------------
+Both levels at commits a076906 and bc1ad50
+------------------------------------------
 
-The top was not laid out with the new tile, and neither level was signed off from this commit.
-The whole flow from this point takes about 4 h 30 min on this host, which did not fit in the time left, so the signed-off layout stays run B's at commit f289f95 (runs/eco_own_fit.rst), made before both fixes.
+``make signoff SIGNOFF_RECORD=1`` started at 02:02 in a fresh clone at commit a076906 with an empty build (12 threads for the tile's stages, 12 then 14 for the top's, as the Makefile pins them).
+The tile's stages repeated the figures above exactly: its own flow ended at -6.92 ps (TNS -49.37 ps), and its ECO at +1.9 ps.
+
+=========================================  ==========  ==========
+Part                                       Start       End
+=========================================  ==========  ==========
+tile, synthesis to final                   02:02       02:29
+tile ECO                                   02:29       02:46
+tile views                                 02:46       02:54
+tile sign-off (4 threads), PASS            02:54       03:12
+top, synthesis to global route             02:54       03:44
+top, detailed route and final              03:44       04:25
+top ECO, repair and first route            04:25       04:54
+top ECO, route again after DRT-1231        04:54       05:19
+top sign-off, stopped after crossings      05:19       05:31
+=========================================  ==========  ==========
+
+The top's flow read +9.7 ps of setup at global route and -25.3 ps after its detailed route, where release 1.1's read +10.3 and -18.9 ps.
+The closing ECO's repair passes ended at +8.4 ps of setup and +12.4 ps of hold in their estimate, with no boundary delay cell, and changed 1,284 cells and 2,691 nets.
+Its route stopped with DRT-1231 on u_digest_in.data_out[67]/SI, a pin whose wires the ECO had not changed, and the first retry routed the three nets of that cell's pins again: 0 violations.
+The ECO's final report reads +10.00 ps of setup at SS with no negative endpoint.
+
+The top's sign-off failed its crossing check in shift mode, with 426 paths from rst_n and hresetn that no entry listed.
+Shift mode now leaves scan_en free, so the check traces the flops' functional inputs there, where the reset bypass takes both pins past the synchronizers, as in capture mode.
+Commit bc1ad50 gives the bypass entry shift mode too and the synchronizer entries functional mode only; ``signoff run --only crossings`` with it on this run's layout passed.
+The run was stopped at 05:31 and resumed at 05:32 in the same clone, pulled to bc1ad50. No stage's inputs had changed, so ``make signoff SIGNOFF_RECORD=1`` redid only the sign-off of both levels and the steps after it.
+
+=========================================  ==========  ==========
+Part                                       Start       End
+=========================================  ==========  ==========
+tile sign-off, PASS                        05:32       05:52
+top sign-off, FAIL (clocks)                05:52       06:20
+own checks, views, timing reports          06:20       06:55
+=========================================  ==========  ==========
+
+::
+
+   SIGNOFF PASS sumcheck_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       21 of 24 items passed, 718 s
+           fail port_skew/func/SS/clk: 0.11863 ns (at most 0.04465), u_round_sum_tree.level1[5]$_DFF_P_/CLK at 0.5778, mean 0.4592; 1 of 1043 port registers over
+           fail port_skew/func/TT/clk: 0.11096 ns (at most 0.04465), ...
+           fail port_skew/func/FF/clk: 0.10727 ns (at most 0.04465), ...
+   SIGNOFF FAIL sumcheck_array (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top passed every other check: crossings, slack in func, shift and capture mode, hold, electrical, DRC, LVS, IR, the bench and the mutants among them.
+``lock`` is not applicable because the clone has no lock beside it.
+
+The one register over the port-skew limit is u_round_sum_tree.level1[5], which sign-off counts among the clk port registers.
+Its clock arrives 118.6 ps after the mean at SS because its leaf buffer, clkbuf_leaf_5_clk, gets a 222 ps edge (257 ps on the late path) and 66 to 84 ps of wire delay from clkbuf_5_9_0_clk, whose net (33 fF and 4.5 kOhm in the sign-off extraction) is the slow branch although its eight loads lie within about 20 um of it.
+The base flow left it so: the ECO read 576.3 ps on this register before its first change.
+The ECO moves a late port register only to a leaf within 80 um whose registers arrive within 10 ps of the mean and which has room, and it found none here, so it logged the register and went on ("has no leaf near it").
+The fix belongs in the ECO: repair the slow tree branch, or give such a register a leaf of its own, before its repair passes; it has not been written or run.
+
+The own checks, hand-off views and timing reports then passed ("OWN CHECKS PASS"), and make signoff ended at 06:55 with "signoff: failed: array".
+Flat timing read +1.4 ps of setup at SS and +3.0 ps of hold at FF in func mode (hold +3.0 ps in shift and capture mode too), short of the +10 ps setup aim; the IR check per tile instance read at most 1.77% at 1.25 times the virus power (limit 3%); the targets check, the scan shift simulation of both levels, the operand bus check and proof, four-state simulation and the hand-off checks passed.
+
+The picture runs/array_reset_fix.png is drawn by ``$PYTHON_EXE scripts/layout_picture.py build/views_handoff/sumcheck_array/sumcheck_array.gds runs/array_reset_fix.png --width 1200 --height 450 --hide 1,2,3,7,10,11,12,13,16,17,18,88,97,98,100,235,60,65,70,75,80,85,90,95`` from this run's hand-off GDS (M6 and above, fill and labels left out).
+
+==================================================  ===================  ===================
+Figure (top, sign-off)                              Run B, f289f95       bc1ad50, not passed
+==================================================  ===================  ===================
+Setup at SS, func                                   +13.7 ps             +10.0 ps
+Hold, worst corner (FF)                             +5.8 ps              +6.0 ps
+Port skew, clk                                      34.5 ps              118.6 ps (limit 44.65)
+Timed endpoints                                     55,927               62,224
+Cell area                                           6,475 um2            6,503 um2
+Wire length                                         888,795 um           892,047 um
+Power, fold window                                  235.5 mW             234.7 mW
+lane_cycles_per_pair                                10.184               10.184
+==================================================  ===================  ===================
+
+``SIGNOFF_RECORD=1`` wrote both levels' figures into runs/signoff.csv.
+The tile's rows are committed, since the tile is signed off at bc1ad50; the top's rows stay run B's, since the top is not.
+
+What is open
+------------
+
+The top at the current commit is not signed off: one port register misses the port-skew limit (tb/pending, layout_current).
+The tile's setup is +1.9 ps against the +10 ps aim.
+Run B at commit f289f95 remains the last layout signed off at both levels, made before both fixes.
