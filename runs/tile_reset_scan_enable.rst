@@ -165,6 +165,8 @@ lane_cycles_per_pair                                10.184               10.184
 ``SIGNOFF_RECORD=1`` wrote both levels' figures into runs/signoff.csv.
 The tile's rows are committed, since the tile is signed off at bc1ad50; the top's rows stay run B's, since the top is not.
 
+``.ci/run`` in a fresh clone at commit 42fa95a (these records), with an empty HOME and a bare environment, passed in 19 minutes (07:06 to 07:25): "ci: pass".
+
 What is open
 ------------
 

@@ -38,7 +38,7 @@ Closed:
 - Capture mode at both levels: constraints, sign-off modes, flat timing, timing reports, views (doc/integration.rst, Capture).
 - One closing ECO stage, which routes again past DRT-1231; since run B, the release's margin targets at the top.
 - Release bars (`signoff run --release`) and CI (`make ci`) pass, for release 1.1 and again after run B (CI at commit 94d1ba9; runs/eco_own_fit.rst).
-- The tile takes no operand beat while its reset register holds it in reset, which the tile bench's reset-release test checks, and scan_en is timed in shift mode at both levels; the tile is signed off with both at commit bc1ad50, and CI passed at commit a6aaefd (runs/tile_reset_scan_enable.rst).
+- The tile takes no operand beat while its reset register holds it in reset, which the tile bench's reset-release test checks, and scan_en is timed in shift mode at both levels; the tile is signed off with both at commit bc1ad50, and CI passed at commit 42fa95a (runs/tile_reset_scan_enable.rst).
 
 Open (tb/pending; doc/design_review.rst):
 - The top at the current commit fails sign-off's clocks check on one register (port skew 118.6 ps against 44.65 ps, u_round_sum_tree.level1[5], behind a slow branch of the clock tree that the closing ECO does not repair); every other check and every own script passes. The tile's setup (+1.9 ps) and the top's flat setup (+1.4 ps) miss the +10 ps aim.
