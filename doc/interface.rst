@@ -159,7 +159,7 @@ A transfer gets ERROR when:
 - it writes COMMAND, SIZE, RANGE, CHALLENGE or a POINT register while STATUS.busy or STATUS.core_reset is set;
 - it writes COMMAND with a code other than 1 to 4.
 
-A COMMAND write gets its ERROR after its one wait state when its code is not 1 to 4 or the core enters reset during that wait state.
+A COMMAND write that finds STATUS.busy and STATUS.core_reset clear gets its ERROR after its one wait state when its code is not 1 to 4 or the core enters reset during that wait state.
 Every other ERROR comes at once.
 
 Reads never get ERROR, whatever their size, and return the whole word. STATUS may be polled at any time.
