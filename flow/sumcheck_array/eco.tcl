@@ -268,6 +268,35 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # level up the tree behind a BUFx12f of their own, but on this layout the level above is a
 # trunk net that drives the leaf buffers, and the three new loads made the moved registers later
 # (508 to 585 ps) and pushed the trunk's edge over the slew bound.
+# A register beyond the limit itself with no such leaf in reach tries every leaf with room within
+# 80 um, nearest first, and stays on the first at which its own arrival, timed after the move,
+# lies within 80% of the limit of the mean. The tree builder hung two leaves of the bank-2 corner
+# (clkbuf_leaf_5_clk and clkbuf_leaf_68_clk, about 190 um by 80 um) on a level-5 buffer 60 um
+# away, whose edge reaches them at 250 ps, so that their registers arrive 120 ps after the mean
+# and every leaf near them either as late or 30 ps early; u_round_sum_tree.level1[5] there failed
+# sign-off's port skew by 74 ps (runs/tile_reset_scan_enable.rst).
+# A register moves only to a leaf that hangs from the same clock source as its own, through
+# buffers alone, so that no register moves onto a gated branch.
+proc tree_source {db_net} {
+  # The first net above a clock net that no buffer drives: a port's net or a gate's output
+  for {set level 0} {$level < 64} {incr level} {
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return [$db_net getName]
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "eco: the clock buffer [[$driver getInst] getName] has no input net"
+    }
+    set db_net [$input getNet]
+  }
+  error "eco: no clock source within 64 buffers above [$db_net getName]"
+}
 set sink_arrival {}
 set leaf_sinks {}
 foreach pin $clk_sinks {
@@ -275,6 +304,7 @@ foreach pin $clk_sinks {
   dict lappend leaf_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
 }
 set leaves {}
+set room_leaves {}
 dict for {leaf names} $leaf_sinks {
   set db_net [$block findNet $leaf]
   if {$db_net eq "NULL" || [llength $names] >= 32} {
@@ -285,17 +315,18 @@ dict for {leaf names} $leaf_sinks {
     set sum [expr {$sum + [dict get $sink_arrival $name]}]
   }
   set leaf_mean [expr {$sum / [llength $names]}]
-  if {abs($leaf_mean - $sink_mean) > 10} {
-    continue
-  }
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend leaves [list $leaf $db_net $x $y $leaf_mean]
+      set entry [list $leaf $db_net $x $y $leaf_mean [tree_source $db_net]]
+      lappend room_leaves $entry
+      if {abs($leaf_mean - $sink_mean) <= 10} {
+        lappend leaves $entry
+      }
     }
   }
 }
-progress "port skew: [llength $leaves] leaves within 10 ps of the mean with room for a register"
+progress "port skew: [llength $leaves] leaves within 10 ps of the mean with room for a register, [llength $room_leaves] with room"
 set late_limit [expr {$sink_mean + 0.8 * 44.65}]
 set late_moved {}
 foreach pin [dict values $port_clock_pins] arrival $arrivals {
@@ -304,29 +335,64 @@ foreach pin [dict values $port_clock_pins] arrival $arrivals {
   }
   set inst [db_inst [get_full_name [get_cells -of_objects $pin]]]
   lassign [$inst getLocation] x y
+  set iterm [$inst findITerm CLK]
+  set own_net [$iterm getNet]
+  set own_source [tree_source $own_net]
   # Look up to 80 um away for a register beyond the limit itself
+  set beyond [expr {$arrival > $sink_mean + 44.65}]
   set nearest ""
-  set nearest_distance [expr {($arrival > $sink_mean + 44.65 ? 80.0 : 40.0) * $dbu}]
+  set nearest_distance [expr {($beyond ? 80.0 : 40.0) * $dbu}]
   foreach leaf $leaves {
-    lassign $leaf name db_net leaf_x leaf_y leaf_mean
+    lassign $leaf name db_net leaf_x leaf_y leaf_mean source
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance && $name ne [get_full_name [get_nets -of_objects $pin]]} {
+    if {$distance < $nearest_distance && $name ne [$own_net getName] && $source eq $own_source} {
       set nearest $leaf
       set nearest_distance $distance
     }
   }
-  if {$nearest eq ""} {
+  if {$nearest ne ""} {
+    lassign $nearest name db_net
+    $iterm disconnect
+    $iterm connect $db_net
+    lappend late_moved $pin
+    progress [format "port skew: %s at %.1f ps, %.1f ps after the mean, moved to %s %.1f um away" \
+      [get_full_name $pin] $arrival [expr {$arrival - $sink_mean}] $name [expr {$nearest_distance / double($dbu)}]]
+    continue
+  }
+  if {!$beyond} {
     progress [format "port skew: %s at %.1f ps, %.1f ps after the mean, has no leaf near it" \
       [get_full_name $pin] $arrival [expr {$arrival - $sink_mean}]]
     continue
   }
-  lassign $nearest name db_net
-  set iterm [$inst findITerm CLK]
-  $iterm disconnect
-  $iterm connect $db_net
-  lappend late_moved $pin
-  progress [format "port skew: %s at %.1f ps, %.1f ps after the mean, moved to %s %.1f um away" \
-    [get_full_name $pin] $arrival [expr {$arrival - $sink_mean}] $name [expr {$nearest_distance / double($dbu)}]]
+  set candidates {}
+  foreach leaf $room_leaves {
+    lassign $leaf name db_net leaf_x leaf_y leaf_mean source
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance <= 80.0 * $dbu && $name ne [$own_net getName] && $source eq $own_source} {
+      lappend candidates [list $distance $leaf]
+    }
+  }
+  set placed 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance leaf
+    lassign $leaf name db_net
+    $iterm disconnect
+    $iterm connect $db_net
+    set moved_arrival [slow_arrival $pin]
+    if {abs($moved_arrival - $sink_mean) <= 0.8 * 44.65} {
+      set placed 1
+      lappend late_moved $pin
+      progress [format "port skew: %s at %.1f ps, %.1f ps after the mean and with no leaf near the mean in reach, moved to %s %.1f um away, where it arrives at %.1f ps" \
+        [get_full_name $pin] $arrival [expr {$arrival - $sink_mean}] $name [expr {$distance / double($dbu)}] $moved_arrival]
+      break
+    }
+    $iterm disconnect
+    $iterm connect $own_net
+  }
+  if {!$placed} {
+    progress [format "port skew: %s at %.1f ps, %.1f ps after the mean, arrives within 80%% of the limit at none of the %d leaves with room within 80 um" \
+      [get_full_name $pin] $arrival [expr {$arrival - $sink_mean}] [llength $candidates]]
+  }
 }
 if {[llength $late_moved] > 0} {
   report_port_skew $clk_sinks [dict values $port_clock_pins]
