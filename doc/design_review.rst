@@ -334,7 +334,7 @@ These cases were found in the run of ``make signoff`` at the tile's reset fix an
      - The bypass entry names shift and capture mode, and the synchronizer entries functional mode only (commit bc1ad50).
      - The top's crossing check on that run's layout, and its sign-off at bc1ad50 (13 of 13 items).
    * - R16
-     - The top's port-skew limit (44.65 ps) is missed by one register, u_round_sum_tree.level1[5], whose clock arrives 118.6 ps after the mean at SS. Its leaf buffer gets a 222 ps edge from clkbuf_5_9_0_clk, whose net is the slow branch of the tree although its loads lie within about 20 um. The closing ECO moves a late port register only to a nearby leaf near the mean with room, found none, and left it.
+     - The top's port-skew limit (44.65 ps) was missed by one register, u_round_sum_tree.level1[5], whose clock arrived 118.6 ps after the mean at SS. The flow's tree hangs its leaf buffer, with another leaf and a dummy load, on clkbuf_5_9_0_clk 60 um away, whose edge reaches them at about 250 ps; every leaf near them arrives as late or about 30 ps early. The closing ECO moved a late port register only to a leaf within 10 ps of the mean, found none in reach, and left it.
      - major
-     - None yet: the closing ECO is to repair a slow tree branch, or give such a register a clock of its own, before its repair passes.
-     - Not covered: the top is not signed off at bc1ad50 (tb/pending, layout_current).
+     - The closing ECO moves a port register beyond the limit, with no such leaf in reach, to the nearest leaf with room within 80 um at which its timed arrival lies within 80% of the limit of the mean, under the same clock source (commit 82f2db8): level1[5] moved 10 um, to 29.5 ps before the mean.
+     - The top's sign-off at 82f2db8: port skew 39.95 ps, SIGNOFF PASS (runs/tile_reset_scan_enable.rst).

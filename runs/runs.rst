@@ -56,6 +56,8 @@ tile, setup repair, routed again     bd7bf5d         tile ECO          +1.9     
 tile, reset fix, clean checkout      bc1ad50         sign-off          +1.9       0         +5.0      0         0       3,751                tile_reset_scan_enable.rst
 array, reset fix, flow as it leaves  a076906         detailed route    -25.3      -206      n/a       0         0       n/a                  tile_reset_scan_enable.rst
 array, reset fix, ECO, port skew     bc1ad50         sign-off          +10.0      0         +6.0      0         0       6,503                tile_reset_scan_enable.rst
+tile, reset fix, clean checkout      82f2db8         sign-off          +1.9       0         +5.0      0         0       3,751                tile_reset_scan_enable.rst
+array, port register move, PASS      82f2db8         sign-off          +12.4      0         +4.2      0         0       6,503                tile_reset_scan_enable.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

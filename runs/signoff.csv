@@ -5,20 +5,20 @@ sumcheck_array,bench_eval_window_start_ns,1089.71
 sumcheck_array,bench_fold_window_end_ns,3393.78
 sumcheck_array,bench_fold_window_start_ns,2993.71
 sumcheck_array,bench_lane_cycles_per_pair,10.184
-sumcheck_array,cell_area_um2,6475.2
-sumcheck_array,core_area_um2,131478
-sumcheck_array,die_area_um2,133262
-sumcheck_array,excepted_endpoints,7721
-sumcheck_array,exceptions,27
-sumcheck_array,hold_slack_ns,0.00582
+sumcheck_array,cell_area_um2,6502.84
+sumcheck_array,core_area_um2,131677
+sumcheck_array,die_area_um2,133462
+sumcheck_array,excepted_endpoints,9533
+sumcheck_array,exceptions,28
+sumcheck_array,hold_slack_ns,0.004225
 sumcheck_array,max_delays_ns,7.586
 sumcheck_array,multicycles,3
 sumcheck_array,period_ns,0.893
-sumcheck_array,power_mw,235.463
-sumcheck_array,setup_slack_ns,0.01373
+sumcheck_array,power_mw,234.717
+sumcheck_array,setup_slack_ns,0.012436
 sumcheck_array,synth_cells,35068
-sumcheck_array,timed_endpoints,55927
-sumcheck_array,wire_length_um,888795
+sumcheck_array,timed_endpoints,62224
+sumcheck_array,wire_length_um,892052
 sumcheck_tile,bench_cycles,15198
 sumcheck_tile,bench_eval_window_end_ns,2874.82
 sumcheck_tile,bench_eval_window_start_ns,1089.71

@@ -139,10 +139,10 @@ The top passed every other check: crossings, slack in func, shift and capture mo
 ``lock`` is not applicable because the clone has no lock beside it.
 
 The one register over the port-skew limit is u_round_sum_tree.level1[5], which sign-off counts among the clk port registers.
-Its clock arrives 118.6 ps after the mean at SS because its leaf buffer, clkbuf_leaf_5_clk, gets a 222 ps edge (257 ps on the late path) and 66 to 84 ps of wire delay from clkbuf_5_9_0_clk, whose net (33 fF and 4.5 kOhm in the sign-off extraction) is the slow branch although its eight loads lie within about 20 um of it.
+Its clock arrives 118.6 ps after the mean at SS because its leaf buffer, clkbuf_leaf_5_clk, gets a 222 ps edge (257 ps on the late path) and 66 to 84 ps of wire delay from clkbuf_5_9_0_clk, whose net (33 fF and 4.5 kOhm in the sign-off extraction) reaches that leaf 60 um away (next section).
 The base flow left it so: the ECO read 576.3 ps on this register before its first change.
 The ECO moves a late port register only to a leaf within 80 um whose registers arrive within 10 ps of the mean and which has room, and it found none here, so it logged the register and went on ("has no leaf near it").
-The fix belongs in the ECO: repair the slow tree branch, or give such a register a leaf of its own, before its repair passes; it has not been written or run.
+The next section gives the ECO's fix and its run.
 
 The own checks, hand-off views and timing reports then passed ("OWN CHECKS PASS"), and make signoff ended at 06:55 with "signoff: failed: array".
 Flat timing read +1.4 ps of setup at SS and +3.0 ps of hold at FF in func mode (hold +3.0 ps in shift and capture mode too), short of the +10 ps setup aim; the IR check per tile instance read at most 1.77% at 1.25 times the virus power (limit 3%); the targets check, the scan shift simulation of both levels, the operand bus check and proof, four-state simulation and the hand-off checks passed.
@@ -163,13 +163,69 @@ lane_cycles_per_pair                                10.184               10.184
 ==================================================  ===================  ===================
 
 ``SIGNOFF_RECORD=1`` wrote both levels' figures into runs/signoff.csv.
-The tile's rows are committed, since the tile is signed off at bc1ad50; the top's rows stay run B's, since the top is not.
+The tile's rows were committed from this run; the top's, which did not pass, were not.
 
 ``.ci/run`` in a fresh clone at commit 42fa95a (these records), with an empty HOME and a bare environment, passed in 19 minutes (07:06 to 07:25): "ci: pass".
+
+Both levels at commit 82f2db8
+-----------------------------
+
+The record above found that the top's flow hangs two leaves of the bank-2 corner, clkbuf_leaf_5_clk and clkbuf_leaf_68_clk at about (191, 80) um, and the dummy load clkload7 on clkbuf_5_9_0_clk at (133, 68) um, 60 um away; the same net's four other leaves lie within 20 um of it.
+Those three loads get a 240 to 255 ps edge and arrive 65 ps after the near ones, and the 38 registers of the two leaves 120 ps after the mean; the leaves near them arrive either as late or about 30 ps early.
+Commit 82f2db8 lets the closing ECO move a port register that is beyond the limit itself, and has no leaf within 10 ps of the mean in reach, to the nearest leaf with room within 80 um at which its own arrival, timed after the move, lies within 80% of the limit of the mean; it moves registers only to leaves under their own clock source through buffers.
+On this layout it moved u_round_sum_tree.level1[5] to clknet_leaf_69_clk, 10.2 um away, where the ECO's estimate reads 427.8 ps, 29.5 ps before the mean; the other 37 late registers are no port registers and stay on their leaves.
+
+``make --no-print-directory -k -j 2 tile-views array-final`` ran in a fresh clone at commit d0a63d2 with an empty build from 14:22, and ``make signoff SIGNOFF_RECORD=1`` in the same clone, pulled to commit 82f2db8, from 17:04.
+Between the two commits only the ECO script and documents changed, so the second command ran the top's closing ECO and everything after it, and took the stages before from the first.
+The top's routed database of the flow (6_final.def) is byte for byte that of the run at a076906 above, and the tile's figures repeat it.
+
+=========================================  ==========  ==========
+Part                                       Start       End
+=========================================  ==========  ==========
+tile, synthesis to final                   14:22       14:50
+tile ECO                                   14:50       15:07
+tile views                                 15:07       15:16
+top, synthesis to global route             15:16       15:56
+top, detailed route and final              15:56       16:33
+tile sign-off (4 threads), PASS            17:04       17:23
+top ECO, repair and route (14 threads)     17:04       17:49
+top sign-off (14 threads), PASS            17:49       18:12
+own checks, views, timing reports          18:12       18:48
+=========================================  ==========  ==========
+
+The ECO's repair passes ended as in the run above, at +8.4 ps of setup and +12.4 ps of hold in their estimate, and changed 1,283 cells and 2,687 nets; its route ended with 0 violations at the first attempt (17:11 to 17:44).
+
+::
+
+   SIGNOFF PASS sumcheck_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  clocks       24 of 24 items passed, 594 s
+           port_skew/func/SS/clk: 0.03995 ns (at most 0.04465), u_bank_ctrl_0.write_data_q[0]$_DFFE_PP_/CLK at 0.499, mean 0.459; 0 of 1043 port registers over
+   SIGNOFF PASS sumcheck_array: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   signoff: every level and script passed
+
+The own checks, hand-off views and timing reports passed ("OWN CHECKS PASS").
+Flat timing read +1.4 ps of setup at SS and +1.3 ps of hold at FF in func mode (+1.3 ps in shift and capture mode too), short of the +10 ps setup and +3 ps hold aims; the IR check per tile instance read at most 1.769% at 1.25 times the virus power (limit 3%).
+
+==================================================  ===================  ===================  ===================
+Figure (top, sign-off)                              Run B, f289f95       bc1ad50, not passed  82f2db8, PASS
+==================================================  ===================  ===================  ===================
+Setup at SS, func                                   +13.7 ps             +10.0 ps             +12.4 ps
+Hold, worst corner (FF)                             +5.8 ps              +6.0 ps              +4.2 ps
+Port skew, clk, SS                                  34.5 ps              118.6 ps             39.95 ps (limit 44.65)
+Worst signal slew at SS (limit 80 ps)               not read             not read             59.4 ps
+Timed endpoints                                     55,927               62,224               62,224
+Cell area                                           6,475 um2            6,503 um2            6,503 um2
+Wire length                                         888,795 um           892,047 um           892,052 um
+Power, fold window                                  235.5 mW             234.7 mW             234.7 mW
+lane_cycles_per_pair                                10.184               10.184               10.184
+==================================================  ===================  ===================  ===================
+
+The latest port register is now u_bank_ctrl_0.write_data_q[0], 40 ps after the mean, which the ECO leaves, since it is under the limit and no leaf near the mean is in reach; the port skew keeps 4.7 ps, 10.5% of the limit.
+``SIGNOFF_RECORD=1`` wrote both levels' figures into runs/signoff.csv, and make timing-reports wrote runs/timing_summary.rst; both are committed from this run.
+The picture runs/array_reset_fix.png is drawn from this run's hand-off GDS by the command above.
 
 What is open
 ------------
 
-The top at the current commit is not signed off: one port register misses the port-skew limit (tb/pending, layout_current).
-The tile's setup is +1.9 ps against the +10 ps aim.
-Run B at commit f289f95 remains the last layout signed off at both levels, made before both fixes.
+The tile's setup is +1.9 ps against the +10 ps aim, and the top's flat timing +1.4 ps of setup and +1.3 ps of hold against the +10 and +3 ps aims.
+The port skew at clk keeps 4.7 ps to its limit; u_bank_ctrl_0's write-data registers sit 40 ps after the mean with no leaf near the mean in reach.
