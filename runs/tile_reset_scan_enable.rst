@@ -223,6 +223,7 @@ lane_cycles_per_pair                                10.184               10.184 
 The latest port register is now u_bank_ctrl_0.write_data_q[0], 40 ps after the mean, which the ECO leaves, since it is under the limit and no leaf near the mean is in reach; the port skew keeps 4.7 ps, 10.5% of the limit.
 ``SIGNOFF_RECORD=1`` wrote both levels' figures into runs/signoff.csv, and make timing-reports wrote runs/timing_summary.rst; both are committed from this run.
 The picture runs/array_reset_fix.png is drawn from this run's hand-off GDS by the command above.
+``.ci/run`` in a fresh clone at commit bdc2896 (these records), with an empty HOME and a bare environment, passed in 10 minutes (19:12 to 19:22): "ci: pass".
 
 What is open
 ------------

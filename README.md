@@ -38,7 +38,7 @@ Closed:
 - Capture mode at both levels: constraints, sign-off modes, flat timing, timing reports, views (doc/integration.rst, Capture).
 - One closing ECO stage, which routes again past DRT-1231; since run B, the release's margin targets at the top.
 - Release bars (`signoff run --release`) and CI (`make ci`) pass, for release 1.1 and again after run B (CI at commit 94d1ba9; runs/eco_own_fit.rst).
-- The tile takes no operand beat while its reset register holds it in reset, which the tile bench's reset-release test checks, and scan_en is timed in shift mode at both levels; both levels are signed off with both at commit 82f2db8 (runs/tile_reset_scan_enable.rst).
+- The tile takes no operand beat while its reset register holds it in reset, which the tile bench's reset-release test checks, and scan_en is timed in shift mode at both levels; both levels are signed off with both at commit 82f2db8, and CI passed at commit bdc2896 (runs/tile_reset_scan_enable.rst).
 - The top's port skew at clk: the closing ECO moves a port register behind a slow branch of the tree to a leaf nearby (39.95 ps against 44.65 ps at 82f2db8).
 
 Open (tb/pending; doc/design_review.rst):
