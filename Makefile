@@ -199,7 +199,7 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-function-tile ci-function-array ci-flow ci-early-tile
 ci:
 	@echo "ci: function checks and the tile's flow, side by side"
-	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-array ci-flow operand-bus-check operand-bus-proof
+	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-array ci-flow operand-bus-check operand-bus-proof command-latency
 	$(MAKE) --no-print-directory -j 2 ci-early-tile ci-early-array
 	@echo "ci: pass"
 

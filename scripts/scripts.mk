@@ -1,6 +1,6 @@
 # Own sign-off checks
 
-OWN_CHECKS := strip-liberty xcheck operand-bus-check operand-bus-proof flat-timing ir-instances check-targets scan-shift
+OWN_CHECKS := strip-liberty xcheck operand-bus-check operand-bus-proof command-latency flat-timing ir-instances check-targets scan-shift
 
 .PHONY: own-checks $(OWN_CHECKS) scripts-fail
 
@@ -14,6 +14,11 @@ xcheck:
 # The bench's runs with the operand bus multicycle path asserted in every bank controller
 operand-bus-check:
 	$(ROOT)/scripts/operand_bus_check.sh
+
+# LOAD and UNLOAD at many phases of hclk against clk, each with its stream port rising at the
+# clk edge that the Interface gives
+command-latency:
+	$(ROOT)/scripts/command_latency.sh
 
 # One sta session for each mode and corner
 flat-timing:

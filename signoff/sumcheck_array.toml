@@ -16,6 +16,13 @@ synth = "build/sumcheck_array/results/asap7/sumcheck_array/base/1_2_yosys.v"
 odb = "build/sumcheck_array/results/asap7/sumcheck_array/eco/6_final.odb"
 gds = "build/sumcheck_array/results/asap7/sumcheck_array/eco/6_final.gds"
 
+# Command latency at the ports (Interface, Commands): LOAD and UNLOAD written at many phases of
+# hclk against clk
+[[extra_bench]]
+top = "command_latency_tb"
+files = ["tb/sumcheck_tb_pkg.sv", "tb/ahb_manager.sv", "tests/command_latency_tb.sv"]
+plusargs = ["+commands=24"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -67,6 +67,18 @@ expect_failure operand_bus_proof_words "Assert failed in sumcheck_array: .*_stea
   env OPERAND_BUS_PROOF_SWAP="rtl/top/command_crossing.sv=$BAD/command_crossing_copy_while_busy.sv" \
   OPERAND_BUS_PROOF_WORK="$BAD/operand_bus_proof_words" scripts/operand_bus_proof.sh
 
+# Command crossing that starts a command two clk cycles after its copy instead of three, so that
+# every command starts one clk edge early
+sed 's/launch\[0\] <= 1'"'"'b1;/launch[1] <= 1'"'"'b1;/' \
+  rtl/top/command_crossing.sv > "$BAD/command_crossing_early_start.sv"
+if cmp -s rtl/top/command_crossing.sv "$BAD/command_crossing_early_start.sv"; then
+  echo "scripts_fail: the command crossing's launch was not found to change"
+  failures=$((failures + 1))
+fi
+expect_failure command_latency "s_axis_tready was first high at clk edge 8 after the end of the COMMAND write's wait state, not 9" \
+  env COMMAND_LATENCY_SWAP="rtl/top/command_crossing.sv=$BAD/command_crossing_early_start.sv" \
+  COMMAND_LATENCY_WORK="$BAD/command_latency" scripts/command_latency.sh
+
 # Array control that steps the round as a fold starts rather than as it ends, so that the
 # configuration beat's round changes in the cycle before the tiles take it
 perl -0pe 's/(LAUNCH: begin\n\s*state <= RUN;)/$1\n          if (op_fold) begin\n            round <= round + 4'"'"'d1;\n          end/' \
