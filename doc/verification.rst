@@ -176,7 +176,7 @@ Reasoning on the crossing's timing (plan, Clocks, resets and modes) shows that s
 Surviving mutants
 -----------------
 
-The mutant check passes its bars at both levels (the tile at commit ac8a50a, and with the tile bench at the commit that added it; the array at commit 0e606c2).
+The mutant check passes its bars at both levels (the tile at commit ac8a50a, and with the tile bench at the commit that added it; the array at commit 0e606c2, and with the command latency bench at commit 8e801eb, 30 of 30 and 19 of 20 caught in CI, runs/command_latency.rst).
 The mutants below survive.
 Each was traced by reading the RTL at the mutant's place.
 
