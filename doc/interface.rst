@@ -177,7 +177,7 @@ A command can start, and move the stream ports, before its COMMAND write's data 
 
 A command written with STATUS.busy clear has a fixed latency in clk edges, counted from the hclk edge that ends its COMMAND write's wait state (the first edge of its data phase, at which hreadyout is low).
 Edge 1 is the first clk edge after that hclk edge.
-A LOAD holds s_axis_tready high at edge 9, so its first beat can move there, and an UNLOAD first holds m_axis_tvalid high at edge 14.
+A LOAD holds s_axis_tready high at edge 9, so its first beat can move there, and an UNLOAD first holds m_axis_tvalid high at edge 14, or at edge 13 when it moves a single word (one tile in SIZE.mask and an unload count of 1): a beat is formed once its upper half, or the UNLOAD's last word, is read from a tile, and a single word is both its first and its last.
 Edges 1 and 2 carry the command's request through its synchronizer, edge 3 copies the command, and the core starts it at edge 6, three edges after the copy: the time that an hresetn which clears the registers during the copy needs to reach the core side and cancel the start.
 Where the hclk edge falls within the synchronizer's resolution window before a clk edge, the count may begin one clk edge later.
 The core side holds the round counter, the current bank of each tile and the loaded flag; all three are cleared by a core reset.

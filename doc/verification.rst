@@ -166,8 +166,9 @@ The sign-off configuration of the tile lists it as an extra bench, so it counts 
 Command latency bench
 ---------------------
 
-``tests/command_latency_tb.sv`` checks at the array's ports the command latency that the Interface gives (Commands): s_axis_tready high at the ninth clk edge after the hclk edge that ends a LOAD's COMMAND write wait state, and m_axis_tvalid high at the fourteenth for an UNLOAD.
+``tests/command_latency_tb.sv`` checks at the array's ports the command latency that the Interface gives (Commands): s_axis_tready high at the ninth clk edge after the hclk edge that ends a LOAD's COMMAND write wait state, and m_axis_tvalid high at the fourteenth for an UNLOAD of two or more words.
 Its one run (``+commands=24``) writes 24 LOADs and 24 UNLOADs, every other UNLOAD after an EVAL and a FOLD, with gaps of 0 to 6 hclk cycles before each write, so that the first clk edge after the wait state's end comes 0.002 to 0.893 ns after it (the latter where a clk edge falls on that hclk edge), and checks all 48 latencies; it takes under 0.1 s.
+Each of its UNLOADs moves four words (n = 2, two tiles); it writes no single-word UNLOAD, which the Interface puts at the thirteenth edge, so that figure is not checked in CI (it was seen in one run of a copy of the bench set to one tile and an unload count of 1, runs/command_latency.rst).
 The array bench is unchanged since release 1.0, so this check is a bench of its own.
 ``make command-latency`` (``scripts/command_latency.sh``) builds it with Verilator and runs it; CI and ``make own-checks`` run it, and the sign-off configuration of the array lists it as an extra bench, so it counts in the mutant check, but not in the bench check or at a release.
 ``make scripts-fail`` runs it on a command crossing that starts a command two clk edges after its copy instead of three, where every LOAD and UNLOAD comes one edge early.

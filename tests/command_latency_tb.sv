@@ -1,9 +1,10 @@
 // Command latency bench of the sumcheck array
 //
 // Checks at the array's ports the command latency that the Interface gives (Commands): with the
-// array idle, a LOAD first holds s_axis_tready high, and an UNLOAD m_axis_tvalid, at a fixed clk
-// edge counted from the hclk edge that ends the COMMAND write's wait state. The commands are
-// written at many phases of hclk against clk, and each one is checked.
+// array idle, a LOAD first holds s_axis_tready high, and an UNLOAD of two or more words
+// m_axis_tvalid, at a fixed clk edge counted from the hclk edge that ends the COMMAND write's wait
+// state. Every UNLOAD here moves four words; a single-word UNLOAD, valid one edge earlier, is not
+// written. The commands are written at many phases of hclk against clk, and each one is checked.
 
 `timescale 1ns / 1ps
 
@@ -13,7 +14,7 @@ module command_latency_tb;
 
   // clk edges from the end of the COMMAND write's wait state (Interface, Commands)
   localparam int LOAD_READY_EDGE = 9;
-  localparam int UNLOAD_VALID_EDGE = 14;
+  localparam int UNLOAD_VALID_EDGE = 14;  // two or more words
   localparam realtime HCLK_PERIOD = 2.0;
   localparam realtime HCLK_PHASE = 0.577;
 
