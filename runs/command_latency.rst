@@ -23,6 +23,7 @@ The Interface first gave edge 14 for every UNLOAD. An UNLOAD that moves a single
 
 - A copy of the bench at commit 08b4be8, not committed, set to n = 1, t = 1, SIZE.mask 0x01, load and unload counts of 1, one beat per LOAD, and edge 13 for an UNLOAD, run by ``scripts/command_latency.sh`` on this host: COMMAND LATENCY PASS, 48 commands (24 LOADs at edge 9, 24 single-word UNLOADs at edge 13), the first clk edge 0.002 to 0.885 ns after the end of the wait state.
 - ``make command-latency`` on the bench with its comments changed, on the commit that gives both figures: COMMAND LATENCY PASS, 48 commands, as before.
+- ``make ci`` through .ci/run in a fresh clone at commit 5a579aa, with an empty HOME: ci: pass in 17 min 52 s (10:05 to 10:23 UTC), within the 20-minute aim; both levels' bench, coverage and mutant checks pass (array mutants in 453 s), and the command latency check passes 48 commands.
 
 What this does not cover
 ------------------------

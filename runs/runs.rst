@@ -59,6 +59,7 @@ array, reset fix, ECO, port skew     bc1ad50         sign-off          +10.0    
 tile, reset fix, clean checkout      82f2db8         sign-off          +1.9       0         +5.0      0         0       3,751                tile_reset_scan_enable.rst
 array, port register move, PASS      82f2db8         sign-off          +12.4      0         +4.2      0         0       6,503                tile_reset_scan_enable.rst
 array, command latency bench, CI     8e801eb         function checks   n/a        n/a       n/a       n/a       n/a     n/a                  command_latency.rst
+array, single-word UNLOAD docs, CI   5a579aa         function checks   n/a        n/a       n/a       n/a       n/a     n/a                  command_latency.rst
 ===================================  ==============  ================  =========  ========  ========  ========  ======  ===================  =================================
 
 The first synthesis of both levels is in cell_table.rst.

@@ -40,7 +40,7 @@ Closed:
 - Release bars (`signoff run --release`) and CI (`make ci`) pass, for release 1.1 and again after run B (CI at commit 94d1ba9; runs/eco_own_fit.rst).
 - The tile takes no operand beat while its reset register holds it in reset, which the tile bench's reset-release test checks, and scan_en is timed in shift mode at both levels; both levels are signed off with both at commit 82f2db8, and CI passed at commit bdc2896 (runs/tile_reset_scan_enable.rst).
 - The top's port skew at clk: the closing ECO moves a port register behind a slow branch of the tree to a leaf nearby (39.95 ps against 44.65 ps at 82f2db8).
-- The command latency at the ports (Interface, Commands): a bench of its own writes LOAD and UNLOAD at many phases of hclk against clk and checks the clk edge at which each stream port is first high, for UNLOADs of four words; it writes no single-word UNLOAD, whose earlier edge (13, not 14) was seen in one run of a copy of it only (`make command-latency`, in CI and the own checks, and an extra bench of the array's mutant check); it fails on a command crossing that starts commands one clk edge early, which every other test passes. CI passed at commit 8e801eb in a fresh clone with an empty HOME in 21 minutes, over its 20-minute aim on this host (runs/command_latency.rst).
+- The command latency at the ports (Interface, Commands): a bench of its own writes LOAD and UNLOAD at many phases of hclk against clk and checks the clk edge at which each stream port is first high, for UNLOADs of four words; it writes no single-word UNLOAD, whose earlier edge (13, not 14) was seen in one run of a copy of it only (`make command-latency`, in CI and the own checks, and an extra bench of the array's mutant check); it fails on a command crossing that starts commands one clk edge early, which every other test passes. CI passed at commit 5a579aa in a fresh clone with an empty HOME in 18 minutes, within its 20-minute aim (at 8e801eb it took 21 minutes on the same host; runs/command_latency.rst).
 
 Open (tb/pending; doc/design_review.rst):
 - The tile's setup (+1.9 ps) and the top's flat timing (+1.4 ps setup, +1.3 ps hold) miss the +10 ps and +3 ps aims; the top's port skew keeps 4.7 ps to its limit.
